@@ -1,0 +1,373 @@
+Kampala-BDT interface
+=====================
+
+The block is one sector slice of the trigger: 24 layers by 32 wires. Wire 0 lies at the west edge of the slice and wire 31 at the east edge. Hits enter from the south, edge hits are exchanged with the two neighbor slices over the west and east links, and ring bins over threshold leave on the trigger output at the north. Trees, the neighbor map, the ring table and the thresholds are loaded over the register port.
+
+Every port is registered at the pin. No input reaches an output in the same cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``clk_reg``
+     - in
+     -
+     - register clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - async
+     - register-domain reset, active low
+   * - ``hit_valid``
+     - in
+     - core
+     - a hit word is offered
+   * - ``hit_data[31:0]``
+     - in
+     - core
+     - hit word
+   * - ``hit_ready``
+     - out
+     - core
+     - the slice takes the word at the next edge
+   * - ``trig_valid``
+     - out
+     - core
+     - a trigger word is offered
+   * - ``trig_data[31:0]``
+     - out
+     - core
+     - trigger word
+   * - ``trig_ready``
+     - in
+     - core
+     - the receiver takes the word at the next edge
+   * - ``west_in_valid``, ``east_in_valid``
+     - in
+     - core
+     - a link word arrives from the neighbor
+   * - ``west_in_data[63:0]``, ``east_in_data[63:0]``
+     - in
+     - core
+     - link word from the neighbor
+   * - ``west_out_valid``, ``east_out_valid``
+     - out
+     - core
+     - a link word is sent to the neighbor
+   * - ``west_out_data[63:0]``, ``east_out_data[63:0]``
+     - out
+     - core
+     - link word to the neighbor
+   * - ``reg_req``
+     - in
+     - reg
+     - access request, four-phase
+   * - ``reg_write``
+     - in
+     - reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[15:0]``
+     - in
+     - reg
+     - word address
+   * - ``reg_wdata[31:0]``
+     - in
+     - reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - reg
+     - the access is done
+   * - ``reg_rdata[31:0]``
+     - out
+     - reg
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     -
+     - test mode: resets come straight from their pins
+   * - ``scan_in[16:0]``
+     - in
+     -
+     - chain inputs (0 to 15 on ``clk_core``, 16 on ``clk_reg``)
+   * - ``scan_out[16:0]``
+     - out
+     -
+     - chain outputs
+
+``scan_en`` and ``scan_mode`` must be 0 in functional mode.
+
+Streams
+-------
+
+``hit_*`` and ``trig_*`` are valid/ready streams. A word is transferred at a rising edge of ``clk_core`` where valid and ready are both 1. The sender holds the word and valid until it is transferred. ``hit_ready`` does not depend on ``hit_valid`` or ``hit_data``, and ``trig_valid`` does not depend on ``trig_ready`` in the same cycle.
+
+Hit word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - ``event_end``: last word of the event
+   * - 30
+     - ``marker_only``: the word carries no hit
+   * - 29:25
+     - ``layer``
+   * - 24:20
+     - ``wire``
+   * - 19:12
+     - ``charge``
+   * - 11:0
+     - ``drift``
+
+Events are numbered from 0 after a core reset, in the order of their ``event_end`` words, and the event number wraps at 64. An event's parity is bit 0 of its number. An empty event is one word with ``event_end`` and ``marker_only`` set.
+
+A hit on layer 24 to 31 is dropped and counted in ``HITS_DROPPED``. A second hit on the same layer and wire in one event is dropped and counted too, and the first is kept. A dropped word that has ``event_end`` set still ends its event. Every other hit is counted in ``HITS_ACCEPTED``.
+
+The slice stores for each hit its charge and ``drift[11:4]``. ``drift[3:0]`` is not used.
+
+Trigger word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - bin word (bit 31 = 0)
+     - end word (bit 31 = 1)
+   * - 31
+     - 0
+     - 1
+   * - 30:25
+     - event number
+     - event number
+   * - 24:23
+     - class
+     - 0
+   * - 22:16
+     - phi
+     - 0
+   * - 15:0
+     - bin value
+     - number of bin words sent for the event (bits 9:0), upper bits 0
+
+Events leave in event order. Each event sends its bin words in ascending order of ``{class, phi}``, and then exactly one end word. An event with no bin over threshold sends its end word alone.
+
+Links
+-----
+
+A link word is sent in one cycle with ``*_out_valid`` high. There is no ready: a receiver takes every word. The flags are independent and may stand together in one word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - ``hit``: bits 31:0 carry an edge hit
+   * - 62
+     - parity of the event that the edge hit belongs to
+   * - 61
+     - ``end``: every edge hit of the sender's event of the parity in bit 60 has been sent
+   * - 60
+     - end parity
+   * - 59
+     - ``release``: the sender has finished with its halo buffer of the parity in bit 58, and returns the credit for it
+   * - 58
+     - release parity
+   * - 57:32
+     - 0
+   * - 31:0
+     - the hit word with ``event_end`` and ``marker_only`` cleared
+
+A slice sends hits on wires 0 to 3 west and hits on wires 28 to 31 east, in the cycle order in which it writes them into its hit map. An accepted hit is sent only once. Where one word carries a hit and an end flag, the hit belongs before the end. A slice sends ``end`` for an event on both links once the event's ``event_end`` word has been processed, and ``release`` on both links once its builder has handed the event's last hit to a lane.
+
+The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. Link words that arrive while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together.
+
+Scoring
+-------
+
+Features
+~~~~~~~~
+
+The builder takes the hits of a ready event in order of layer and then wire, both ascending. For a hit on layer L and wire w it reads neighbor-map row ``{L, w[4:2]}``, whose 128 bits hold 16 descriptors (descriptor i in bits 8i+7 to 8i), and ring-table row ``192 + L``. Descriptor i gives feature i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - descriptor bits
+     - field
+   * - 1:0
+     - layer offset: 00 is 0, 01 is +1, 11 is -1, 10 gives a feature of 0
+   * - 5:2
+     - wire offset, signed, -4 to +4; other values give a feature of 0
+   * - 6
+     - 0 selects the charge, 1 selects ``drift[11:4]``
+   * - 7
+     - ignored
+
+The feature is the selected field of the hit of the same event on layer ``L + layer offset`` and wire ``w + wire offset``. Wires -4 to -1 and 32 to 35 come from the halo buffer. The feature is 0 where that layer lies outside 0 to 23 or no hit of the event stands on that wire.
+
+Trees
+~~~~~
+
+The 64 trees are evaluated in order for every hit. A tree word has 768 bits. Node n (0 to 30) sits in bits 12n+11 to 12n, as ``{threshold[7:0], feature[3:0]}``. Leaf j (0 to 31) is a signed 12-bit score in bits 372+12j+11 to 372+12j. Bits 767 to 756 are not used. Starting at node 0, a node whose selected feature is greater than its threshold (both unsigned) passes to node 2n+2, otherwise to node 2n+1. After five nodes the hit reaches node 31+j and takes leaf j. The hit's score is the 18-bit signed sum of its 64 leaf scores.
+
+Votes and bins
+~~~~~~~~~~~~~~
+
+A hit whose score is greater than ``HIT_THRESHOLD`` (signed) votes ``v = min(score - HIT_THRESHOLD, 65535)`` into four bins, one per class c, at ``phi = (w + offset[c]) mod 128``. ``offset[c]`` is bits 8c+6 to 8c of the hit's ring-table row. Each event has 512 bins (4 classes by 128 phi), all 0 at its start. A vote sets the bin to ``min(bin + v, 65535)``, so the order of votes never changes a result. A bin is sent when its value is greater than ``BIN_THRESHOLD``.
+
+Throughput
+~~~~~~~~~~
+
+``LANES`` hits are scored together in a pass of 64 cycles, so the sustained rate is ``LANES`` hits per 64 cycles (93.75 M hits/s at 6 lanes and 1.0 GHz). Intake takes up to one hit per cycle into an 8-entry FIFO.
+
+Registers
+---------
+
+Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and writes to them are ignored. An address that is not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 12 44
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``RUN``: scoring runs while 1
+   * - 0x0001
+     - ``STATUS``
+     - see text
+     - 0
+     - bit 0 ``ACCESS_ERROR`` (write 1 to clear), bit 1 ``ENGINE_IDLE`` (read only)
+   * - 0x0002
+     - ``HIT_THRESHOLD``
+     - RW
+     - 0
+     - bits 17:0, signed score threshold
+   * - 0x0003
+     - ``BIN_THRESHOLD``
+     - RW
+     - 0
+     - bits 15:0, bin threshold
+   * - 0x0004
+     - ``HITS_ACCEPTED``
+     - RO
+     - 0
+     - hits written into the hit map, wraps
+   * - 0x0005
+     - ``HITS_DROPPED``
+     - RO
+     - 0
+     - hits dropped on layers 24 to 31 or as a second hit on a wire, wraps
+   * - 0x0006
+     - ``HITS_SCORED``
+     - RO
+     - 0
+     - hits whose 64 trees are summed, wraps
+   * - 0x0007
+     - ``EVENTS_DONE``
+     - RO
+     - 0
+     - end words transferred on ``trig_*``, wraps
+   * - 0x0008
+     - ``CONFIG``
+     - RO
+     - ``LANES``
+     - bits 3:0, number of lanes
+   * - 0x1000 + 32t + k
+     - tree memory
+     - RW
+     -
+     - tree t (0 to 63), word k (0 to 23) holds tree-word bits 32k+31 to 32k
+   * - 0x2000 + 4r + k
+     - neighbor map
+     - RW
+     -
+     - row r (0 to 255), word k (0 to 3) holds row bits 32k+31 to 32k
+
+Words 24 to 31 of a tree are not mapped. Rows 0 to 191 hold the descriptors of layers 0 to 23, and row 192 + L holds the ring offsets of layer L. Rows 216 to 255 are free.
+
+The memories have no write mask. A tree word is stored as three rows of 256 bits (words 0 to 7, 8 to 15 and 16 to 23) and a map row as 128 bits. A write goes into a staging register, and the write of the last word of a row (k = 7, 15 or 23 for trees, k = 3 for the map) stores the whole staged row. Write every word of a row, the last one last. A read returns the stored row's word, not the staged one.
+
+``ENGINE_IDLE`` is 1 while no pass is running and the builder is not gathering a hit. The builder starts a hit only while ``RUN`` is 1. After ``RUN`` is cleared, the running pass ends and the engine then stops. Hit intake and trigger output go on while ``RUN`` is 0, so hits wait in the hit map and the FIFO.
+
+An access to the tree memory or the neighbor map while ``RUN`` is 1 or ``ENGINE_IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is four-phase on ``clk_reg``. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and it holds them while ``reg_req`` is high. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_rdata`` is 0 after a write.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs, active low, and each is taken through a two-flop synchronizer, so a reset acts two edges after it is asserted and ends two edges after it is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset alone
+     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The register side holds ``reg_ack`` low while the core is in reset. A request that is pending across the core reset is performed exactly once after it, on the registers as reset.
+   * - register reset alone
+     - The register side returns to idle and ``reg_ack`` is 0. The core and its registers keep running. If the core is performing an access, the register side waits until the core has finished it before it takes a new request, so that access is performed once and its acknowledge is not seen.
+   * - both
+     - Both of the above.
+
+No stream transfer is accepted while the logic behind it is in reset. In the first cycle after a core reset ends, ``hit_ready`` is 1 and a hit is taken. In the first ``clk_reg`` cycle after the register reset ends, a request is taken, unless an access from before the reset is still being finished.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - builder reads and intake writes on one hit-map bank
+     - The builder reads first. The intake waits, and the FIFO and ``hit_ready`` absorb the wait.
+   * - two hits of one event in one hit-map word
+     - The second is written by read-modify-write, and both are kept.
+   * - second hit on the same wire in one event
+     - Dropped and counted. The first stays.
+   * - hit of the next event of the same parity while the builder still reads that parity
+     - The intake waits until the builder has released the buffer and both credits are back.
+   * - tree or map write while ``RUN`` is 1 or the engine is busy
+     - Not performed, ``ACCESS_ERROR`` set, acknowledged.
+   * - votes of event E and readout of E-2 on one bin memory
+     - The votes wait until the readout of E-2 has ended. The votes of E+1 go to the other bin memory and do not wait.
+   * - ``RUN`` cleared during a pass
+     - The pass ends normally and its votes are made.
+   * - register access across a reset
+     - As in Resets above: performed once, and never acknowledged while either side is in reset.
