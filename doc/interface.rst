@@ -103,7 +103,7 @@ Ports
    * - ``scan_mode``
      - in
      -
-     - test mode: resets come straight from their pins
+     - test-mode strap, 1 in shift mode. The block reads it nowhere, because every reset is synchronous and its synchronizer flops lie on the chains
    * - ``scan_in[16:0]``
      - in
      -
@@ -338,7 +338,7 @@ Resets
    * - event
      - outcome
    * - core reset alone
-     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The register side holds ``reg_ack`` low while the core is in reset. A request that is pending across the core reset is performed exactly once after it, on the registers as reset.
+     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state is synchronized into ``clk_reg``, and from the second ``clk_reg`` edge after the core reset takes effect until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset.
    * - register reset alone
      - The register side returns to idle and ``reg_ack`` is 0. The core and its registers keep running. If the core is performing an access, the register side waits until the core has finished it before it takes a new request, so that access is performed once and its acknowledge is not seen.
    * - both

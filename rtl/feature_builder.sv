@@ -36,7 +36,6 @@ module feature_builder
   output logic dispatch_hit,
   output logic dispatch_last,
   output logic [5:0] dispatch_event,
-  output logic [4:0] dispatch_wire,
   output logic [127:0] dispatch_features,
   output logic [27:0] dispatch_phi
 );
@@ -459,7 +458,6 @@ module feature_builder
       dispatch_hit <= gather_hit;
       dispatch_last <= gather_last;
       dispatch_event <= gather_event;
-      dispatch_wire <= gather_wire;
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
         dispatch_phi[7 * class_index +: 7] <= {2'd0, gather_wire} + ring_offset[class_index];
       end
