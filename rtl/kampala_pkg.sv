@@ -1,6 +1,6 @@
 package kampala_pkg;
 
-  parameter int LANES = 6;
+  parameter int LANES = 4;
 
   parameter int LAYERS = 24;
   parameter int WIRES = 32;
