@@ -1,0 +1,33 @@
+SYNTHESIS := gatesyn
+PLACE_AND_ROUTE := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# synthesis
+run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+count_cells = $(SYNTHESIS) counts $(foreach library,$(LIBERTY_SLOW),--lib $(library)) --top $(DESIGN) -o $(2) $(1) > $(LOGS)/cell_count.log 2>&1
+
+# place and route, one flow/NAME.tcl per stage
+run_layout = $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
+    || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+write_netlist = ODB=$(1) NETLIST=$(2) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) tools/write_netlist.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
+
+# simulation, one bench run per test
+simulate = $(SIMULATOR) sim $(SIM_FILES) --top $(BENCH_TOP) +test=$(1) --seed 1 > $(LOGS)/sim_$(1).log 2>&1
+
+# equivalence against the RTL, with the scan outputs left out of both sides;
+# the checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with its inputs in in/
+define prove_equal
+rm -rf $(EQUIV)/$(2)
+mkdir -p $(EQUIV)/$(2)/in
+$(SYNTHESIS) ref --top $(DESIGN) $(foreach library,$(LIBERTY_SLOW),--lib $(library)) --remove-port scan_out \
+    -o $(EQUIV)/$(2)/in/ref.v $(RTL_FILES) > $(EQUIV)/$(2)/ref.log 2>&1
+$(PYTHON) tools/equiv_job.py --netlist $(1) --stages $(RESULTS)/synth_stages --folder $(EQUIV)/$(2) \
+    --top $(DESIGN) --clocks "$(CLOCKS)" --threads $(THREADS)
+cd "$$(realpath $(EQUIV)/$(2))" && $(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+    || { tail -20 check.log; exit 1; }
+tail -3 $(EQUIV)/$(2)/check.log
+endef
