@@ -1,0 +1,253 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_design 1_synth.v
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan swap
+# The scan flop has two more pins than the plain one, so the master can't be
+# swapped in place: a new instance takes over the nets and then the name.
+# Every SI is tied low on one net until stitching. Any buffers that repair
+# puts behind that tie are left driving nothing then, and go.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_TIELOW" && [string match *_L [$master getName]]} {
+      set tie_master $master
+    }
+  }
+}
+set scan_tie [odb::dbNet_create $block scan_in_tie]
+[[odb::dbInst_create $block $tie_master scan_in_tie] findITerm L] connect $scan_tie
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive flavor]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFH$drive$flavor]
+  if {$scan_master eq "NULL"} {
+    error "no scan twin for $master_name"
+  }
+  set name [$inst getName]
+  set scan_inst [odb::dbInst_create $block $scan_master "$name.scan"]
+  foreach pin {CLK D QN} {
+    [$scan_inst findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  [$scan_inst findITerm SI] connect $scan_tie
+  odb::dbInst_destroy $inst
+  $scan_inst rename $name
+  incr swapped
+}
+set left_over 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFF* $master_name] || [string match DHL* $master_name] || [string match DLL* $master_name]} {
+    incr left_over
+  }
+}
+if {$left_over > 0} {
+  error "$left_over sequential cells have no scan twin"
+}
+puts "scan swap: $swapped flops"
+
+# core size
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set site [[$inst getMaster] getSite]
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+# Height steps of 2.16 um put the core edges on both the row grid (0.27) and
+# the M4 track grid (0.048), so macros flush with an edge have their pins on
+# tracks.
+set height_step 2.16
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {$height_step * round(sqrt($core_target / $core_aspect) / $height_step)}]
+set core_width [expr {2 * $site_width * round($core_target / $core_height / $site_width / 2)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(KIT)/make_tracks.tcl
+
+puts [format "core %.3f x %.3f um, cells %.1f um2 after scan swap, macros %.1f um2, utilization %.2f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# macros
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc place_fixed {name x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu) / double($dbu)}]
+  set y [expr {round($y * $dbu / 48) * 48.0 / $dbu}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  puts [format "macro %-50s %8.3f %8.3f %s" $name $x $y $orientation]
+}
+
+set tree_macros [macros_of fakeram7_64x256]
+set ring_macros [macros_of fakeram7_256x32]
+set bank_macros [macros_of fakeram7_128x64]
+set map_macros [macros_of fakeram_256x128]
+if {[llength $tree_macros] != 3 || [llength $ring_macros] != 2 || [llength $bank_macros] != 3 || [llength $map_macros] != 1} {
+  error "expected 3 tree, 2 ring, 3 hit-map and 1 neighbor-map macros"
+}
+lassign [macro_size fakeram7_64x256] tree_width tree_height
+lassign [macro_size fakeram7_256x32] ring_width ring_height
+lassign [macro_size fakeram7_128x64] bank_width bank_height
+lassign [macro_size fakeram_256x128] map_width map_height
+
+# Every macro has its pins on the west edge in R0, so MY turns them east.
+# Ring memories sit in the north-east corner and face each other across the
+# ring channel, whose mouth opens south to the ring logic.
+set ring_east_x [expr {$core_ux - $ring_width}]
+set ring_west_x [expr {$ring_east_x - $ring_channel - $ring_width}]
+place_fixed [lindex $ring_macros 0] $ring_west_x [expr {$core_uy - $ring_height}] MY
+place_fixed [lindex $ring_macros 1] $ring_east_x [expr {$core_uy - $ring_height}] R0
+
+# Tree memories run west from the ring memories along the north edge, each
+# with its pin channel on its west side. The back of the last one meets the
+# back of the west ring memory with only the two halos between them.
+set x [expr {$ring_west_x - 2 * $macro_halo_x}]
+foreach name [lreverse $tree_macros] {
+  set x [expr {$x - $tree_width}]
+  place_fixed $name $x [expr {$core_uy - $tree_height}] R0
+  set x [expr {$x - $tree_channel}]
+}
+set register_zone_x $x
+
+# neighbor map at the south-west corner, pins east toward the builder
+place_fixed [lindex $map_macros 0] $core_lx $core_ly MY
+
+# Hit-map banks sit on the south edge, centred. The first two face each other
+# across one channel and the third faces its own. The intake and the hit
+# pins sit at these channels.
+set bank_group [expr {3 * $bank_width + 2 * $bank_channel}]
+set x [expr {($core_lx + $core_ux - $bank_group) / 2}]
+foreach name $bank_macros orientation {MY R0 R0} {
+  place_fixed $name $x $core_ly $orientation
+  set x [expr {$x + $bank_width + $bank_channel}]
+}
+set bank_channels_lx [expr {($core_lx + $core_ux - $bank_group) / 2 + $bank_width}]
+set bank_channels_ux [expr {$bank_channels_lx + 2 * $bank_channel + $bank_width}]
+
+# tree word slices
+# The flops that a tree memory's read data feeds are its slice of the tree
+# word register. They are held in that memory's pin channel, from where the
+# word is broadcast south to the lanes.
+foreach name $tree_macros {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set channel_width [expr {round(($tree_channel - 2 * $macro_halo_x) * $dbu)}]
+  if {[$macro getOrient] eq "R0"} {
+    set channel_ux [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+    set channel_lx [expr {$channel_ux - $channel_width}]
+  } else {
+    set channel_lx [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+    set channel_ux [expr {$channel_lx + $channel_width}]
+  }
+  set region [odb::dbRegion_create $block "channel_$name"]
+  odb::dbBox_create $region $channel_lx [$box yMin] $channel_ux [$box yMax]
+  $region setRegionType INCLUSIVE
+  set slice 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![string match rd_out* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {[string match SDFH* [[$flop getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+        $region addInst $flop
+        incr slice
+      }
+    }
+  }
+  puts "tree word slice of $name: $slice flops in its channel"
+}
+
+# rows and taps
+set tap_master ""
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {$tap_master eq "" && [$master getType] eq "CORE_WELLTAP" && [string match *_L [$master getName]]
+        && [llength [$master getMTerms]] <= 2} {
+      set tap_master [$master getName]
+    }
+  }
+}
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# pins
+# Scan pins go in pairs along the south edge, one pair under each
+# sixteenth of the core, so that the chains stitched later by location
+# start and end near their own pins. The register chain takes the west end.
+set pin_step [expr {$core_width / $scan_chains_core}]
+set half_pair 0.96
+for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
+  set x [expr {$core_lx + ($chain + 0.5) * $pin_step}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
+    -location [list [expr {$x - $half_pair}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
+    -location [list [expr {$x + $half_pair}] 0] -force_to_die_boundary
+}
+set x [expr {$core_lx + 0.25 * $pin_step}]
+place_pin -pin_name "scan_in\[$scan_chains_core\]" -layer $pin_layer_vertical \
+  -location [list [expr {$x - $half_pair}] 0] -force_to_die_boundary
+place_pin -pin_name "scan_out\[$scan_chains_core\]" -layer $pin_layer_vertical \
+  -location [list [expr {$x + $half_pair}] 0] -force_to_die_boundary
+
+set hit_region [format "bottom:%.2f-%.2f" $bank_channels_lx $bank_channels_ux]
+set_io_pin_constraint -pin_names [get_ports {hit_* clk_core rst_core_n scan_en scan_mode}] -region $hit_region
+set_io_pin_constraint -pin_names [get_ports {trig_*}] \
+  -region [format "top:%.2f-%.2f" $ring_west_x $core_ux]
+set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] \
+  -region [format "top:%.2f-%.2f" $core_lx $register_zone_x]
+set_io_pin_constraint -pin_names [get_ports {west_*}] \
+  -region [format "left:%.2f-%.2f" [expr {$core_ly + $map_height + $macro_halo_y}] $core_uy]
+set_io_pin_constraint -pin_names [get_ports {east_*}] \
+  -region [format "right:%.2f-%.2f" $core_ly [expr {$core_uy - $ring_height - $macro_halo_y}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+write_stage 2_floorplan

@@ -1,0 +1,532 @@
+#!/usr/bin/env python3
+"""Holds the placed block and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.05
+GRID_TRACK_SHARE = 0.20
+TOP_LAYER = 7
+CORE_CHAINS = 16
+REGISTER_CHAINS = 1
+
+PIN_EDGES = [
+    (r"west_", "left"),
+    (r"east_", "right"),
+    (r"hit_|clk_core$|rst_core_n$|scan_", "bottom"),
+    (r"trig_|reg_|clk_reg$|rst_reg_n$", "top"),
+]
+
+TREE, RING, BANK, MAP = "fakeram7_64x256", "fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128"
+
+# min width, wide spacing and track pitch of the strap layers, in um
+STRAP_LAYERS = {"M5": (0.024, 0.072, 0.048), "M6": (0.032, 0.072, 0.064), "M7": (0.032, 0.072, 0.064)}
+VERTICAL = {"M5", "M7"}
+
+
+class Results:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed += 1
+
+    def figure(self, text):
+        print(f"     {text}")
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            value = match.group(2)
+            try:
+                settings[match.group(1)] = float(value)
+            except ValueError:
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(folder):
+    sizes = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        master = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = [words[1], None, None]
+            elif master and words[0] == "CLASS" and master[2] is None:
+                master[2] = " ".join(words[1:]).rstrip(" ;")
+            elif master and words[0] == "SIZE":
+                master[1] = (float(words[1]), float(words[3]))
+            elif master and words[0] == "END" and len(words) > 1 and words[1] == master[0]:
+                sizes[master[0]] = (master[1], master[2])
+                master = None
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in re.split(r"^\s*- ", match.group(1), flags=re.M) if part.strip()]
+
+
+class Design:
+    def __init__(self, path, sizes):
+        self.path = path
+        text = Path(path).read_text()
+        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(v) / self.dbu for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+        self.die = tuple(die)
+
+        rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+            x, y, count, _, step, _ = (float(v) for v in match.groups())
+            rows.append((x / self.dbu, y / self.dbu, (x + count * step) / self.dbu))
+        self.row_height = 0.27
+        self.core = (min(r[0] for r in rows), min(r[1] for r in rows),
+                     max(r[2] for r in rows), max(r[1] for r in rows) + self.row_height)
+
+        self.components = {}
+        for body in statements(text, "COMPONENTS"):
+            words = body.split()
+            name, master = words[0], words[1]
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", body)
+            location = None
+            if place:
+                location = (float(place.group(2)) / self.dbu, float(place.group(3)) / self.dbu, place.group(4))
+            size, kind = sizes.get(master, (None, None))
+            if size is None:
+                raise SystemExit(f"check_floorplan: no LEF size for {master}")
+            width, height = size
+            if location and location[2] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            self.components[name] = {"master": master, "kind": kind, "location": location,
+                                     "width": width, "height": height}
+
+        self.pins = {}
+        for body in statements(text, "PINS"):
+            name = body.split()[0]
+            layer = re.search(r"\+ LAYER (\S+)", body)
+            place = re.search(r"\+ (PLACED|FIXED) \( (\S+) (\S+) \)", body)
+            direction = re.search(r"\+ DIRECTION (\S+)", body)
+            self.pins[name] = {
+                "special": "+ SPECIAL" in body,
+                "direction": direction.group(1) if direction else None,
+                "layers": set(re.findall(r"\+ LAYER (\S+)", body)),
+                "location": (float(place.group(2)) / self.dbu, float(place.group(3)) / self.dbu) if place else None,
+                "layer": layer.group(1) if layer else None,
+            }
+
+        self.nets = {}
+        self.net_of = {}
+        for body in statements(text, "NETS"):
+            name = body.split()[0]
+            terms = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
+            self.nets[name] = terms
+            for inst, pin in terms:
+                self.net_of[(inst, pin)] = name
+
+        self.special_layers = set()
+        for body in statements(text, "SPECIALNETS"):
+            self.special_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", body))
+        self.via_layers = set()
+        for body in statements(text, "VIAS"):
+            for group in re.findall(r"\+ LAYERS (\S+) (\S+) (\S+)", body):
+                self.via_layers.update(group)
+            self.via_layers.update(re.findall(r"\+ RECT (\S+) \(", body))
+
+    def box(self, name):
+        component = self.components[name]
+        x, y, _ = component["location"]
+        return (x, y, x + component["width"], y + component["height"])
+
+    def macros(self, master=None):
+        found = [name for name, c in self.components.items()
+                 if c["kind"] and c["kind"].startswith("BLOCK") and (master is None or c["master"] == master)]
+        return sorted(found, key=natural_key)
+
+
+def natural_key(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def layer_number(name):
+    match = re.fullmatch(r"[MV](\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def latest(results, stages):
+    for stage in stages:
+        path = os.path.join(results, stage + ".def")
+        if os.path.exists(path):
+            return path
+    return None
+
+
+def check_utilization(design, settings, results):
+    cells = macros = 0.0
+    scan = plain = 0
+    for component in design.components.values():
+        area = component["width"] * component["height"]
+        if component["kind"].startswith("BLOCK"):
+            macros += area
+        elif "WELLTAP" not in component["kind"] and "ENDCAP" not in component["kind"]:
+            cells += area
+        if component["master"].startswith("SDFH"):
+            scan += 1
+        elif re.match(r"(DFF|DHL|DLL)", component["master"]):
+            plain += 1
+    lx, ly, ux, uy = design.core
+    width, height = ux - lx, uy - ly
+    utilization = (cells + macros) / (width * height)
+    results.figure(f"core {width:.3f} x {height:.3f} um, die {design.die[2]:.3f} x {design.die[3]:.3f} um")
+    results.figure(f"cells {cells:.1f} um2 after the scan swap, macros {macros:.1f} um2, {scan} scan flops")
+    results.report("scan swap", plain == 0 and scan > 0, f"{scan} scan flops, {plain} flops without scan")
+    results.report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+                   and settings.get("core_utilization") == UTILIZATION,
+                   f"{100 * utilization:.2f}% of the core after the scan swap, target {100 * UTILIZATION:.0f}%, "
+                   f"setting {settings.get('core_utilization')}")
+    aspect = width / height
+    results.report("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and settings.get("core_aspect") == ASPECT,
+                   f"width over height {aspect:.3f}, target {ASPECT}")
+
+
+def check_macros(design, settings, results):
+    lx, ly, ux, uy = design.core
+    names = design.macros()
+    counts = {master: len(design.macros(master)) for master in (TREE, RING, BANK, MAP)}
+    results.report("macro count", counts == {TREE: 3, RING: 2, BANK: 3, MAP: 1} and len(names) == 9,
+                   ", ".join(f"{count} {master}" for master, count in counts.items()))
+    for name in names:
+        box = design.box(name)
+        component = design.components[name]
+        results.figure(f"macro {name} {component['master']} at ({box[0]:.3f}, {box[1]:.3f}) "
+                       f"{component['location'][2]}")
+
+    turned = [name for name in names if design.components[name]["location"][2] not in ("N", "FN")]
+    results.report("macro orientation", not turned,
+                   "every macro is R0 or MY" if not turned else "turned by 90 or flipped: " + " ".join(turned))
+
+    overlaps = []
+    for index, first in enumerate(names):
+        a = design.box(first)
+        if a[0] < lx - 1e-3 or a[1] < ly - 1e-3 or a[2] > ux + 1e-3 or a[3] > uy + 1e-3:
+            overlaps.append(f"{first} outside the core")
+        for second in names[index + 1:]:
+            b = design.box(second)
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                overlaps.append(f"{first} overlaps {second}")
+    results.report("macro overlap", not overlaps, "none" if not overlaps else "; ".join(overlaps))
+
+    def pins_face(name):
+        return "west" if design.components[name]["location"][2] == "N" else "east"
+
+    problems = []
+    edge = 0.05
+    for name in design.macros(TREE):
+        box = design.box(name)
+        if abs(box[3] - uy) > edge:
+            problems.append(f"{name} not on the north edge")
+        channel = settings["tree_channel"]
+        if pins_face(name) == "west":
+            free = (box[0] - channel, box[1], box[0], box[3])
+        else:
+            free = (box[2], box[1], box[2] + channel, box[3])
+        for other in names:
+            b = design.box(other)
+            if other != name and b[0] < free[2] and free[0] < b[2] and b[1] < free[3] and free[1] < b[3]:
+                problems.append(f"{other} stands in the pin channel of {name}")
+    rings = design.macros(RING)
+    for name in rings:
+        box = design.box(name)
+        if abs(box[3] - uy) > edge or box[0] < (lx + ux) / 2:
+            problems.append(f"{name} not in the north-east")
+    if len(rings) == 2:
+        west, east = sorted(rings, key=lambda n: design.box(n)[0])
+        if pins_face(west) != "east" or pins_face(east) != "west":
+            problems.append("ring memories do not face their channel")
+    for name in design.macros(BANK):
+        if abs(design.box(name)[1] - ly) > edge:
+            problems.append(f"{name} not on the south edge")
+    for name in design.macros(MAP):
+        box = design.box(name)
+        if abs(box[0] - lx) > edge or abs(box[1] - ly) > edge:
+            problems.append(f"{name} not flush in the south-west corner")
+        if pins_face(name) != "east":
+            problems.append(f"{name} pins do not face east")
+    results.report("macro placement", not problems, "as planned" if not problems else "; ".join(problems))
+
+
+def check_keepouts(design, settings, results):
+    halo_x, halo_y = settings["macro_halo_x"], settings["macro_halo_y"]
+    zones = []
+    for name in design.macros():
+        x0, y0, x1, y1 = design.box(name)
+        zones.append((name, x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
+    intruders = []
+    unplaced = 0
+    tolerance = 1e-3
+    for name, component in design.components.items():
+        if component["kind"].startswith("BLOCK"):
+            continue
+        if component["location"] is None:
+            unplaced += 1
+            continue
+        x0, y0, x1, y1 = design.box(name)
+        for macro, zx0, zy0, zx1, zy1 in zones:
+            if x0 < zx1 - tolerance and zx0 + tolerance < x1 and y0 < zy1 - tolerance and zy0 + tolerance < y1:
+                intruders.append(f"{name} in the keep-out of {macro}")
+    detail = f"no cell within {halo_x} um (x) or {halo_y} um (y) of a macro"
+    if intruders:
+        detail = f"{len(intruders)} cells inside: " + "; ".join(intruders[:5])
+    results.report("keep-outs", not intruders and unplaced == 0,
+                   detail + (f", {unplaced} cells unplaced" if unplaced else ""))
+
+
+def pin_edge(design, location):
+    x, y = location
+    _, _, width, height = design.die
+    distances = {"left": x, "right": width - x, "bottom": y, "top": height - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(design, results):
+    wrong = []
+    sides = defaultdict(int)
+    map_top = max((design.box(name)[3] for name in design.macros(MAP)), default=0.0)
+    for name, pin in design.pins.items():
+        if pin["special"]:
+            continue
+        port = name.replace("\\", "")
+        if pin["location"] is None:
+            wrong.append(f"{port} unplaced")
+            continue
+        expected = None
+        for pattern, edge in PIN_EDGES:
+            if re.match(pattern, port):
+                expected = edge
+                break
+        edge = pin_edge(design, pin["location"])
+        sides[edge] += 1
+        if expected is None:
+            wrong.append(f"{port} has no planned edge")
+        elif edge != expected:
+            wrong.append(f"{port} on the {edge} edge, planned {expected}")
+        elif expected == "left" and pin["location"][1] < map_top:
+            wrong.append(f"{port} beside the neighbor map")
+    results.figure("pins by edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(sides.items())))
+    results.report("pin sides", not wrong, "every port on its planned edge" if not wrong else "; ".join(wrong[:8]))
+
+
+def check_layers(design, settings, results):
+    problems = []
+    for key in ("signal_layers", "clock_layers"):
+        low, high = (layer_number(part) for part in str(settings.get(key, "")).split("-"))
+        if low is None or high is None or low < 1 or high > TOP_LAYER:
+            problems.append(f"{key} {settings.get(key)}")
+    used = set(design.special_layers) | design.via_layers
+    for pin in design.pins.values():
+        used |= pin["layers"]
+    above = sorted(layer for layer in used if layer_number(layer) is not None and
+                   (layer.startswith("M") and layer_number(layer) > TOP_LAYER or
+                    layer.startswith("V") and layer_number(layer) >= TOP_LAYER))
+    if above:
+        problems.append("shapes on " + " ".join(above))
+    results.report("routing layers", not problems,
+                   f"signal {settings.get('signal_layers')}, clock {settings.get('clock_layers')}, "
+                   f"pins and grid on M1 to M{TOP_LAYER}" if not problems else "; ".join(problems))
+
+
+def check_grid(design, settings, results):
+    lx, ly, ux, uy = design.core
+    used = total = 0.0
+    parts = []
+    for layer, (min_width, spacing, pitch) in STRAP_LAYERS.items():
+        number = layer[1]
+        width = settings[f"strap_m{number}_width"]
+        strap_pitch = settings[f"strap_m{number}_pitch"]
+        span = (ux - lx) if layer in VERTICAL else (uy - ly)
+        tracks = span / pitch
+        blocked = 2 * (width + 2 * spacing + min_width) / pitch * span / strap_pitch
+        parts.append(f"{layer} {100 * blocked / tracks:.1f}%")
+        used += blocked
+        total += tracks
+    share = used / total
+    results.report("grid tracks", share <= GRID_TRACK_SHARE,
+                   f"{100 * share:.1f}% of the M5 to M7 tracks ({', '.join(parts)}), limit {100 * GRID_TRACK_SHARE:.1f}%")
+
+
+def buffer_like(master):
+    return re.match(r"(BUF|HB\d|INV|CKINV)", master) is not None
+
+
+def inverting(master):
+    return re.match(r"(INV|CKINV)", master) is not None
+
+
+def check_chains(design, results):
+    flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
+    masters = {name: c["master"] for name, c in design.components.items()}
+
+    def driver(net):
+        for inst, pin in design.nets.get(net, []):
+            if inst == "PIN":
+                if design.pins.get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif pin in ("Y", "QN", "GCLK", "H", "L"):
+                return (inst, pin)
+        return None
+
+    def clock_of(inst):
+        net = design.net_of.get((inst, "CLK"))
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            name, pin = source
+            if name == "PIN":
+                return pin
+            master = masters[name]
+            if master.startswith("ICG"):
+                net = design.net_of.get((name, "CLK"))
+            elif buffer_like(master):
+                net = design.net_of.get((name, "A"))
+            else:
+                return None
+        return None
+
+    def reached(net):
+        found, stack, seen = [], [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design.nets.get(current, []):
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    found.append(("PIN", pin))
+                elif inst != "PIN" and pin == "SI":
+                    found.append((inst, pin))
+                elif inst != "PIN" and pin == "A" and buffer_like(masters[inst]):
+                    out = design.net_of.get((inst, "Y"))
+                    if out:
+                        stack.append(out)
+        return found
+
+    problems = []
+    lengths = {}
+    clocks_of_chain = {}
+    stitched = set()
+    count = CORE_CHAINS + REGISTER_CHAINS
+    for index in range(count):
+        port_in = f"scan_in[{index}]"
+        net = design.net_of.get(("PIN", port_in))
+        chain, clocks, last = [], set(), None
+        while net is not None:
+            targets = reached(net)
+            if len(targets) != 1:
+                problems.append(f"chain {index} forks or breaks after {last or port_in} ({len(targets)} loads)")
+                break
+            inst, pin = targets[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends on {pin}")
+                break
+            if inst not in flops or inst in stitched:
+                problems.append(f"chain {index} reaches {inst} twice or off a scan flop")
+                break
+            stitched.add(inst)
+            chain.append(inst)
+            clocks.add(clock_of(inst))
+            last = inst
+            net = design.net_of.get((inst, "QN"))
+        lengths[index] = len(chain)
+        clocks_of_chain[index] = clocks
+        if chain and "first_stage" in chain[-1]:
+            problems.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
+    for index, clocks in clocks_of_chain.items():
+        expected = "clk_core" if index < CORE_CHAINS else "clk_reg"
+        if clocks != {expected}:
+            problems.append(f"chain {index} has clocks {sorted(str(c) for c in clocks)}, planned {expected}")
+    core_lengths = [lengths[i] for i in range(CORE_CHAINS)]
+    if max(core_lengths) - min(core_lengths) > 2:
+        problems.append(f"core chains from {min(core_lengths)} to {max(core_lengths)} flops")
+    missing = flops - stitched
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+
+    enable_nets, stack = {}, [(design.net_of.get(("PIN", "scan_en")), True)]
+    while stack:
+        net, positive = stack.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets[net] = positive
+        for inst, pin in design.nets.get(net, []):
+            if inst != "PIN" and pin == "A" and buffer_like(masters[inst]):
+                stack.append((design.net_of.get((inst, "Y")), positive != inverting(masters[inst])))
+    off_enable = [flop for flop in flops if not enable_nets.get(design.net_of.get((flop, "SE")))]
+    if off_enable:
+        problems.append(f"{len(off_enable)} SE pins off scan_en, such as {off_enable[0]}")
+
+    results.figure("chain lengths: " + " ".join(str(lengths[i]) for i in range(count)))
+    results.report("scan chains", not problems,
+                   f"{CORE_CHAINS} on clk_core and {REGISTER_CHAINS} on clk_reg, {len(stitched)} flops, "
+                   f"SE on scan_en" if not problems else "; ".join(problems[:6]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--results", default="build/kampala_bdt")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/lef"))
+    args = parser.parse_args()
+
+    results = Results()
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef_dir)
+
+    floorplan = os.path.join(args.results, "2_floorplan.def")
+    placed = latest(args.results, ["6_detail", "5_scan", "4_place"])
+    stitched = latest(args.results, ["6_detail", "5_scan"])
+    for label, path in (("floorplan", floorplan if os.path.exists(floorplan) else None),
+                        ("placed design", placed), ("stitched design", stitched)):
+        if path is None:
+            results.report(label, False, f"no DEF in {args.results}")
+
+    if os.path.exists(floorplan):
+        check_utilization(Design(floorplan, sizes), settings, results)
+    if placed:
+        print(f"     placed design {placed}")
+        design = Design(placed, sizes)
+        check_macros(design, settings, results)
+        check_keepouts(design, settings, results)
+        check_pins(design, results)
+        check_layers(design, settings, results)
+        check_grid(design, settings, results)
+        if stitched == placed:
+            check_chains(design, results)
+        elif stitched:
+            check_chains(Design(stitched, sizes), results)
+
+    print("floorplan check " + ("failed" if results.failed else "passed"))
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
