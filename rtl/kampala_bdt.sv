@@ -177,6 +177,7 @@ module kampala_bdt
   register_port u_register_port (
     .clk_reg          (clk_reg),
     .reg_reset        (reg_reset),
+    .reg_reset_next   (reg_reset_next),
     .clk_core         (clk_core),
     .core_reset       (core_reset),
     .reg_req          (reg_req),

@@ -3,6 +3,7 @@ module register_port
 (
   input  logic clk_reg,
   input  logic reg_reset,
+  input  logic reg_reset_next,
   input  logic clk_core,
   input  logic core_reset,
 
@@ -80,7 +81,9 @@ module register_port
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else if (request_level) begin
-      if (confirm) begin
+      // reg_reset_next keeps reg_ack low on the edge where the register
+      // reset takes effect, so it is 0 in every cycle of that reset
+      if (confirm & ~reg_reset_next) begin
         request_level <= 1'b0;
         port_done <= 1'b1;
         reg_ack <= 1'b1;
@@ -88,7 +91,7 @@ module register_port
       end
     end else if (port_done) begin
       port_done <= request_pin;
-      reg_ack <= reg_ack & request_pin & ~core_reset_seen;
+      reg_ack <= reg_ack & request_pin & ~core_reset_seen & ~reg_reset_next;
     end else if (request_pin & ~ack_seen & ~core_reset_seen) begin
       // a new request waits for the acknowledge of an earlier one to fall
       request_level <= 1'b1;
