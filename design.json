@@ -64,8 +64,13 @@
       "+test=backpressure",
       "+test=burst",
       "+test=edges",
-      "+test=neighbors"
-    ]
+      "+test=neighbors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 60
   },
   "spec": "doc/interface.rst",
   "model": "tb/kampala_model.sv",

@@ -1,0 +1,1410 @@
+module kampala_bdt_tb;
+
+  import kampala_pkg::*;
+  import kampala_model::*;
+  import kampala_bench_pkg::*;
+
+  logic clk_core;
+  logic rst_core_n;
+  logic clk_reg;
+  logic rst_reg_n;
+  logic hit_valid;
+  logic [31:0] hit_data;
+  logic hit_ready;
+  logic trig_valid;
+  logic [31:0] trig_data;
+  logic trig_ready;
+  logic west_in_valid;
+  logic [63:0] west_in_data;
+  logic east_in_valid;
+  logic [63:0] east_in_data;
+  logic west_out_valid;
+  logic [63:0] west_out_data;
+  logic east_out_valid;
+  logic [63:0] east_out_data;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  kampala_bdt dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (rst_reg_n),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .hit_ready      (hit_ready),
+    .trig_valid     (trig_valid),
+    .trig_data      (trig_data),
+    .trig_ready     (trig_ready),
+    .west_in_valid  (west_in_valid),
+    .west_in_data   (west_in_data),
+    .east_in_valid  (east_in_valid),
+    .east_in_data   (east_in_data),
+    .west_out_valid (west_out_valid),
+    .west_out_data  (west_out_data),
+    .east_out_valid (east_out_valid),
+    .east_out_data  (east_out_data),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle_limit = 1_000_000;
+  int lanes;
+
+  slice_model model;
+  noise_source noise;
+  neighbor_agent west;
+  neighbor_agent east;
+  scoreboard board;
+
+  // stimulus controls
+  bit [31:0] hit_queue [$];
+  bit offered;
+  bit [31:0] offered_word;
+  int hit_gap_percent;
+  int trig_ready_percent = 100;
+  longint trig_hold_until;
+  int neighbor_edge_low = 0;
+  int neighbor_edge_high = 4;
+  int neighbor_total_low = 0;
+  int neighbor_total_high = 40;
+  bit checking;
+
+  // both resets, as the block's own two-flop synchronizers see them
+  bit core_sync_first;
+  bit core_in_reset;
+  bit core_was_in_reset;
+  longint core_reset_start_cycle;
+  bit reg_sync_first;
+  bit reg_in_reset;
+  bit reg_was_in_reset;
+  bit core_seen_first;
+  bit core_seen;
+  bit core_seen_last;
+
+  // register port history
+  logic reg_ack_last;
+  logic reg_req_last;
+  logic reg_req_before;
+  logic [31:0] reg_rdata_last;
+  longint reg_ack_cycle;
+
+  bit trig_valid_last;
+  bit trig_ready_last;
+  bit [31:0] trig_data_last;
+
+  // core clock: checks, monitors and drivers
+  always @(posedge clk_core) begin
+    bit holding;
+    bit [64:0] link_word;
+    int closed_before;
+    bit links_active;
+    bit gap;
+    bit ready;
+    bit [63:0] idle_data;
+    cycle++;
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles; %s", cycle_limit, board.progress()));
+      finish_run();
+    end
+
+    if (checking) begin
+      if (core_in_reset && (hit_ready !== 1'b0 || trig_valid !== 1'b0 || west_out_valid !== 1'b0
+                            || east_out_valid !== 1'b0)) begin
+        fail($sformatf("in core reset: hit_ready %b trig_valid %b west_out_valid %b east_out_valid %b",
+                       hit_ready, trig_valid, west_out_valid, east_out_valid));
+      end
+      if (!core_in_reset && $isunknown({hit_ready, trig_valid, west_out_valid, east_out_valid})) begin
+        fail($sformatf("unknown valid or ready: hit_ready %b trig_valid %b west_out_valid %b east_out_valid %b",
+                       hit_ready, trig_valid, west_out_valid, east_out_valid));
+      end
+      if (!core_in_reset && core_was_in_reset && hit_ready !== 1'b1) begin
+        fail("hit_ready is not 1 in the first cycle after the core reset");
+      end
+      if (!core_in_reset && !core_was_in_reset && trig_valid_last && !trig_ready_last
+          && (trig_valid !== 1'b1 || trig_data !== trig_data_last)) begin
+        fail($sformatf("trigger word %h withdrawn before it was taken", trig_data_last));
+      end
+    end
+    trig_valid_last = (trig_valid === 1'b1);
+    trig_ready_last = trig_ready;
+    trig_data_last = trig_data;
+
+    // block outputs of the last cycle
+    if (trig_valid === 1'b1 && $isunknown(trig_data)) begin
+      fail($sformatf("trigger word %h has unknown bits", trig_data));
+    end
+    if (west_out_valid === 1'b1 && $isunknown(west_out_data[63:32])) begin
+      fail($sformatf("west link word %h has unknown flags", west_out_data));
+    end
+    if (east_out_valid === 1'b1 && $isunknown(east_out_data[63:32])) begin
+      fail($sformatf("east link word %h has unknown flags", east_out_data));
+    end
+    closed_before = board.closed.size();
+    if (trig_valid === 1'b1 && trig_ready) begin
+      board.trigger_word(trig_data);
+    end
+    if (west_out_valid === 1'b1) begin
+      west.observe(west_out_data, closed_before, east.ends_sent);
+    end
+    if (east_out_valid === 1'b1) begin
+      east.observe(east_out_data, closed_before, west.ends_sent);
+    end
+
+    // hit stream
+    holding = hit_valid;
+    if (hit_valid && hit_ready === 1'b1) begin
+      board.hit_transferred(hit_data);
+      holding = 1'b0;
+    end
+    gap = noise.chance(hit_gap_percent);
+    if (!holding) begin
+      if (hit_queue.size() > 0 && !gap) begin
+        offered_word = hit_queue.pop_front();
+        offered = 1'b1;
+        hit_data <= offered_word;
+      end else begin
+        offered = 1'b0;
+        hit_data <= noise.word();
+      end
+      hit_valid <= offered;
+    end
+    board.finalize_ready();
+
+    // the block's reset takes effect at this edge: whatever it held is gone
+    if (core_sync_first && !core_in_reset) begin
+      board.restart();
+      west.restart();
+      east.restart();
+      replan();
+    end
+
+    // the neighbors share the core reset, so they stay quiet while it acts
+    links_active = rst_core_n && !core_sync_first;
+    link_word = '0;
+    if (links_active) begin
+      link_word = west.next_word();
+    end
+    idle_data[63:32] = noise.word();
+    idle_data[31:0] = noise.word();
+    west_in_valid <= link_word[64];
+    west_in_data <= link_word[64] ? link_word[63:0] : idle_data;
+    link_word = '0;
+    if (links_active) begin
+      link_word = east.next_word();
+    end
+    idle_data[63:32] = noise.word();
+    idle_data[31:0] = noise.word();
+    east_in_valid <= link_word[64];
+    east_in_data <= link_word[64] ? link_word[63:0] : idle_data;
+
+    ready = noise.chance(trig_ready_percent);
+    trig_ready <= ready && cycle >= trig_hold_until;
+
+    if (core_sync_first && !core_in_reset) begin
+      core_reset_start_cycle = cycle;
+    end
+    core_was_in_reset <= core_in_reset;
+    core_in_reset <= core_sync_first;
+    core_sync_first <= !rst_core_n;
+  end
+
+  // register clock: handshake rules and the reset masks of reg_ack
+  always @(posedge clk_reg) begin
+    if (checking) begin
+      if (reg_in_reset && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack is %b while the register side is in reset", reg_ack));
+      end
+      // the core reset reaches clk_reg through two flops, so reg_ack may lag it by that much
+      if (core_seen_last && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack is %b while the core is in reset", reg_ack));
+      end
+      if (!reg_in_reset && $isunknown(reg_ack)) begin
+        fail("reg_ack is unknown");
+      end
+      if (reg_ack === 1'b1 && reg_ack_last === 1'b0 && reg_req_last !== 1'b1 && reg_req_before !== 1'b1) begin
+        fail("reg_ack rose with no request");
+      end
+      if (reg_ack === 1'b0 && reg_ack_last === 1'b1 && reg_req_last === 1'b1 && !reg_in_reset && !reg_was_in_reset
+          && !core_seen && !core_seen_last) begin
+        fail("reg_ack fell while the request was still high");
+      end
+      if (reg_ack === 1'b1 && reg_ack_last === 1'b1 && reg_rdata !== reg_rdata_last) begin
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_last, reg_rdata));
+      end
+    end
+    reg_ack_last = reg_ack;
+    reg_req_before = reg_req_last;
+    reg_req_last = reg_req;
+    reg_rdata_last = reg_rdata;
+
+    reg_was_in_reset <= reg_in_reset;
+    reg_in_reset <= reg_sync_first;
+    reg_sync_first <= !rst_reg_n;
+    core_seen_last <= core_seen;
+    core_seen <= core_seen_first;
+    core_seen_first <= core_in_reset;
+  end
+
+  // the rest of an interrupted stream starts again from event 0
+  function automatic void replan();
+    int events;
+    events = 0;
+    if (offered && offered_word[HIT_EVENT_END]) begin
+      events++;
+    end
+    foreach (hit_queue[i]) begin
+      if (hit_queue[i][HIT_EVENT_END]) begin
+        events++;
+      end
+    end
+    for (int e = 0; e < events; e++) begin
+      add_neighbor_plans();
+    end
+    board.planned = events;
+  endfunction
+
+  function automatic void add_neighbor_plans();
+    west.plans.push_back(neighbor(1'b0));
+    east.plans.push_back(neighbor(1'b1));
+  endfunction
+
+  function automatic void finish_run();
+    $display("traffic: %0d events ended, %0d hits accepted, %0d dropped, %0d bin words",
+             board.total_events + board.end_words, board.total_accepted + board.accepted,
+             board.total_dropped + board.dropped, board.total_bin_words + board.bin_words);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed", errors);
+    end
+    $finish;
+  endfunction
+
+  // register port host
+
+  // the host drives on the falling edge of clk_reg and samples on the rising one
+  task automatic reg_request(bit write, bit [15:0] address, bit [31:0] data);
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+  endtask
+
+  // reg_ack_cycle is the core cycle of the clk_reg edge where reg_ack rose
+  task automatic reg_complete(bit write, bit [15:0] address, output logic [31:0] data);
+    int waited;
+    longint edge_cycle;
+    waited = 0;
+    data = '0;
+    do begin
+      edge_cycle = cycle;
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 500);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no reg_ack for the %s of %h", write ? "write" : "read", address));
+    end
+    reg_ack_cycle = edge_cycle;
+    data = reg_rdata;
+    if (write && reg_rdata !== 32'b0) begin
+      fail($sformatf("reg_rdata is %h after the write of %h", reg_rdata, address));
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 500);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack stays high after the %s of %h", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic reg_write_word(bit [15:0] address, bit [31:0] data);
+    logic [31:0] unused;
+    reg_request(1'b1, address, data);
+    reg_complete(1'b1, address, unused);
+  endtask
+
+  task automatic reg_read_word(bit [15:0] address, output logic [31:0] data);
+    reg_request(1'b0, address, '0);
+    reg_complete(1'b0, address, data);
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] wanted, string what);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if (data !== wanted) begin
+      fail($sformatf("%s: address %h reads %h, expected %h", what, address, data, wanted));
+    end
+  endtask
+
+  // resets
+
+  task automatic reset_core(int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+    end
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reset_register_side(int cycles);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk_reg);
+    end
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    do begin
+      @(posedge clk_core);
+    end while (core_in_reset || core_sync_first || !rst_core_n);
+  endtask
+
+  task automatic wait_register_side_out_of_reset();
+    do begin
+      @(posedge clk_reg);
+    end while (reg_in_reset || reg_sync_first || !rst_reg_n);
+  endtask
+
+  // returns at the edge where the synchronized register reset ends
+  task automatic wait_register_reset_end();
+    do begin
+      @(posedge clk_reg);
+    end while (!(reg_in_reset && !reg_sync_first));
+  endtask
+
+  // memories, thresholds and traffic
+
+  task automatic load_trees();
+    for (int t = 0; t < TREES; t++) begin
+      for (int k = 0; k < TREE_BITS / 32; k++) begin
+        reg_write_word(TREE_WINDOW + 16'(32 * t + k), model.tree[t][32 * k +: 32]);
+      end
+    end
+  endtask
+
+  task automatic load_map(int rows);
+    for (int r = 0; r < rows; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        reg_write_word(MAP_WINDOW + 16'(4 * r + k), model.map_row[r][32 * k +: 32]);
+      end
+    end
+  endtask
+
+  task automatic program_thresholds();
+    bit [31:0] value;
+    value = 32'(model.hit_threshold);
+    reg_write_word(REG_HIT_THRESHOLD, {14'b0, value[17:0]});
+    value = 32'(model.bin_threshold);
+    reg_write_word(REG_BIN_THRESHOLD, {16'b0, value[15:0]});
+  endtask
+
+  task automatic set_run(bit run);
+    reg_write_word(REG_CONTROL, {31'b0, run});
+  endtask
+
+  // both resets, then CONFIG, then random trees and map into the memories
+  task automatic start_run(int leaf_limit, int map_rows);
+    logic [31:0] data;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (4) begin
+      @(negedge clk_reg);
+    end
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    wait_register_side_out_of_reset();
+    wait_core_out_of_reset();
+    checking = 1'b1;
+    reg_read_word(REG_CONFIG, data);
+    lanes = int'(data[3:0]);
+    $display("FIGURE lanes %0d", lanes);
+    if (data[31:4] != 0 || lanes < 4 || lanes > 8) begin
+      fail($sformatf("CONFIG reads %h, lanes must be 4 to 8", data));
+    end
+    // carry on with the planned lanes, so that a wrong CONFIG still leaves a usable run
+    if (lanes < 4 || lanes > 8) begin
+      lanes = 6;
+    end
+    west.lanes = lanes;
+    east.lanes = lanes;
+    model.random_trees(leaf_limit);
+    model.random_map();
+    load_trees();
+    load_map(map_rows);
+  endtask
+
+  // constructor arguments are plain variables, because one simulator passes 0 for a function call there
+  function automatic neighbor_plan neighbor(bit east_side);
+    int edge_hits;
+    int total_hits;
+    neighbor_plan plan;
+    edge_hits = random_range(neighbor_edge_low, neighbor_edge_high);
+    total_hits = random_range(neighbor_total_low, neighbor_total_high);
+    plan = new(east_side, edge_hits, total_hits);
+    return plan;
+  endfunction
+
+  function automatic event_plan random_event(int hits, int bank, int edge_percent);
+    bit [31:0] words [$];
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+    event_plan plan;
+    words = random_hits(hits, bank, edge_percent);
+    west_plan = neighbor(1'b0);
+    east_plan = neighbor(1'b1);
+    plan = new(words, west_plan, east_plan);
+    return plan;
+  endfunction
+
+  function automatic void tune(event_plan plans [$], int vote_percent, int send_percent);
+    event_data previews [$];
+    foreach (plans[e]) begin
+      previews.push_back(board.preview(plans[e].words, plans[e].west, plans[e].east));
+    end
+    model.tune(previews, vote_percent, send_percent);
+    $display("thresholds: hit %0d, bin %0d", model.hit_threshold, model.bin_threshold);
+  endfunction
+
+  function automatic void queue_events(event_plan plans [$]);
+    foreach (plans[e]) begin
+      foreach (plans[e].words[i]) begin
+        hit_queue.push_back(plans[e].words[i]);
+      end
+      west.plans.push_back(plans[e].west);
+      east.plans.push_back(plans[e].east);
+      board.planned++;
+    end
+  endfunction
+
+  task automatic wait_idle(longint limit);
+    longint start;
+    start = cycle;
+    while (!(hit_queue.size() == 0 && !hit_valid && board.idle()) && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (!(hit_queue.size() == 0 && !hit_valid && board.idle())) begin
+      fail($sformatf("traffic not done after %0d cycles: %s", limit, board.progress()));
+    end
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // counters since the last core reset, once the traffic is done
+  task automatic check_counters();
+    logic [31:0] data;
+    reg_expect(REG_HITS_ACCEPTED, 32'(board.accepted), "HITS_ACCEPTED");
+    reg_expect(REG_HITS_DROPPED, 32'(board.dropped), "HITS_DROPPED");
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED");
+    reg_expect(REG_EVENTS_DONE, 32'(board.end_words), "EVENTS_DONE");
+    reg_read_word(REG_STATUS, data);
+    if (data[1] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h with all traffic done, ENGINE_IDLE expected", data));
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    event_plan plans [$];
+    longint span;
+    int scored;
+    real rate;
+    real ideal;
+    start_run(700, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 2;
+    neighbor_edge_high = 6;
+    neighbor_total_low = 50;
+    neighbor_total_high = 90;
+    hit_gap_percent = 3;
+    trig_ready_percent = 90;
+    for (int e = 0; e < 10; e++) begin
+      plans.push_back(random_event(random_range(90, 110), -1, 10));
+    end
+    tune(plans, 45, 40);
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+    wait_idle(60_000);
+    check_counters();
+
+    // rate over whole events of the steady state, from the end word of event 2 to the last
+    if (board.end_cycle.size() == plans.size()) begin
+      span = board.end_cycle[plans.size() - 1] - board.end_cycle[2];
+      scored = 0;
+      for (int e = 3; e < plans.size(); e++) begin
+        scored += board.closed[e].accepted;
+      end
+      rate = real'(scored) * 1000.0 / (real'(span) * period_ns);
+      ideal = real'(lanes) * 1000.0 / (64.0 * period_ns);
+      $display("FIGURE mhits_per_s %0.2f", rate);
+      $display("%0d hits in %0d cycles, %0.1f%% of the %0.2f M hits/s of %0d lanes", scored, span,
+               100.0 * rate / ideal, ideal, lanes);
+      if (rate < 0.9 * ideal) begin
+        fail($sformatf("sustained rate %0.2f M hits/s is below 90%% of %0.2f", rate, ideal));
+      end
+    end else begin
+      fail("no rate: not every event ended");
+    end
+  endtask
+
+  task automatic test_reset();
+    event_plan plan;
+    event_plan plans [$];
+    bit [31:0] words [$];
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+    logic [31:0] data;
+    bit [31:0] value;
+    logic [31:0] wanted;
+    longint start;
+    int duration;
+    bit acked;
+    int kept;
+    int lost;
+    longint ack_cycle;
+    int ended;
+    int place;
+    int before_reset;
+    int after_reset;
+    int in_window;
+    start_run(700, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 1;
+    neighbor_edge_high = 5;
+    neighbor_total_low = 20;
+    neighbor_total_high = 80;
+    hit_gap_percent = 0;
+    trig_ready_percent = 80;
+
+    // core reset alone in mid-traffic, once for each link: hit_valid held high, a burst of hits
+    // on that link's edge wires and a trigger word waiting, so that every masked output is busy
+    for (int side = 0; side < 2; side++) begin
+      plans.delete();
+      for (int e = 0; e < 2; e++) begin
+        plans.push_back(random_event(random_range(60, 100), -1, 15));
+      end
+      words.delete();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int w = 0; w < 4; w++) begin
+          place = random_below(words.size() + 1);
+          words.insert(place, random_hit(layer, side == 1 ? WIRES - 4 + w : w));
+        end
+      end
+      west_plan = neighbor(1'b0);
+      east_plan = neighbor(1'b1);
+      plan = new(words, west_plan, east_plan);
+      plans.push_back(plan);
+      for (int e = 0; e < 3; e++) begin
+        plans.push_back(random_event(random_range(60, 100), -1, 15));
+      end
+      tune(plans, 45, 40);
+      program_thresholds();
+      set_run(1'b1);
+      queue_events(plans);
+      start = cycle;
+      while (board.end_words < 1 && cycle - start < 20_000) begin
+        @(posedge clk_core);
+      end
+      trig_hold_until = cycle + 1_000_000;
+      while (!(board.closed.size() >= 2 && (side == 1 ? east_out_valid : west_out_valid) === 1'b1 && trig_valid === 1'b1)
+             && cycle - start < 40_000) begin
+        @(posedge clk_core);
+      end
+      if (hit_queue.size() == 0 || !hit_valid || (side == 1 ? east_out_valid : west_out_valid) !== 1'b1
+          || trig_valid !== 1'b1) begin
+        fail("core reset test: the streams and links were not busy when the reset came");
+      end
+      reset_core(4);
+      wait_core_out_of_reset();
+      trig_hold_until = 0;
+      program_thresholds();
+      set_run(1'b1);
+      wait_idle(30_000);
+      check_counters();
+    end
+
+    // register-side reset alone in mid-traffic: the core and its registers keep running
+    plans.delete();
+    for (int e = 0; e < 4; e++) begin
+      plans.push_back(random_event(random_range(60, 100), -1, 15));
+    end
+    ended = board.end_words;
+    queue_events(plans);
+    while (board.end_words < ended + 1) begin
+      @(posedge clk_core);
+    end
+    fork
+      reset_register_side(3);
+    join_none
+    wait_register_reset_end();
+    reg_request(1'b0, REG_CONTROL, '0);
+    reg_complete(1'b0, REG_CONTROL, data);
+    if (data !== 32'h1) begin
+      fail($sformatf("CONTROL reads %h after the register-side reset, RUN should be kept", data));
+    end
+    wait_idle(30_000);
+    check_counters();
+
+    // both resets together in mid-traffic
+    plans.delete();
+    for (int e = 0; e < 4; e++) begin
+      plans.push_back(random_event(random_range(60, 100), -1, 15));
+    end
+    ended = board.end_words;
+    queue_events(plans);
+    while (board.end_words < ended + 1) begin
+      @(posedge clk_core);
+    end
+    fork
+      reset_core(6);
+      reset_register_side(3);
+    join
+    wait_register_side_out_of_reset();
+    wait_core_out_of_reset();
+    program_thresholds();
+    set_run(1'b1);
+    wait_idle(30_000);
+    check_counters();
+
+    // a core reset at every cycle offset of a register write
+    set_run(1'b0);
+    reg_request(1'b1, REG_HIT_THRESHOLD, 32'h5);
+    start = cycle;
+    reg_complete(1'b1, REG_HIT_THRESHOLD, data);
+    duration = int'(cycle - start);
+    $display("a register write takes %0d core cycles", duration);
+    for (int offset = 0; offset <= duration + 4; offset++) begin
+      value = {14'b0, 18'(random_word() | 1)};
+      fork
+        begin
+          reg_request(1'b1, REG_HIT_THRESHOLD, value);
+          reg_complete(1'b1, REG_HIT_THRESHOLD, data);
+        end
+        begin
+          do begin
+            @(posedge clk_core);
+          end while (reg_req !== 1'b1);
+          repeat (offset) begin
+            @(posedge clk_core);
+          end
+          reset_core(3);
+        end
+      join
+      wait_core_out_of_reset();
+      repeat (4) begin
+        @(posedge clk_reg);
+      end
+      // an acknowledge that rose before the reset acted belongs to a write the reset then cleared,
+      // and one that rose later must come from the write performed after the reset; within
+      // the synchronizer delay of clk_reg either can happen
+      ack_cycle = reg_ack_cycle;
+      reg_read_word(REG_HIT_THRESHOLD, data);
+      if (ack_cycle < core_reset_start_cycle) begin
+        before_reset++;
+        wanted = 32'h0;
+      end else if (ack_cycle >= core_reset_start_cycle + longint'(30.0 / period_ns)) begin
+        after_reset++;
+        wanted = value;
+      end else begin
+        in_window++;
+        wanted = (data === value) ? value : 32'h0;
+      end
+      if (data !== wanted) begin
+        fail($sformatf("core reset %0d cycles into a write of %h: HIT_THRESHOLD reads %h, expected %h (reg_ack rose at cycle %0d, reset acted at %0d)",
+                       offset, value, data, wanted, ack_cycle, core_reset_start_cycle));
+      end
+    end
+    $display("writes cut by a core reset: %0d acknowledged before it, %0d after it, %0d within the synchronizer delay",
+             before_reset, after_reset, in_window);
+
+    // a register-side reset at offsets through a write, then a read in the first cycle after it
+    reg_write_word(REG_BIN_THRESHOLD, 32'h1234);
+    reg_write_word(REG_HIT_THRESHOLD, 32'h0);
+    kept = 0;
+    lost = 0;
+    for (int offset = 0; offset <= duration + 20; offset += 3) begin
+      reg_read_word(REG_HIT_THRESHOLD, wanted);
+      value = {14'b0, 18'(random_word() | 1)};
+      acked = 1'b0;
+      fork
+        begin
+          reg_request(1'b1, REG_HIT_THRESHOLD, value);
+          forever begin
+            @(posedge clk_reg);
+            if (!rst_reg_n) begin
+              @(negedge clk_reg);
+              reg_req = 1'b0;
+              break;
+            end
+            if (reg_ack === 1'b1) begin
+              acked = 1'b1;
+              @(negedge clk_reg);
+              reg_req = 1'b0;
+            end else if (acked) begin
+              break;
+            end
+          end
+        end
+        begin
+          do begin
+            @(posedge clk_core);
+          end while (reg_req !== 1'b1);
+          repeat (offset) begin
+            @(posedge clk_core);
+          end
+          @(negedge clk_core);
+          rst_reg_n = 1'b0;
+          repeat (3) begin
+            @(negedge clk_reg);
+          end
+          rst_reg_n = 1'b1;
+        end
+      join
+      wait_register_reset_end();
+      reg_request(1'b0, REG_BIN_THRESHOLD, '0);
+      reg_complete(1'b0, REG_BIN_THRESHOLD, data);
+      if (data !== 32'h1234) begin
+        fail($sformatf("first read after a register-side reset returns %h, expected 1234", data));
+      end
+      reg_read_word(REG_HIT_THRESHOLD, data);
+      if (data === value) begin
+        kept++;
+      end else if (!acked && data === wanted) begin
+        lost++;
+      end else begin
+        fail($sformatf("register-side reset %0d cycles into a write of %h: HIT_THRESHOLD reads %h (%s)",
+                       offset, value, data, acked ? "acknowledged" : "not acknowledged"));
+      end
+    end
+    $display("writes cut by a register-side reset: %0d performed, %0d dropped", kept, lost);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit [31:0] word;
+    bit [TREE_BITS-1:0] saved_tree;
+    bit [127:0] saved_row;
+    bit [15:0] unlisted [$];
+    bit [31:0] words [$];
+    event_plan plans [$];
+    int busy_reads;
+    int busy_errors;
+    logic [31:0] scored_before;
+
+    start_run(700, 256);
+
+    // reset values
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
+    reg_expect(REG_STATUS, 32'h2, "STATUS after reset");
+    reg_expect(REG_HIT_THRESHOLD, 32'h0, "HIT_THRESHOLD after reset");
+    reg_expect(REG_BIN_THRESHOLD, 32'h0, "BIN_THRESHOLD after reset");
+    reg_expect(REG_HITS_ACCEPTED, 32'h0, "HITS_ACCEPTED after reset");
+    reg_expect(REG_HITS_DROPPED, 32'h0, "HITS_DROPPED after reset");
+    reg_expect(REG_HITS_SCORED, 32'h0, "HITS_SCORED after reset");
+    reg_expect(REG_EVENTS_DONE, 32'h0, "EVENTS_DONE after reset");
+
+    // writable fields and reserved bits
+    reg_write_word(REG_HIT_THRESHOLD, 32'hffff_ffff);
+    reg_expect(REG_HIT_THRESHOLD, 32'h0003_ffff, "HIT_THRESHOLD reserved bits");
+    reg_write_word(REG_HIT_THRESHOLD, 32'ha5a5_a5a5);
+    reg_expect(REG_HIT_THRESHOLD, 32'h0001_a5a5, "HIT_THRESHOLD");
+    reg_write_word(REG_BIN_THRESHOLD, 32'hffff_ffff);
+    reg_expect(REG_BIN_THRESHOLD, 32'h0000_ffff, "BIN_THRESHOLD reserved bits");
+    reg_write_word(REG_BIN_THRESHOLD, 32'h5a5a_3c3c);
+    reg_expect(REG_BIN_THRESHOLD, 32'h0000_3c3c, "BIN_THRESHOLD");
+    reg_write_word(REG_CONTROL, 32'hffff_fffe);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL reserved bits");
+    reg_write_word(REG_CONTROL, 32'hffff_ffff);
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL RUN");
+    reg_write_word(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL RUN cleared");
+    reg_write_word(REG_STATUS, 32'hffff_fffc);
+    reg_expect(REG_STATUS, 32'h2, "STATUS reserved bits");
+
+    // read-only registers ignore writes
+    for (int a = int'(REG_HITS_ACCEPTED); a <= int'(REG_CONFIG); a++) begin
+      reg_write_word(16'(a), 32'hffff_ffff);
+    end
+    reg_expect(REG_HITS_ACCEPTED, 32'h0, "HITS_ACCEPTED after a write");
+    reg_expect(REG_HITS_DROPPED, 32'h0, "HITS_DROPPED after a write");
+    reg_expect(REG_HITS_SCORED, 32'h0, "HITS_SCORED after a write");
+    reg_expect(REG_EVENTS_DONE, 32'h0, "EVENTS_DONE after a write");
+    reg_expect(REG_CONFIG, 32'(lanes), "CONFIG after a write");
+
+    // memories: one word of every tree, walking through all 24 words, every word of tree 63,
+    // and one word of each map row whose number has a single bit set or all bits set
+    for (int t = 0; t < TREES; t++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * t + t % 24), model.tree[t][32 * (t % 24) +: 32], "tree read-back");
+    end
+    for (int k = 0; k < 24; k++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * 63 + k), model.tree[63][32 * k +: 32], "tree 63 read-back");
+    end
+    for (int r = 0; r < 256; r++) begin
+      if ($countones(r) <= 1 || r == 255 || r == 170 || r == 85) begin
+        reg_expect(MAP_WINDOW + 16'(4 * r + r % 4), model.map_row[r][32 * (r % 4) +: 32], "map read-back");
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(MAP_WINDOW + 16'(4 * 255 + k), model.map_row[255][32 * k +: 32], "map row 255 read-back");
+    end
+
+    // unlisted addresses, and tree words 24 to 31 written in the middle of a staged row
+    unlisted = '{16'h0009, 16'h00ff, 16'h0fff, 16'h1018, 16'h103f, 16'h17ff + 16'h1, 16'h2400, 16'h3000, 16'hffff};
+    saved_tree = model.tree[5];
+    for (int k = 8; k < 15; k++) begin
+      model.tree[5][32 * k +: 32] = random_word();
+      reg_write_word(TREE_WINDOW + 16'(32 * 5 + k), model.tree[5][32 * k +: 32]);
+    end
+    foreach (unlisted[i]) begin
+      reg_write_word(unlisted[i], 32'hffff_ffff);
+    end
+    reg_write_word(TREE_WINDOW + 16'(32 * 5 + 24), 32'hffff_ffff);
+    reg_write_word(TREE_WINDOW + 16'(32 * 5 + 31), 32'hffff_ffff);
+    foreach (unlisted[i]) begin
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end
+    reg_expect(TREE_WINDOW + 16'(32 * 5 + 24), 32'h0, "tree word 24");
+    reg_expect(TREE_WINDOW + 16'(32 * 5 + 31), 32'h0, "tree word 31");
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after unlisted writes");
+    reg_expect(REG_HIT_THRESHOLD, 32'h0001_a5a5, "HIT_THRESHOLD after unlisted writes");
+    reg_expect(REG_BIN_THRESHOLD, 32'h0000_3c3c, "BIN_THRESHOLD after unlisted writes");
+
+    // a staged row reads the stored words until its last word commits it
+    for (int k = 8; k < 16; k++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * 5 + k), saved_tree[32 * k +: 32], "staged tree word");
+    end
+    model.tree[5][32 * 15 +: 32] = random_word();
+    reg_write_word(TREE_WINDOW + 16'(32 * 5 + 15), model.tree[5][32 * 15 +: 32]);
+    for (int k = 0; k < 24; k++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * 5 + k), model.tree[5][32 * k +: 32], "committed tree row");
+    end
+    saved_row = model.map_row[17];
+    for (int k = 0; k < 3; k++) begin
+      model.map_row[17][32 * k +: 32] = random_word();
+      reg_write_word(MAP_WINDOW + 16'(4 * 17 + k), model.map_row[17][32 * k +: 32]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(MAP_WINDOW + 16'(4 * 17 + k), saved_row[32 * k +: 32], "staged map word");
+    end
+    reg_write_word(MAP_WINDOW + 16'(4 * 17 + 3), model.map_row[17][32 * 3 +: 32]);
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(MAP_WINDOW + 16'(4 * 17 + k), model.map_row[17][32 * k +: 32], "committed map row");
+    end
+
+    // traffic for the counters
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 4;
+    neighbor_total_low = 0;
+    neighbor_total_high = 40;
+    hit_gap_percent = 20;
+    trig_ready_percent = 70;
+    for (int e = 0; e < 4; e++) begin
+      plans.push_back(random_event(random_range(10, 60), -1, 15));
+      words = add_noise(plans[e].words, 8, 8, 3);
+      plans[e] = new(words, plans[e].west, plans[e].east);
+    end
+    plans.push_back(random_event(0, -1, 0));
+    tune(plans, 50, 50);
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+    wait_idle(20_000);
+    check_counters();
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL with RUN set");
+
+    // memory accesses while RUN is 1 are refused and flagged
+    saved_tree = model.tree[9];
+    for (int k = 0; k < 8; k++) begin
+      reg_write_word(TREE_WINDOW + 16'(32 * 9 + k), ~saved_tree[32 * k +: 32]);
+    end
+    reg_expect(REG_STATUS, 32'h3, "STATUS after a tree write with RUN set");
+    reg_expect(TREE_WINDOW + 16'(32 * 9 + 2), 32'h0, "tree read with RUN set");
+    reg_write_word(MAP_WINDOW + 16'(4 * 40 + 3), 32'hdead_beef);
+    reg_write_word(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h3, "STATUS after writing 0 to ACCESS_ERROR");
+    reg_write_word(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after clearing ACCESS_ERROR");
+
+    // a tree write while the engine scores, then RUN cleared with hits waiting
+    plans.delete();
+    for (int e = 0; e < 3; e++) begin
+      plans.push_back(random_event(random_range(80, 120), -1, 10));
+    end
+    queue_events(plans);
+    wait_cycles(400);
+    reg_write_word(TREE_WINDOW + 16'(32 * 9 + 7), ~saved_tree[32 * 7 +: 32]);
+    reg_write_word(MAP_WINDOW + 16'(4 * 3 + 3), ~model.map_row[3][32 * 3 +: 32]);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a tree write while scoring");
+    reg_write_word(REG_STATUS, 32'h1);
+    set_run(1'b0);
+    busy_reads = 0;
+    busy_errors = 0;
+    for (int i = 0; i < 4; i++) begin
+      reg_read_word(MAP_WINDOW + 16'(4 * 3 + i), data);
+      reg_read_word(REG_STATUS, word);
+      // the engine may still finish its pass: a refused read returns 0 and flags the error
+      if (word[0]) begin
+        busy_errors++;
+        if (data !== 32'h0) begin
+          fail($sformatf("refused map read returned %h", data));
+        end
+        reg_write_word(REG_STATUS, 32'h1);
+      end else if (data !== model.map_row[3][32 * i +: 32]) begin
+        fail($sformatf("map row 3 word %0d reads %h, expected %h", i, data, model.map_row[3][32 * i +: 32]));
+      end else begin
+        busy_reads++;
+      end
+    end
+    $display("map reads after RUN cleared: %0d performed, %0d refused", busy_reads, busy_errors);
+    reg_expect(REG_STATUS, 32'h2, "STATUS with RUN cleared");
+    reg_read_word(REG_HITS_SCORED, scored_before);
+    wait_cycles(500);
+    reg_expect(REG_HITS_SCORED, scored_before, "HITS_SCORED with RUN cleared");
+    for (int k = 0; k < 24; k++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * 9 + k), saved_tree[32 * k +: 32], "tree 9 after refused writes");
+    end
+    reg_expect(MAP_WINDOW + 16'(4 * 40 + 3), model.map_row[40][32 * 3 +: 32], "map row 40 after a refused write");
+    set_run(1'b1);
+    wait_idle(40_000);
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    event_plan plans [$];
+    bit [31:0] words [$];
+    start_run(700, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 2;
+    neighbor_total_low = 0;
+    neighbor_total_high = 3;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+
+    // E0 ends in a part-filled pass, which E1's end token and E2 complete
+    plans.push_back(random_event(9 * lanes + lanes / 2, -1, 10));
+    plans.push_back(random_event(0, -1, 0));
+    plans.push_back(random_event(lanes - lanes / 2, -1, 10));
+    tune(plans, 60, 50);
+    program_thresholds();
+    set_run(1'b1);
+    trig_hold_until = cycle + 1000;
+    queue_events(plans);
+    wait_idle(20_000);
+
+    plans.delete();
+    for (int e = 0; e < 16; e++) begin
+      case (random_below(5))
+        0: plans.push_back(random_event(0, -1, 0));
+        1: plans.push_back(random_event(random_range(1, lanes), -1, 10));
+        default: plans.push_back(random_event(random_range(20, 80), -1, 10));
+      endcase
+    end
+    neighbor_total_high = 40;
+    trig_ready_percent = 35;
+    hit_gap_percent = 10;
+    queue_events(plans);
+    wait_idle(80_000);
+    check_counters();
+  endtask
+
+  // hits of a bank grouped by hit-map word (four wires), with second hits on some wires
+  function automatic event_plan packed_event(int bank, int words_wanted);
+    bit [31:0] words [$];
+    bit used [LAYERS][WIRES / 4];
+    int layer;
+    int group;
+    int slot;
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+    event_plan plan;
+    for (int w = 0; w < words_wanted; w++) begin
+      do begin
+        layer = 3 * random_below(LAYERS / 3) + bank;
+        group = random_below(WIRES / 4);
+      end while (used[layer][group]);
+      used[layer][group] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        words.push_back(random_hit(layer, 4 * group + i));
+        if (chance(20)) begin
+          slot = random_below(4);
+          words.push_back(random_hit(layer, 4 * group + slot));
+        end
+      end
+    end
+    west_plan = neighbor(1'b0);
+    east_plan = neighbor(1'b1);
+    plan = new(words, west_plan, east_plan);
+    return plan;
+  endfunction
+
+  task automatic test_burst();
+    event_plan plans [$];
+    start_run(700, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 1;
+    neighbor_edge_high = 4;
+    neighbor_total_low = 20;
+    neighbor_total_high = 60;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+    plans.push_back(random_event(100, 0, 0));
+    plans.push_back(random_event(100, 1, 0));
+    plans.push_back(packed_event(2, 25));
+    plans.push_back(packed_event(0, 30));
+    plans.push_back(random_event(100, 2, 0));
+    tune(plans, 45, 40);
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+    wait_idle(40_000);
+    check_counters();
+  endtask
+
+  task automatic test_edges();
+    int outer_layers [3] = '{0, 11, 23};
+    int hits;
+    int place;
+    event_plan plan;
+    event_plan plans [$];
+    bit [31:0] words [$];
+    bit [31:0] word;
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+    start_run(700, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 3;
+    neighbor_total_low = 0;
+    neighbor_total_high = 10;
+    hit_gap_percent = 5;
+    trig_ready_percent = 80;
+
+    // first and last layers and wires, drops, a second hit, a marker word, and a dropped last word
+    foreach (outer_layers[i]) begin
+      for (int w = 0; w < 4; w++) begin
+        words.push_back(random_hit(outer_layers[i], w));
+        words.push_back(random_hit(outer_layers[i], WIRES - 1 - w));
+      end
+    end
+    for (int layer = LAYERS; layer < 32; layer++) begin
+      place = random_below(words.size() + 1);
+      word = random_hit(layer, random_below(WIRES));
+      words.insert(place, word);
+    end
+    words.insert(5, random_hit(0, 0));
+    words.insert(9, random_hit(23, 31));
+    word = random_hit(7, 9);
+    word[HIT_MARKER_ONLY] = 1'b1;
+    words.insert(12, word);
+    words.push_back(random_hit(27, 9));
+    west_plan = new(1'b0, 0, 20);
+    east_plan = new(1'b1, 0, 20);
+    for (int layer = 0; layer < LAYERS; layer += LAYERS - 1) begin
+      for (int w = 0; w < 4; w++) begin
+        west_plan.hits.push_back(random_hit(layer, WIRES - 4 + w));
+        east_plan.hits.push_back(random_hit(layer, w));
+      end
+    end
+    plan = new(words, west_plan, east_plan);
+    plans.push_back(plan);
+
+    repeat (3) begin
+      plans.push_back(random_event(0, -1, 0));
+    end
+
+    // an event that ends on a second hit
+    words.delete();
+    words = random_hits(20, -1, 20);
+    word = words[3];
+    word[HIT_CHARGE +: 8] = ~word[HIT_CHARGE +: 8];
+    words.push_back(word);
+    west_plan = neighbor(1'b0);
+    east_plan = neighbor(1'b1);
+    plan = new(words, west_plan, east_plan);
+    plans.push_back(plan);
+
+    // every wire of the slice and of both halos
+    words.delete();
+    words = random_hits(LAYERS * WIRES, -1, 0);
+    west_plan = new(1'b0, LAYERS * 4, 768);
+    east_plan = new(1'b1, LAYERS * 4, 768);
+    plan = new(words, west_plan, east_plan);
+    plans.push_back(plan);
+
+    words.delete();
+    words.push_back(random_hit(23, 31));
+    west_plan = neighbor(1'b0);
+    east_plan = neighbor(1'b1);
+    plan = new(words, west_plan, east_plan);
+    plans.push_back(plan);
+
+    // enough small events to wrap the event number
+    for (int e = 0; e < 60; e++) begin
+      hits = random_range(1, 3);
+      if (chance(60)) begin
+        hits = 0;
+      end
+      plans.push_back(random_event(hits, -1, 30));
+    end
+    tune(plans, 40, 40);
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+    wait_idle(100_000);
+    check_counters();
+  endtask
+
+  task automatic test_neighbors();
+    int layer;
+    int slow;
+    int fast;
+    event_plan plan;
+    event_plan plans [$];
+    bit [31:0] words [$];
+    bit [31:0] word;
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+    start_run(200, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 6;
+    neighbor_edge_high = 8;
+    neighbor_total_low = 10;
+    neighbor_total_high = 10;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+    west.gap_percent = 0;
+    east.gap_percent = 0;
+    west.build_overhead = 0;
+    east.build_overhead = 0;
+
+    plans.push_back(random_event(20, -1, 20));
+    plans.push_back(random_event(20, -1, 20));
+    // event N: 150 hits, many near the edges
+    plans.push_back(random_event(150, -1, 40));
+    plans.push_back(random_event(40, -1, 40));
+    // event N+2 reuses the wires of N and of its halo with new values
+    words.delete();
+    for (int i = 0; i < 60; i++) begin
+      word = plans[2].words[i];
+      word[HIT_EVENT_END] = 1'b0;
+      words.push_back(random_hit(int'(word[HIT_LAYER +: 5]), int'(word[HIT_WIRE +: 5])));
+    end
+    west_plan = new(1'b0, 0, 10);
+    east_plan = new(1'b1, 0, 10);
+    foreach (plans[2].west.hits[i]) begin
+      word = plans[2].west.hits[i];
+      west_plan.hits.push_back(random_hit(int'(word[HIT_LAYER +: 5]), int'(word[HIT_WIRE +: 5])));
+    end
+    foreach (plans[2].east.hits[i]) begin
+      word = plans[2].east.hits[i];
+      east_plan.hits.push_back(random_hit(int'(word[HIT_LAYER +: 5]), int'(word[HIT_WIRE +: 5])));
+    end
+    plan = new(words, west_plan, east_plan);
+    plans.push_back(plan);
+    plans.push_back(random_event(30, -1, 40));
+
+    // every hit votes and every touched bin is sent, so each score shows in the output
+    tune(plans, 100, 100);
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+    wait_idle(40_000);
+
+    // the mirror case: one neighbor at a time is slow to release, so the block must wait for
+    // that credit alone, and each event opens with a hit for each link to show when it starts
+    plans.delete();
+    for (int e = 0; e < 6; e++) begin
+      words.delete();
+      layer = random_below(LAYERS);
+      words.push_back(random_hit(layer, random_below(4)));
+      layer = random_below(LAYERS);
+      words.push_back(random_hit(layer, WIRES - 1 - random_below(4)));
+      slow = (e % 4 < 2) ? 150 : 5;
+      fast = 155 - slow;
+      west_plan = new(1'b0, 4, slow);
+      east_plan = new(1'b1, 4, fast);
+      plan = new(words, west_plan, east_plan);
+      plans.push_back(plan);
+    end
+    queue_events(plans);
+    wait_idle(40_000);
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    bit [31:0] words [$];
+    event_plan plans [$];
+    int leaf_limit;
+    int events;
+    int hits;
+    int vote_percent;
+    int stop_at;
+    logic [31:0] scored_before;
+    logic [31:0] scored_after;
+    int max_score;
+    event_data previews [$];
+    int scores [$];
+    leaf_limit = random_range(100, 1500);
+    if (seed % 3 == 0) begin
+      leaf_limit = 2047;
+    end
+    start_run(leaf_limit, LAYERS * 8 + LAYERS);
+    neighbor_edge_low = 0;
+    neighbor_edge_high = random_range(2, 10);
+    neighbor_total_low = 0;
+    neighbor_total_high = random_range(10, 150);
+    hit_gap_percent = random_range(0, 40);
+    trig_ready_percent = random_range(30, 100);
+    west.gap_percent = random_range(0, 40);
+    east.gap_percent = random_range(0, 40);
+    events = random_range(7, 10);
+    for (int e = 0; e < events; e++) begin
+      case (random_below(7))
+        0: plans.push_back(random_event(0, -1, 0));
+        1: plans.push_back(random_event(random_range(1, lanes), -1, 20));
+        default: begin
+          hits = random_range(20, 130);
+          plans.push_back(random_event(hits, -1, random_range(0, 40)));
+        end
+      endcase
+      words = add_noise(plans[e].words, 3, 3, 2);
+      plans[e] = new(words, plans[e].west, plans[e].east);
+    end
+    vote_percent = random_range(20, 70);
+    tune(plans, vote_percent, random_range(20, 80));
+    if (seed % 3 == 0) begin
+      // lift most votes to the 16-bit limit, so that votes and bins saturate
+      foreach (plans[e]) begin
+        previews.push_back(board.preview(plans[e].words, plans[e].west, plans[e].east));
+      end
+      model.sorted_scores(previews, scores);
+      max_score = scores.size() > 0 ? scores[scores.size() - 1] : 0;
+      model.hit_threshold = (max_score - 70000 < -131072) ? -131072 : max_score - 70000;
+      model.bin_threshold = 65534 - random_below(2);
+      $display("thresholds for saturation: hit %0d, bin %0d", model.hit_threshold, model.bin_threshold);
+    end
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+
+    // RUN cleared for a while in the middle of the traffic
+    stop_at = random_range(500, 3000);
+    wait_cycles(stop_at);
+    set_run(1'b0);
+    wait_cycles(200);
+    reg_read_word(REG_HITS_SCORED, scored_before);
+    wait_cycles(random_range(300, 2000));
+    reg_read_word(REG_HITS_SCORED, scored_after);
+    if (scored_after !== scored_before) begin
+      fail($sformatf("HITS_SCORED moved from %0d to %0d with RUN cleared", scored_before, scored_after));
+    end
+    set_run(1'b1);
+    wait_idle(120_000);
+    check_counters();
+  endtask
+
+  initial begin
+    longint unsigned stimulus_seed;
+    longint unsigned noise_seed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    stimulus_seed = longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0));
+    random_seed(stimulus_seed);
+    noise_seed = longint'(seed) * 31 + longint'(test_name.getc(1));
+    noise = new(noise_seed);
+    model = new();
+    west = new("west", noise);
+    east = new("east", noise);
+    board = new(model, west, east);
+
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    hit_valid = 1'b0;
+    hit_data = '0;
+    trig_ready = 1'b0;
+    west_in_valid = 1'b0;
+    west_in_data = '0;
+    east_in_valid = 1'b0;
+    east_in_data = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    fork
+      forever begin
+        #(period_ns * 0.5 * 1ns);
+        clk_core = ~clk_core;
+      end
+      begin
+        // keep clk_reg edges off the clk_core grid, so that no sample races an edge
+        #3.27ns;
+        forever begin
+          clk_reg = ~clk_reg;
+          #5ns;
+        end
+      end
+    join_none
+
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "reset": test_reset();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "burst": test_burst();
+      "edges": test_edges();
+      "neighbors": test_neighbors();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // a hang anywhere outside the cycle count, such as a stopped clock
+  initial begin
+    #20ms;
+    fail("watchdog: simulated time ran out");
+    finish_run();
+  end
+
+endmodule
