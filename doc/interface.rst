@@ -118,7 +118,7 @@ Ports
 Streams
 -------
 
-``hit_*`` and ``trig_*`` are valid/ready streams. A word is transferred at a rising edge of ``clk_core`` where valid and ready are both 1. The sender holds the word and valid until it is transferred. ``hit_ready`` does not depend on ``hit_valid`` or ``hit_data``, and ``trig_valid`` does not depend on ``trig_ready`` in the same cycle.
+``hit_*`` and ``trig_*`` are valid/ready streams. A word is transferred at a rising edge of ``clk_core`` where valid and ready are both 1. The sender holds the word and valid until it is transferred. ``hit_ready`` does not depend on ``hit_valid`` or ``hit_data``, and ``trig_valid`` does not depend on ``trig_ready`` in the same cycle. ``trig_ready`` drives only the load enable of the output register at the pins, because a registered ready could not tell the block in time whether the word was taken.
 
 Hit word
 ~~~~~~~~
@@ -141,7 +141,7 @@ Hit word
    * - 11:0
      - ``drift``
 
-Events are numbered from 0 after a core reset, in the order of their ``event_end`` words, and the event number wraps at 64. An event's parity is bit 0 of its number. An empty event is one word with ``event_end`` and ``marker_only`` set.
+Events are numbered from 0 after a core reset, in the order of their ``event_end`` words, and the event number wraps at 64. An event's parity is bit 0 of its number. An empty event is one word with ``event_end`` and ``marker_only`` set. A ``marker_only`` word without ``event_end`` is taken and ignored, and is counted neither as accepted nor as dropped.
 
 A hit on layer 24 to 31 is dropped and counted in ``HITS_DROPPED``. A second hit on the same layer and wire in one event is dropped and counted too, and the first is kept. A dropped word that has ``event_end`` set still ends its event. Every other hit is counted in ``HITS_ACCEPTED``.
 
@@ -266,7 +266,7 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
    * - 0x0001
      - ``STATUS``
      - see text
-     - 0
+     - 0x2
      - bit 0 ``ACCESS_ERROR`` (write 1 to clear), bit 1 ``ENGINE_IDLE`` (read only)
    * - 0x0002
      - ``HIT_THRESHOLD``
