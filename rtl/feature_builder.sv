@@ -464,9 +464,14 @@ module feature_builder
     end
   end
 
+  // each quarter has its own load enable, because a variable part-select
+  // on the left reaches the mutation simulator with a negative base, which
+  // it evaluates wrongly
   always_ff @(posedge clk) begin
-    if ((feature_start & gather_hit) | feature_busy) begin
-      dispatch_features[32 * quarter +: 32] <= quarter_features;
+    for (int part = 0; part < 4; part++) begin
+      if (((feature_start & gather_hit) | feature_busy) & (quarter == 2'(part))) begin
+        dispatch_features[32 * part +: 32] <= quarter_features;
+      end
     end
   end
 
