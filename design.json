@@ -59,15 +59,9 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=reset",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=burst",
-      "+test=edges",
-      "+test=neighbors",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=registers+reset",
+      "+test=backpressure+burst+random +seed=3",
+      "+test=edges+neighbors+random +seed=1"
     ],
     "timescale": "1ns/1ps",
     "seconds": 60

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module kampala_bdt_tb;
 
   import kampala_pkg::*;
@@ -67,6 +69,7 @@ module kampala_bdt_tb;
   // run settings
   real period_ns = 1.0;
   string test_name = "workload";
+  string tests [$];
   int seed = 1;
   longint cycle_limit = 1_000_000;
   int lanes;
@@ -151,25 +154,28 @@ module kampala_bdt_tb;
     trig_ready_last = trig_ready;
     trig_data_last = trig_data;
 
-    // block outputs of the last cycle
-    if (trig_valid === 1'b1 && $isunknown(trig_data)) begin
-      fail($sformatf("trigger word %h has unknown bits", trig_data));
-    end
-    if (west_out_valid === 1'b1 && $isunknown(west_out_data[63:32])) begin
-      fail($sformatf("west link word %h has unknown flags", west_out_data));
-    end
-    if (east_out_valid === 1'b1 && $isunknown(east_out_data[63:32])) begin
-      fail($sformatf("east link word %h has unknown flags", east_out_data));
-    end
+    // block outputs of the last cycle, judged from the first reset on, because
+    // before it every flop may start at any value
     closed_before = board.closed.size();
-    if (trig_valid === 1'b1 && trig_ready) begin
-      board.trigger_word(trig_data);
-    end
-    if (west_out_valid === 1'b1) begin
-      west.observe(west_out_data, closed_before, east.ends_sent);
-    end
-    if (east_out_valid === 1'b1) begin
-      east.observe(east_out_data, closed_before, west.ends_sent);
+    if (checking) begin
+      if (trig_valid === 1'b1 && $isunknown(trig_data)) begin
+        fail($sformatf("trigger word %h has unknown bits", trig_data));
+      end
+      if (west_out_valid === 1'b1 && $isunknown(west_out_data[63:32])) begin
+        fail($sformatf("west link word %h has unknown flags", west_out_data));
+      end
+      if (east_out_valid === 1'b1 && $isunknown(east_out_data[63:32])) begin
+        fail($sformatf("east link word %h has unknown flags", east_out_data));
+      end
+      if (trig_valid === 1'b1 && trig_ready) begin
+        board.trigger_word(trig_data);
+      end
+      if (west_out_valid === 1'b1) begin
+        west.observe(west_out_data, closed_before, east.ends_sent);
+      end
+      if (east_out_valid === 1'b1) begin
+        east.observe(east_out_data, closed_before, west.ends_sent);
+      end
     end
 
     // hit stream
@@ -413,10 +419,12 @@ module kampala_bdt_tb;
     end
   endtask
 
-  task automatic load_map(int rows);
-    for (int r = 0; r < rows; r++) begin
-      for (int k = 0; k < 4; k++) begin
-        reg_write_word(MAP_WINDOW + 16'(4 * r + k), model.map_row[r][32 * k +: 32]);
+  task automatic load_map(bit rows [256]);
+    foreach (rows[r]) begin
+      if (rows[r]) begin
+        for (int k = 0; k < 4; k++) begin
+          reg_write_word(MAP_WINDOW + 16'(4 * r + k), model.map_row[r][32 * k +: 32]);
+        end
       end
     end
   endtask
@@ -433,9 +441,7 @@ module kampala_bdt_tb;
     reg_write_word(REG_CONTROL, {31'b0, run});
   endtask
 
-  // both resets, then CONFIG, then random trees and map into the memories
-  task automatic start_run(int leaf_limit, int map_rows);
-    logic [31:0] data;
+  task automatic reset_both();
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     repeat (4) begin
@@ -445,6 +451,13 @@ module kampala_bdt_tb;
     rst_reg_n = 1'b1;
     wait_register_side_out_of_reset();
     wait_core_out_of_reset();
+  endtask
+
+  // both resets, then CONFIG, then random trees and the map rows of the pool's layers
+  task automatic prepare_run(int leaf_limit, int extra_rows [$]);
+    logic [31:0] data;
+    bit rows [256];
+    reset_both();
     checking = 1'b1;
     reg_read_word(REG_CONFIG, data);
     lanes = int'(data[3:0]);
@@ -461,7 +474,30 @@ module kampala_bdt_tb;
     model.random_trees(leaf_limit);
     model.random_map();
     load_trees();
-    load_map(map_rows);
+    foreach (layer_pool[i]) begin
+      for (int group = 0; group < WIRES / 4; group++) begin
+        rows[8 * layer_pool[i] + group] = 1'b1;
+      end
+      rows[LAYERS * 8 + layer_pool[i]] = 1'b1;
+    end
+    foreach (extra_rows[i]) begin
+      rows[extra_rows[i]] = 1'b1;
+    end
+    load_map(rows);
+  endtask
+
+  task automatic scenario_defaults();
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 4;
+    neighbor_total_low = 0;
+    neighbor_total_high = 40;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+    trig_hold_until = 0;
+    west.gap_percent = 10;
+    east.gap_percent = 10;
+    west.build_overhead = 16;
+    east.build_overhead = 16;
   endtask
 
   // constructor arguments are plain variables, because one simulator passes 0 for a function call there
@@ -545,7 +581,6 @@ module kampala_bdt_tb;
     int scored;
     real rate;
     real ideal;
-    start_run(700, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 2;
     neighbor_edge_high = 6;
     neighbor_total_low = 50;
@@ -558,8 +593,10 @@ module kampala_bdt_tb;
     tune(plans, 45, 40);
     program_thresholds();
     set_run(1'b1);
+    $display("FIGURE traffic_from_ns %0d", longint'($realtime));
     queue_events(plans);
     wait_idle(60_000);
+    $display("FIGURE traffic_to_ns %0d", longint'($realtime));
     check_counters();
 
     // rate over whole events of the steady state, from the end word of event 2 to the last
@@ -602,7 +639,6 @@ module kampala_bdt_tb;
     int before_reset;
     int after_reset;
     int in_window;
-    start_run(700, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 1;
     neighbor_edge_high = 5;
     neighbor_total_low = 20;
@@ -618,10 +654,10 @@ module kampala_bdt_tb;
         plans.push_back(random_event(random_range(60, 100), -1, 15));
       end
       words.delete();
-      for (int layer = 0; layer < LAYERS; layer++) begin
+      foreach (layer_pool[i]) begin
         for (int w = 0; w < 4; w++) begin
           place = random_below(words.size() + 1);
-          words.insert(place, random_hit(layer, side == 1 ? WIRES - 4 + w : w));
+          words.insert(place, random_hit(layer_pool[i], side == 1 ? WIRES - 4 + w : w));
         end
       end
       west_plan = neighbor(1'b0);
@@ -825,8 +861,6 @@ module kampala_bdt_tb;
     int busy_errors;
     logic [31:0] scored_before;
 
-    start_run(700, 256);
-
     // reset values
     reg_expect(REG_CONTROL, 32'h0, "CONTROL after reset");
     reg_expect(REG_STATUS, 32'h2, "STATUS after reset");
@@ -1006,7 +1040,6 @@ module kampala_bdt_tb;
   task automatic test_backpressure();
     event_plan plans [$];
     bit [31:0] words [$];
-    start_run(700, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 0;
     neighbor_edge_high = 2;
     neighbor_total_low = 0;
@@ -1053,7 +1086,7 @@ module kampala_bdt_tb;
     event_plan plan;
     for (int w = 0; w < words_wanted; w++) begin
       do begin
-        layer = 3 * random_below(LAYERS / 3) + bank;
+        layer = random_layer(bank);
         group = random_below(WIRES / 4);
       end while (used[layer][group]);
       used[layer][group] = 1'b1;
@@ -1073,7 +1106,6 @@ module kampala_bdt_tb;
 
   task automatic test_burst();
     event_plan plans [$];
-    start_run(700, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 1;
     neighbor_edge_high = 4;
     neighbor_total_low = 20;
@@ -1103,7 +1135,6 @@ module kampala_bdt_tb;
     bit [31:0] word;
     neighbor_plan west_plan;
     neighbor_plan east_plan;
-    start_run(700, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 0;
     neighbor_edge_high = 3;
     neighbor_total_low = 0;
@@ -1184,6 +1215,22 @@ module kampala_bdt_tb;
     queue_events(plans);
     wait_idle(100_000);
     check_counters();
+
+    // both halos full in an event of each parity, with every hit voting and every
+    // bin sent, so that each halo wire that a feature reads shows in the output
+    plans.delete();
+    for (int e = 0; e < 2; e++) begin
+      words = random_hits(LAYERS * WIRES, -1, 0);
+      west_plan = new(1'b0, LAYERS * 4, LAYERS * 4);
+      east_plan = new(1'b1, LAYERS * 4, LAYERS * 4);
+      plan = new(words, west_plan, east_plan);
+      plans.push_back(plan);
+    end
+    tune(plans, 100, 100);
+    program_thresholds();
+    queue_events(plans);
+    wait_idle(60_000);
+    check_counters();
   endtask
 
   task automatic test_neighbors();
@@ -1196,7 +1243,6 @@ module kampala_bdt_tb;
     bit [31:0] word;
     neighbor_plan west_plan;
     neighbor_plan east_plan;
-    start_run(200, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 6;
     neighbor_edge_high = 8;
     neighbor_total_low = 10;
@@ -1246,9 +1292,9 @@ module kampala_bdt_tb;
     plans.delete();
     for (int e = 0; e < 6; e++) begin
       words.delete();
-      layer = random_below(LAYERS);
+      layer = random_layer(-1);
       words.push_back(random_hit(layer, random_below(4)));
-      layer = random_below(LAYERS);
+      layer = random_layer(-1);
       words.push_back(random_hit(layer, WIRES - 1 - random_below(4)));
       slow = (e % 4 < 2) ? 150 : 5;
       fast = 155 - slow;
@@ -1265,7 +1311,6 @@ module kampala_bdt_tb;
   task automatic test_random();
     bit [31:0] words [$];
     event_plan plans [$];
-    int leaf_limit;
     int events;
     int hits;
     int vote_percent;
@@ -1275,11 +1320,6 @@ module kampala_bdt_tb;
     int max_score;
     event_data previews [$];
     int scores [$];
-    leaf_limit = random_range(100, 1500);
-    if (seed % 3 == 0) begin
-      leaf_limit = 2047;
-    end
-    start_run(leaf_limit, LAYERS * 8 + LAYERS);
     neighbor_edge_low = 0;
     neighbor_edge_high = random_range(2, 10);
     neighbor_total_low = 0;
@@ -1334,6 +1374,78 @@ module kampala_bdt_tb;
     check_counters();
   endtask
 
+  // a run names its tests joined by '+', and they share one load of the memories
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == "+") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit listed(string name);
+    foreach (tests[i]) begin
+      if (tests[i] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic run_tests();
+    int leaf_limit;
+    int extra_rows [$];
+    split_tests();
+
+    // the workload and the edge tests take every layer, the others a band of
+    // twelve, which holds four layers of each bank for the burst test
+    if (listed("workload") || listed("edges")) begin
+      use_layers(0, LAYERS);
+    end else begin
+      use_layers(random_below(LAYERS - 11), 12);
+    end
+
+    // the register test reads back rows with one address bit set, and rows 3, 17 and 40
+    if (listed("registers")) begin
+      extra_rows = '{0, 1, 2, 3, 4, 8, 16, 17, 32, 40, 64, 85, 128, 170, 255};
+    end
+
+    // saturation needs leaves at the 12-bit limit, and the neighbor test small
+    // leaves so that no bin saturates and every score shows in the output
+    if (listed("random") && seed % 3 == 0) begin
+      leaf_limit = 2047;
+    end else if (listed("neighbors")) begin
+      leaf_limit = 200;
+    end else if (tests.size() == 1 && listed("random")) begin
+      leaf_limit = random_range(100, 1500);
+    end else begin
+      leaf_limit = 700;
+    end
+
+    prepare_run(leaf_limit, extra_rows);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        reset_both();
+      end
+      scenario_defaults();
+      $display("%s from cycle %0d", tests[i], cycle);
+      case (tests[i])
+        "workload": test_workload();
+        "reset": test_reset();
+        "registers": test_registers();
+        "backpressure": test_backpressure();
+        "burst": test_burst();
+        "edges": test_edges();
+        "neighbors": test_neighbors();
+        "random": test_random();
+        default: fail($sformatf("no test named %s", tests[i]));
+      endcase
+    end
+  endtask
+
   initial begin
     longint unsigned stimulus_seed;
     longint unsigned noise_seed;
@@ -1385,18 +1497,7 @@ module kampala_bdt_tb;
     join_none
 
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
-
-    case (test_name)
-      "workload": test_workload();
-      "reset": test_reset();
-      "registers": test_registers();
-      "backpressure": test_backpressure();
-      "burst": test_burst();
-      "edges": test_edges();
-      "neighbors": test_neighbors();
-      "random": test_random();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    run_tests();
     finish_run();
   end
 

@@ -42,25 +42,52 @@ package kampala_bench_pkg;
   endclass
 
   typedef bit [31:0] word_queue [$];
+  typedef int number_queue [$];
 
-  // distinct positions in random order, and bank -1 takes every layer
+  // the layers that a run's own hits use, because the bench loads the
+  // neighbor map only for these
+  int layer_pool [$];
+
+  function automatic void use_layers(int first, int count);
+    layer_pool.delete();
+    for (int layer = first; layer < first + count; layer++) begin
+      layer_pool.push_back(layer);
+    end
+  endfunction
+
+  function automatic number_queue bank_layers(int bank);
+    number_queue layers;
+    foreach (layer_pool[i]) begin
+      if (bank < 0 || layer_pool[i] % 3 == bank) begin
+        layers.push_back(layer_pool[i]);
+      end
+    end
+    return layers;
+  endfunction
+
+  // bank -1 takes every layer of the pool
+  function automatic int random_layer(int bank);
+    number_queue layers;
+    layers = bank_layers(bank);
+    return layers[random_below(layers.size())];
+  endfunction
+
+  // distinct positions in random order
   function automatic word_queue random_hits(int count, int bank, int edge_percent);
     word_queue words;
     bit used [LAYERS][WIRES];
     int layer;
     int wire_number;
     int room;
-    room = (bank < 0) ? LAYERS * WIRES : LAYERS / 3 * WIRES;
+    number_queue layers;
+    layers = bank_layers(bank);
+    room = layers.size() * WIRES;
     if (count > room) begin
       count = room;
     end
     for (int h = 0; h < count; h++) begin
       do begin
-        if (bank < 0) begin
-          layer = random_below(LAYERS);
-        end else begin
-          layer = 3 * random_below(LAYERS / 3) + bank;
-        end
+        layer = random_layer(bank);
         if (chance(edge_percent)) begin
           wire_number = random_below(4);
           if (chance(50)) begin

@@ -279,7 +279,9 @@ package kampala_model;
           end else begin
             feature = random_below(FEATURES);
           end
-          if (feature < 2) begin
+          // low thresholds tell a missing neighbor hit from a present one, and the
+          // others tell one stored value from another
+          if (feature < 2 || chance(50)) begin
             threshold = random_below(256);
           end else begin
             threshold = random_below(48);
@@ -299,6 +301,8 @@ package kampala_model;
       bit [7:0] descriptor;
       int wire_offset;
       bit toward_halo;
+      int sweep [$];
+      int pick;
       for (int r = 0; r < 256; r++) begin
         for (int k = 0; k < 4; k++) begin
           map_row[r][32 * k +: 32] = random_word();
@@ -306,11 +310,30 @@ package kampala_model;
         if (r >= LAYERS * 8) begin
           continue;
         end
+
+        // at an edge group, descriptors 2 to 13 reach each of the four halo wires on
+        // each of the three layers from the edge wire, in random order
+        sweep.delete();
+        if (r % 8 == 0 || r % 8 == 7) begin
+          for (int n = 0; n < 12; n++) begin
+            sweep.insert(random_below(sweep.size() + 1), n);
+          end
+        end
+
         for (int i = 0; i < FEATURES; i++) begin
           descriptor = map_row[r][8 * i +: 8];
           if (i < 2) begin
             descriptor[5:0] = 6'b0000_00;
             descriptor[6] = i[0];
+          end else if (i - 2 < sweep.size()) begin
+            pick = sweep[i - 2];
+            case (pick % 3)
+              0: descriptor[1:0] = 2'b00;
+              1: descriptor[1:0] = 2'b01;
+              default: descriptor[1:0] = 2'b11;
+            endcase
+            wire_offset = (r % 8 == 0) ? -(pick / 3 + 1) : pick / 3 + 1;
+            descriptor[5:2] = wire_offset[3:0];
           end else begin
             case (random_below(20))
               0: descriptor[1:0] = 2'b10;
