@@ -201,9 +201,9 @@ A link word is sent in one cycle with ``*_out_valid`` high. There is no ready: a
    * - 31:0
      - the hit word with ``event_end`` and ``marker_only`` cleared
 
-A slice sends hits on wires 0 to 3 west and hits on wires 28 to 31 east, in the cycle order in which it writes them into its hit map. An accepted hit is sent only once. Where one word carries a hit and an end flag, the hit belongs before the end. A slice sends ``end`` for an event on both links once the event's ``event_end`` word has been processed, and ``release`` on both links once its builder has handed the event's last hit to a lane.
+A slice sends hits on wires 0 to 3 west and hits on wires 28 to 31 east, in the cycle order in which it writes them into its hit map. An accepted hit is sent only once. Where one word carries a hit and an end flag, the hit belongs before the end. A slice sends ``end`` for an event on both links once the event's ``event_end`` word has been processed, and ``release`` on both links once its builder has handed the event's last item to a lane (the last hit, or the end token of an empty event).
 
-The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. Link words that arrive while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together.
+The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. Link words that arrive while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together. Each slice synchronizes that reset on its own, so neighbors can leave reset one cycle apart, and no link word leaves a slice in the first two cycles after its core reset ends.
 
 Scoring
 -------
@@ -319,6 +319,8 @@ Words 24 to 31 of a tree are not mapped. Rows 0 to 191 hold the descriptors of l
 The memories have no write mask. A tree word is stored as three rows of 256 bits (words 0 to 7, 8 to 15 and 16 to 23) and a map row as 128 bits. A write goes into a staging register, and the write of the last word of a row (k = 7, 15 or 23 for trees, k = 3 for the map) stores the whole staged row. Write every word of a row, the last one last. A read returns the stored row's word, not the staged one.
 
 ``ENGINE_IDLE`` is 1 while no pass is running and the builder is not gathering a hit. The builder starts a hit only while ``RUN`` is 1. After ``RUN`` is cleared, the running pass ends and the engine then stops. Hit intake and trigger output go on while ``RUN`` is 0, so hits wait in the hit map and the FIFO.
+
+``ENGINE_IDLE`` does not wait for hits that the builder has already handed to the lanes' shadow slots. Trees loaded while such hits wait are the trees that score them, so an event can be scored partly with the old and partly with the new trees. Load trees before the first event, or once the trigger output has sent the end word of every event taken.
 
 An access to the tree memory or the neighbor map while ``RUN`` is 1 or ``ENGINE_IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0.
 

@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below was worked
+through as a concrete case, and the plan was changed as stated. Rows R1 to R9
+come from that review. Row P1 is a counterexample of the protocol models, and
+row P2 came from the queue timing worked out for them. Both are described in
+the Kampala-BDT specification (Protocol models and Throughput).
+
+Tests are named by their ``+test=`` word. Every test runs alone under its own
+name, and the sign-off bench runs them in four runs that share one memory load:
+``workload``, ``registers+reset``, ``backpressure+burst+random`` and
+``edges+neighbors+random``.
+
+The review also recomputed, and found consistent, the macro area and the core
+size, the pin counts of every edge, the 18-bit score, the five-cycle tree
+pipeline with its aligned leaf scores, the S1 and S2 timing at the slow corner
+and the credit start-up between slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At six lanes, events E0 (57 hits), E1 (empty) and E2 (3 hits) are scored. E2 reaches the lanes in the pass of E0's last hits and votes into bin memory 0 before E0 is read out, so E0's bins carry E2's votes. With ``trig_ready`` low the readout never ends and votes are lost, and E1's end word could leave before E0's bins.
+     - high
+     - Lanes carry event numbers. A vote of event E waits until the readout of E-2 has ended. Readout runs in event order, and an empty event sends its end word in turn.
+     - ``+test=backpressure``
+   * - R2
+     - The core reset falls one cycle after the core performs a register write and raises its acknowledge. The register side catches the 1 ns pulse about one time in ten, so ``reg_ack`` may rise while the core is in reset, or the access is performed twice, or the port hangs.
+     - high
+     - The core's reset state is synchronized into ``clk_reg``. ``reg_ack`` stays low while either domain is in reset, the core detects a request by its level, and a pending access is performed once after the reset.
+     - ``+test=reset``
+   * - R3
+     - ``hit_valid`` and a registered ``hit_ready`` are high in cycle n, and the core reset falls within that cycle. The source retires the word at edge n+1, where the intake resets, so the word is taken by logic in reset and lost.
+     - medium
+     - Reset assertion is synchronous, and the synchronized reset masks ``hit_ready`` and ``trig_valid`` in the same cycle.
+     - ``+test=reset``
+   * - R4
+     - A 32-bit write into a 256-bit tree row needs the other 224 bits, because the macros have no write mask. Writing the 24 words of one tree during scoring leaves about 200 hits scored with a mix of old and new fields.
+     - medium
+     - Tree and map rows are assembled in a staging register and stored by their last word, only while ``RUN`` is 0 and the engine is idle. An access while running is not performed, sets ``ACCESS_ERROR`` and is acknowledged.
+     - ``+test=registers``
+   * - R5
+     - A hit on layer 24, wire 9 maps to bank 0 word 0 (layer 0, wires 8 to 11). It overwrites a real hit, has no occupancy flop, and reads the ring table as feature descriptors.
+     - medium
+     - The intake drops and counts hits on layers 24 to 31.
+     - ``+test=edges``
+   * - R6
+     - Three hits in bank 1 back to back take six cycles by read-modify-write, and with builder reads on all banks one bank takes about 0.36 hits a cycle. A ready that depends on the hit's bank also makes a path from ``hit_data`` to ``hit_ready`` with -30 ps of slack.
+     - high
+     - An 8-entry FIFO behind a registered ``hit_ready``. A hit is written blind when its word holds no other hit of the event, and by read-modify-write only as a second hit in one word. Builder reads have priority on the banks.
+     - ``+test=burst``, and the hit input budget in timing
+   * - R7
+     - Slice A has 150 hits in event N and both neighbors have 10. The neighbors return credit 0 after about 107 cycles, and A starts writing N+2 into hit-map buffer 0 while its own builder still reads N. N's features are corrupted and N+2's hits are lost when buffer 0 is released.
+     - high
+     - The intake starts an event of parity p only when its own builder has released parity p and it holds both neighbors' credits for p.
+     - ``+test=neighbors``, link model
+   * - R8
+     - A pass of votes at eight lanes fills the bin-memory port for 64 of 64 cycles. With an unbounded vote queue, the readout of E and the votes of E+2 on the same memory lose votes.
+     - high
+     - The vote queue holds one pass, and the next pass waits at its boundary. The votes of E+2 wait for the readout of E.
+     - ``+test=workload``, ``+test=backpressure``
+   * - R9
+     - The core was sized on the scan-inserted area, but the scan flops were swapped in after the floorplan. The 0.073 um2 difference on about 11,000 flops moves utilization by 2.7 points.
+     - medium
+     - The scan swap is the first step of the floorplan stage, and the core is sized on that netlist.
+     - floorplan check in CI
+   * - P1
+     - With the plan's queue of one pass, the votes of a finished pass reach the queue a few cycles after it ends, and the next pass may already have started on an empty queue. Event 1 (two hits, both bin words) holds its readout with ``trig_ready`` low, the vote of event 3 waits behind it, and the pass of event 3's second hit and event 4's end token ends into a queue that still holds that vote. One vote is lost.
+     - high
+     - The sums of a finished pass stay in the lanes until the queue is empty, and a pass starts only while the queue is empty, so no later pass restarts the lanes under them.
+     - pipeline model, ``+test=backpressure``
+   * - P2
+     - At eight lanes the votes of a pass take 64 port cycles and reach the queue about six cycles after the pass, so each pass waits about six cycles at its boundary: 8 hits in about 70 cycles (114 M hits/s) instead of 8 in 64.
+     - low
+     - None while ``LANES`` is 7 or less, which keeps the full rate. Eight lanes would need the queue to take a pass while the last entry of the one before is still voting.
+     - ``+test=workload`` (rate and lanes)

@@ -1,0 +1,694 @@
+Kampala-BDT specification
+=========================
+
+Kampala-BDT is one sector slice of a drift-chamber trigger. It reads 24 layers
+by 32 wires, scores every hit with an ensemble of 64 boosted decision trees and
+votes the scores of good hits into helix-ring candidate bins. Eight slices side
+by side cover the chamber, and each exchanges its edge wires with the slice to
+the west and to the east. The block is built flat on ASAP7 with the metal stack
+cut at M7 and runs at 1.0 GHz. It holds nine SRAM macros and about 48,000 cell
+instances. The top module and the sign-off level are both ``kampala_bdt``.
+
+The ports, registers, word formats and the outcome of every request that can
+meet another are defined in the Kampala-BDT interface. This document describes
+how the slice produces that behaviour and how it is laid out.
+
+Units and data flow
+-------------------
+
+A hit enters from the south, is written into the hit map of its event and, if it
+lies on an edge wire, is sent to the neighbor on that side. Once an event is
+complete in this slice and both neighbors have sent their edge hits for it, the
+feature builder gathers 16 features for each hit and hands it to a free lane.
+The tree engine passes all 64 trees through the lanes, and the ring accumulator
+votes the score of every hit over the hit threshold into the bins of its event,
+then sends the bins over the bin threshold north on the trigger output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - unit
+     - function
+     - storage
+   * - ``hit_intake``
+     - hit port, 8-entry FIFO, event numbering, drops, hit-map writes, edge hits and end marks to the links
+     - 8 x 32 flops
+   * - ``hit_map``
+     - three banks (bank = layer mod 3), double-buffered by event parity, occupancy flops
+     - 3 x ``fakeram7_128x64``, 2 x 768 flops
+   * - ``neighbor_link``
+     - one for each side: pin registers, credits for the neighbor's halo buffers, end marks received
+     - flops
+   * - ``halo_store``
+     - the neighbors' four edge wires on every layer, both sides, double-buffered
+     - 6,144 flops
+   * - ``feature_builder``
+     - takes ready events in order, reads the window, builds features and ring phi, dispatches to the lanes
+     - window registers
+   * - ``neighbor_map``
+     - feature descriptors of every wire group, and the ring table
+     - 1 x ``fakeram_256x128``
+   * - ``tree_memory``
+     - 64 tree words of 768 bits, staging register for loads
+     - 3 x ``fakeram7_64x256``
+   * - ``tree_engine``
+     - tree address sequencer, tree word, shadow and active lane slots
+     - 768 + 384 flops, 2 x 128 flops a lane
+   * - ``score_lane``
+     - one for each of ``LANES``: 31 node compares, path and leaf select, accumulation
+     - 31 decisions, 18-bit sum
+   * - ``ring_accumulator``
+     - vote queue, read-modify-write of the bins, readout, trigger port
+     - 2 x ``fakeram7_256x32``, 2 x 256 written-word flops
+   * - ``register_port``
+     - four-phase port on ``clk_reg``, handshake into ``clk_core``
+     - staging registers
+   * - ``core_registers``
+     - control, thresholds, counters and the memory configuration ports on ``clk_core``
+     - flops
+
+Every macro sits behind a wrapper (``sram_128x64``, ``sram_256x128``,
+``sram_64x256``, ``sram_256x32``), and so do the clock gate (``clock_gate``, an
+``ICGx1_ASAP7_75t_L``), the two-flop synchronizer (``sync_cell``) and the reset
+synchronizer (``reset_sync``). The package ``kampala_pkg`` holds ``LANES`` and
+the field positions.
+
+Hit map
+~~~~~~~
+
+The hit map keeps 16 bits for every wire (the charge and ``drift[11:4]``), four
+wires to a 64-bit word, wire k of a group in bits 16k+15 to 16k. Layer L is kept
+in bank L mod 3 at word ``{parity, L/3, wire/4}``, so the layers L-1, L and L+1
+of a hit always lie in three different banks and are read together. Two sets of
+768 occupancy flops, one for each parity, mark the wires that hold a hit of the
+event. A buffer is emptied by clearing its occupancy flops in one cycle, so the
+macros are never cleared.
+
+A hit whose 64-bit word holds no other hit of the event is written blind in one
+cycle. Only a second hit in the same word needs a read-modify-write. Builder
+reads have priority on the banks, and the FIFO and ``hit_ready`` absorb the
+cycles that the intake loses to them and to its own read-modify-writes, so the
+intake takes one hit per cycle at its peak and keeps up with scoring on average.
+The drops of the interface (layers 24 to 31, a second hit on a wire) are decided
+from the layer field and the occupancy flops before any write.
+
+Event buffers and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every event uses one buffer of each kind for its parity: the hit-map buffer and
+occupancy flops of this slice, and the halo buffers into which both neighbors
+write their edge hits. The same parity is used again two events later, so the
+buffers form an ordering protocol between three slices and within the slice. Its
+rules, which the protocol models check, are these:
+
+* The intake starts an event of parity p only when its own builder has
+  released parity p and it holds the credit for parity p from both neighbors.
+  Starting the event spends both credits. An empty event follows the same rule,
+  because the neighbors' edge hits of that event still land in this slice's
+  halo buffers.
+* The intake sends every edge hit of the event before the event's end mark on
+  the same link. A hit and an end mark may share one link word.
+* An event is ready once its ``event_end`` word has been processed and the end
+  marks of its parity have arrived from both neighbors. The builder takes ready
+  events in event order.
+* When the builder has handed the last item of an event to a lane, it clears
+  the occupancy flops and the halo valid bits of that parity and the two end
+  marks received, marks the parity released and sends a release of that parity
+  on both links, all in the same cycle.
+* A release from a neighbor returns that neighbor's credit. Every slice holds
+  all four credits after a core reset.
+
+A neighbor can therefore be at most two events ahead of this slice's builder,
+and a halo buffer is never written while the builder reads it. The halo store
+holds wires -4 to -1 from the west neighbor and 32 to 35 from the east neighbor,
+for every layer and both parities, with a valid bit for each wire.
+
+Feature builder
+~~~~~~~~~~~~~~~
+
+For a hit on layer L and wire group g the builder reads groups g-1 to g+1 of the
+three banks in three cycles, which gives a window of three layers by twelve
+wires. Wires outside the slice come from the halo store, and missing layers and
+empty wires read as zero. In the same cycles it reads neighbor-map row ``{L,
+w[4:2]}`` for the 16 descriptors and ring-table row 192 + L for the four ring
+offsets. The feature and descriptor formats are those of the Kampala-BDT
+interface. The builder dispatches the 16 features, the event number, a last flag
+and the four phi values to a free shadow slot of the tree engine. An empty event
+is dispatched as an end token, which takes a lane slot and produces no vote. To
+keep every lane busy the builder must average better than one hit every 64 /
+``LANES`` cycles, that is one in eight at eight lanes.
+
+Trees and the tree engine
+-------------------------
+
+The tree format follows Section III (Algorithm Realization) of
+Machine-Learning-Based Readout Channels for Multiple-Actuator Data Storage
+Systems. Every tree is a complete binary tree of depth 5, and all trees share
+one structure, so no structure memory is needed. Node 0 is the root, the
+children of node n are 2n+1 and 2n+2, nodes 31 to 62 are the leaves, and a node
+passes the hit right when the selected feature is greater than its threshold. A
+hit's score is the sum of its 64 leaf scores. The layout of the 768-bit tree
+word is given in the Kampala-BDT interface. Macro m of the tree memory holds
+bits 256m+255 to 256m.
+
+Each lane holds one hit while all 64 trees pass, one tree every cycle, so a pass
+lasts 64 cycles and scores ``LANES`` hits. Every lane compares all 31 nodes at
+once, and the path through the tree then selects one of the 32 leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - stage
+     - work
+     - registers
+   * - S0
+     - tree address counter
+     - 6 bits, valid, first and last of pass
+   * - S1
+     - macro read, tree word registered at the macro pins
+     - 768, valid
+   * - S2
+     - in every lane, 31 feature selects (16:1 of 8 bits) and compares
+     - 31 decisions a lane, leaf scores delayed once (384, one copy for all lanes)
+   * - S3
+     - path select and 32:1 leaf-score select
+     - 12 bits a lane
+   * - S4
+     - accumulate
+     - 18 bits a lane
+
+The score is added in the fifth cycle after its tree address. The requirement
+allows six, so one stage is held in reserve for a copy register of the tree word
+if the placed broadcast does not meet S2 timing.
+
+A pass starts at a pass boundary when ``RUN`` is 1, at least one shadow slot is
+full, either all ``LANES`` slots are full or no dispatch is offered, and the
+vote queue is empty. At the start the shadow slots become the active slots, so a
+pass follows the last one without a gap while the builder fills the shadow slots
+again. The first and last marks of a pass travel with the tree word, so the
+active features change and the sums restart exactly when the first tree of the
+new pass reaches each stage. The only hold is at a pass boundary, where the
+sequencer waits and sends valid = 0 down the pipeline, so no stall enable fans
+out to the lanes. Every lane carries the event number and last flag of its item,
+so a pass may hold hits of several events.
+
+Ring accumulator and readout
+----------------------------
+
+A hit whose score is greater than the hit threshold votes its excess into four
+bins, one for each curvature class, at the phi positions that the builder
+computed. The 512 bins of an event are 16-bit and saturating, two to a 32-bit
+word of a ``fakeram7_256x32``, word ``{class, phi[6:1]}`` and bin 16 phi[0] + 15
+to 16 phi[0]. Each event parity has its own bin memory. A set of 256
+written-word flops for each memory marks the words that hold votes of its event,
+and a word that is not marked reads as zero, so the memories are never cleared.
+
+When a pass ends, the sums of its lanes become final about six cycles after its
+last tree address. They enter the vote queue, one entry for each lane, only when
+the queue is empty. Until then they stay in the lanes, and because a pass starts
+only while the queue is empty, no later pass can restart the lanes under them.
+The queue and the lanes together hold the two passes that can be in flight. An
+entry holds the event number, the last flag, the vote value and the four phi
+values, and the last flag serves as the event's end mark.
+
+The queue is taken in order, one vote every two cycles (a read and then a write
+of the bin memory). An entry without a vote costs one cycle. A vote or end mark
+of event E waits while its bin memory still holds event E-2, that is until the
+readout of E-2 has sent its end word. An event's memory is closed by its end
+mark once the write of its last vote is done, and its readout starts from a
+closed memory, in event order. Since the lanes are filled in dispatch order and
+the queue in lane order, the queue is in event order, and so the readout order
+follows from the queue order as well.
+
+The readout visits only the marked words in ascending order, sends each bin over
+the bin threshold and then the event's end word, and clears the marks. An empty
+event sends its end word alone. The readout of E runs on its own memory while
+the votes of E+1 go to the other, so the full rate holds while each readout
+(words visited plus output stalls) fits within the scoring time of the next
+event. ``trig_valid`` and ``trig_data`` come from flops at the pins, fed from a
+short output queue.
+
+Event numbers are six bits. With eight lanes and every event empty, about 40
+events can be inside the slice at once, so an event number never meets a live
+event of the same number and the E-2 comparison is exact.
+
+Throughput
+~~~~~~~~~~
+
+A pass scores ``LANES`` hits in 64 cycles. Its votes need 8 x ``LANES`` port
+cycles of the bin memories, and the queue is loaded about six cycles after the
+pass ends, so a pass follows the last one without a gap while 8 x ``LANES`` + 6
+is at most 64. That holds up to seven lanes. At eight lanes each pass waits
+about six cycles at its boundary, which gives 8 hits in about 70 cycles (about
+114 M hits/s) instead of 8 in 64.
+
+Memory loads
+------------
+
+The register port reaches the tree memory and the neighbor map only while
+``RUN`` is 0 and the engine and builder are idle. Each 256-bit tree row and each
+128-bit map row is assembled from 32-bit writes in a clock-gated staging
+register (256 bits in ``tree_memory``, 128 bits in ``neighbor_map``) and stored
+by the write of its last word, so the macros need no write mask. A read performs
+a macro read and returns the addressed 32 bits. An access while running is not
+performed and is acknowledged, as the interface states, so the port never hangs.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` (1.0 GHz) clocks every unit except the register side of
+``register_port``, which runs on ``clk_reg`` (100 MHz). The two clocks are
+asynchronous. The only crossings are the request and acknowledge levels through
+``sync_cell`` and the address, write data and read data, which are held while
+those levels are stable and are sampled only after them. The core's reset state
+crosses into ``clk_reg`` through a ``sync_cell`` as well.
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs, and each passes
+through its own ``reset_sync``, so assertion and release are both synchronous to
+the domain. No ASAP7 scan flop has an asynchronous reset, so every other flop
+has a synchronous reset or none, and datapath registers have none. The
+synchronizer also gives the value that its output takes at the next edge, and
+``hit_ready`` and ``trig_valid`` are computed from it. They are plain flops at
+the pins and are 0 in every cycle in which the logic behind them is in reset.
+
+Reset of the core alone
+  Every core register, counter, FIFO, credit, queue and event number returns to
+  its reset value, and every hit, vote and trigger word held in the slice is
+  lost. The memories keep their contents. ``hit_ready``, ``trig_valid`` and both
+  link valids are 0, and link words that arrive are dropped. The register side
+  sees the core's reset state and holds ``reg_ack`` low, so a pending request
+  waits. The core detects a request by its level and the staged address and
+  data have no reset, so a request pending across the reset is performed once
+  after it, on the registers as reset.
+
+Reset of the register side alone
+  The register side returns to idle with ``reg_ack`` low. The core, its
+  registers and all traffic go on. If the core is performing an access, the
+  register side waits for the core's acknowledge to fall before it takes a new
+  request, so that access is performed once and its acknowledge is not seen.
+
+No port accepts a transfer while the logic behind it is in reset. The outcomes
+at the pins, including the first cycle after each reset, are listed in the
+Resets section of the Kampala-BDT interface.
+
+The eight slices share one core reset, but each synchronizes it on its own, so
+two neighbors may leave reset one cycle apart. A word sent in that cycle would
+be dropped by the neighbor, and the lost end mark would stop both slices. No
+link word may therefore leave in the first two cycles after the core reset ends.
+The intake meets this by construction, since a hit or end word passes the pin
+register, the FIFO and the decode stage before it reaches the link register.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0 and
+the clocks run at their own rates. In ``shift``, ``scan_en`` and ``scan_mode``
+are 1 and both clocks run at 100 MHz. ``scan_mode`` is read nowhere in the
+block. Both stages of each reset synchronizer lie on the chains, so capture
+controls the resets without a bypass.
+
+Every flop is on a chain. Each plain flop is a ``DFFHQN*`` after synthesis and
+is swapped for the ``SDFH*`` of the same drive as the first step of the
+floorplan stage, before the core is sized. There are 16 chains on ``clk_core``
+and one on ``clk_reg``. They are stitched by location after the first global
+placement, never mix clocks and have balanced lengths within each clock. The
+scan ports stand in the RTL from the start, with ``scan_out`` tied low until
+stitching.
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``clock_gate``, test enable on
+``scan_en``) gate the lane shadow features, the tree word, the halo buffers, the
+staging registers, the vote queue and the register file.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1, long east-west, sized at 52% utilization
+counting the macros and the cell area after the scan swap. The swap adds 0.073
+um2 to every flop (``SDFHx1`` against ``DFFHQNx1``), which on about 11,000 flops
+moves utilization by about 2.7 points, so it must come before the sizing. The
+outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 22 20
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - tree memory
+     - ``fakeram7_64x256``
+     - 3
+     - 33.25 x 46.80
+     - 4,668.3
+   * - neighbor map
+     - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.00
+     - 1,404.5
+   * - hit map
+     - ``fakeram7_128x64``
+     - 3
+     - 16.72 x 21.60
+     - 1,083.5
+   * - bin memories
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - 702.2
+   * - total
+     -
+     - 9
+     -
+     - 7,858.5
+
+With the first estimate of about 8,000 um2 of cells, the core is (7,858 + 8,000)
+/ 0.52 = 30,500 um2, about 214 x 143 um. The cells then fill about 35% of the
+area that the macros leave, which leaves room for the broadcast and the
+buffering it needs. The floorplan stage sizes the core from the measured areas,
+on the row and track grids.
+
+Measured size and lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` and the instance count are set from the first synthesis of the full
+design. The choice and the figures of that synthesis are recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - planned
+     - measured
+   * - ``LANES``
+     - 6 (4 to 8 accepted)
+     -
+   * - cell instances
+     - about 48,000
+     -
+   * - cell area after the scan swap (um2)
+     - about 8,000
+     -
+
+Regions
+~~~~~~~
+
+Every macro has its pins on one edge (west in R0). Each is turned R0 or MY to
+face the logic it serves, and none is rotated by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - content
+   * - north band
+     - The three tree memories in a row, R0, each with a pin channel on its west
+       side that holds its 256-bit slice of the tree word register. The two bin
+       memories at the north-east corner face each other across one channel
+       that opens south to the ring logic. The register port fills the
+       north-west end, about 41 um wide.
+   * - middle band
+     - The lanes in two rows under the tree memories. The tree word runs south
+       from the pin channels.
+   * - south band
+     - The hit-map banks centred on the south edge, the first two facing each
+       other across one channel and the third facing its own, with the intake
+       and the hit pins at these channels. The builder and the halo store lie
+       between the banks and the lanes.
+   * - south-west
+     - The neighbor map, MY, flush with the south and west edges, pins east
+       toward the builder.
+   * - west and east edges
+     - Link registers at the pins. The west link pins lie on the part of the
+       west edge that the neighbor map leaves free.
+
+Along the north edge the two bin memories and their channel take 29.7 um, the
+three tree memories with their channels 138.6 um, and the halos between them 4.3
+um, which leaves the north-west end to the register port.
+
+Pins
+~~~~
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, below the straps of M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - edge
+     - ports
+     - pins
+     - free length
+   * - north
+     - ``trig_*`` (34), ``reg_*`` (83), ``clk_reg``, ``rst_reg_n``
+     - 119
+     - register-port end and bin-memory channel
+   * - south
+     - ``hit_*`` (34), ``clk_core``, ``rst_core_n``, ``scan_*`` (36)
+     - 72
+     - about 197 um east of the neighbor map
+   * - west
+     - ``west_in_*`` (65), ``west_out_*`` (65)
+     - 130
+     - about 57 um above the neighbor map
+   * - east
+     - ``east_in_*`` (65), ``east_out_*`` (65)
+     - 130
+     - about 99 um below the bin memories
+
+The tightest edge is the west, where 130 pins get about 0.44 um each, nine M4
+tracks. The scan pins go in pairs along the south edge, one pair for each
+``clk_core`` chain, so that every chain starts and ends near its own pins.
+
+Tree-word broadcast
+~~~~~~~~~~~~~~~~~~~
+
+The tree word has 756 used bits, 372 node bits and 384 leaf bits. Each of them
+leaves its pin channel and reaches every lane, so the broadcast has 756 x
+``LANES`` lane loads (4,536 at six lanes), and inside a lane each feature-index
+bit drives the selects of an 8-bit 16:1 multiplexer. The macros block M1 to M4,
+so the word runs south out of the channels and not across the memories. A 12.96
+um channel offers about 360 M3, 230 M5 and 150 M7 vertical tracks once the
+straps are counted, against the 256 bits of its slice. This bus and the feature
+selects behind it set the congestion and the critical paths of the block, which
+is why the lanes lie directly under the tree memories and why the reserve stage
+exists.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails, M5 and M7 vertical straps and M6 horizontal
+straps. The block's supply pins are its M7 straps, fed at their north and south
+ends where the chip grid continues. The grid may take at most about 20% of the
+M5 to M7 tracks, and no shape may lie on V7, M8, V8 or M9. The macros' supply
+bars on M4 are joined to the M5 straps that cross them.
+
+The static drop may be at most 3% of the supply on each rail at the typical
+corner, 21 mV of 0.70 V for VDD and for VSS, with the activity of the sustained
+workload and 1.5 mW for each macro (13.5 mW in all). The block's share is
+counted from the ends of its M7 straps. The drop of the chip grid up to those
+ends adds to it and must fit in the chip's own share.
+
+As an estimate, the M5 straps (0.504 um every 6.75 um) and the M7 straps (0.544
+um every 5.12 um) in parallel form a vertical sheet of about 2.35 ohm per square
+for each net. Fed at both ends over a 147 um by 218 um die with the current
+spread evenly, the drop at the middle is about 0.20 ohm times the block current,
+so the straps alone reach 21 mV at about 106 mA, or 74 mW. The rails and the via
+stacks take their own part, and the figure is checked by the static drop
+analysis with the workload's activity.
+
+Timing
+------
+
+``clk_core`` has a period of 1,000 ps and ``clk_reg`` of 10 ns, with a setup
+uncertainty of 30 ps and a hold uncertainty of 10 ps. Setup and hold must close
+in both modes at the slow (SS, 0.63 V, 100 C) and fast corners. Every output
+comes from a flop at the pin and every input except ``trig_ready`` goes straight
+into one, and no port reaches another combinationally. ``trig_ready`` drives
+only the load enable of the trigger output register, because a registered ready
+could not tell the block in time whether the word was taken. Port budgets are
+counted from the mean clock arrival at the port registers, with minimum delays
+of 0 ps, and each port is driven by a ``BUFx4_ASAP7_75t_L`` into 4 fF (links) or
+10 fF (others).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 25 25
+
+   * - interface
+     - ports
+     - outside delay (ps)
+     - inside budget (ps)
+   * - links
+     - ``west_*``, ``east_*``
+     - 350
+     - 620
+   * - hit input
+     - ``hit_*``
+     - 500
+     - 470
+   * - trigger output
+     - ``trig_*``
+     - 450
+     - 520
+   * - register port
+     - ``reg_*`` on ``clk_reg``
+     - 4,000
+     - 5,970
+
+The inside budget is the period less the outside delay and the uncertainty. For
+a pin register it covers only a clock-to-output or a setup time and the wire to
+the pin, so those ports have a wide margin. ``trig_ready`` spends its 520 ps on
+the load enable of the 33 output flops and the output queue behind them.
+
+The links are stricter than their budget shows. Two abutted slices close only if
+one slice's output path and the other's input path, with setup, uncertainty and
+the skew between the slices, fit in one period. Each slice therefore keeps its
+own link paths within the 350 ps that its neighbor assumes, which leaves 270 ps
+for the skew between slices.
+
+The core clock tree has an insertion delay of at most 350 ps at every corner,
+because the chip balances all eight slices to that figure and adjacent slices
+exchange edge hits on this clock. The cap leaves little room to buffer the link
+registers and the hit-map banks, which lie at the edges farthest from the clock
+pin. At most 25% of the instances may be SLVT. LVT cells are used first and RVT
+cells are allowed.
+
+The sign-off command does not measure every target, so the project's own scripts
+measure utilization at the floorplan, the insertion delay at every corner, the
+SLVT share, the layer check, the scan chains, and the floorplan and pin-side
+targets. The sustained workload of the testbench prints the measured rate and
+lane count.
+
+Protocol models
+---------------
+
+The event buffers and their credits are an ordering protocol between slices and
+within the slice, and the slice's pipeline reads that state in one unit and
+changes it later in another. Both were checked with explicit-state Murphi models
+(Rumur) at the smallest size at which requests collide. The models stand in
+``model/``, and ``make model`` builds and runs them outside CI.
+
+Link model
+~~~~~~~~~~
+
+Three slices form a ring, the smallest ring in which every slice has two
+different neighbors, and the slices are a symmetric type. Each slice has its
+intake, its builder, its credits, its end marks received and its halo buffers
+for both parities. Every link word may take any number of steps to arrive, and
+the words on one link stay in order. A message that a state does not expect is
+an error: an edge hit into a halo buffer that the builder holds or that still
+holds an event, an edge hit after its end mark, a second end mark of one parity,
+and a release for a credit already held. When the builder takes an event, its
+halo buffers must hold exactly that event's edge hits. Every slice must be able
+to go on scoring from every state.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+One rule firing is one ``clk_core`` cycle of the slice, with every register
+computed from the state before the edge. It holds the intake and both hit-map
+buffers, the builder, the shadow and active lane slots, the tree sequencer, the
+sums between the last tree of a pass and the queue, the vote queue, the
+read-modify-write port, both bin memories with their written-word flags, the
+readout and a two-word output queue. The source, the neighbors' end marks, the
+vote of every hit and ``trig_ready`` are chosen freely in every cycle. The model
+checks that no hit-map buffer is written while the builder holds it, that no
+vote is written into a memory that another event holds, that no sums are
+restarted before the queue takes them, that every bin and end word leaves in
+event order with the value of exactly that event's votes, and that the slice
+never stops.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 14 10 16
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - links
+     - 3 slices, 2 parities, event numbers modulo 4, one edge hit each way for every event
+     - 263,292
+     - 27 s
+     - no error, every slice keeps scoring
+   * - pipeline
+     - 2 lanes, 4 trees a pass, sums 1 cycle after the last tree, 2 bin words, up to 2 hits an event, 4 events between intake and output
+     - 3,888,780
+     - 78 s
+     - no error, no deadlock
+
+Both ran with four threads. To confirm that the checks bite, the rules were
+removed one at a time in copies of the models. The link model then failed on the
+intake's own release, on the credits, on the end-mark and halo clearing at
+release and on the wait for the neighbors' end marks. The pipeline model failed
+on the E-2 wait, on a pass start that ignores the queue and on end marks kept
+past a release. Removing the readout's check of the event number, or letting an
+end mark pass a pending write, changed nothing, because the queue order already
+ensures both.
+
+Decisions and counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of this specification left open where the sums of a finished
+pass wait. It had the votes of a finished pass enter a queue of one pass and the
+next pass wait at its boundary until they fit. The sums reach the queue a few
+cycles after the pass ends (one in the model), so the pass after it can start on
+an empty queue while they are still on the way. The counterexample ran as follows, with ``trig_ready`` low
+throughout:
+
+#. Event 0 is empty and event 1 has two hits, which vote into both bin words.
+   The readout of event 1 sends its two bin words, and its end word has no room.
+#. Event 2 is empty and event 3 has two hits. The pass of event 2's end token
+   and event 3's first hit ends, and its entries enter the queue. The end mark
+   of event 2 closes memory 0, and the vote of event 3 waits for the readout of
+   event 1 on memory 1.
+#. The pass of event 3's second hit and event 4's end token had started while
+   the queue was still empty. It ends, and its two entries meet a queue that
+   still holds the vote of event 3. One vote is lost.
+
+The design therefore keeps the sums in the lanes until the queue is empty and
+starts a pass only while the queue is empty. The model then found no fault. The
+bench run ``+test=backpressure`` drives the same pattern: ``trig_ready`` is held
+low while the event two after a large event has its hits in two passes.
+
+The other decisions were these:
+
+* An edge hit is written into the neighbor's halo buffer in the step that
+  starts its event, which is the earliest it can arrive. The neighbor can not
+  take or release that buffer before the end mark that follows the hit on the
+  same link, so a later arrival finds the buffer in the same state.
+* Halo valid bits and received end marks are cleared in the cycle that sends
+  the release, since a neighbor may answer at once.
+* An empty event spends its credits like any other.
+* An end mark rides on the queue entry of its event's last item, and an item
+  without a vote has an entry of its own. That entry waits for E-2 like a vote.
+* A bin memory is closed only after the write of the event's last vote.
+* The builder releases its buffers when it hands over the event's last item, not
+  when it reads the last hit.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link model has no reset and starts all slices in the same step, sends one
+edge hit each way for every event, and leaves out the slice pipeline and
+``RUN``. The pipeline model leaves the credits and the halo buffers to the link
+model, offers a word only when the intake can take it instead of modelling the
+FIFO, gives every hit one vote instead of four, sends every written bin instead
+of comparing with the bin threshold, and leaves out saturation, ``RUN``,
+register access and reset. The trigger output is a queue of two words. The model
+reads a hit's window in one cycle instead of three and shortens the pass and the
+pipeline, keeping the latency from the last tree to the sums shorter than a pass
+as in the design. The source may open a new event only while fewer than four
+events are between the intake and the output. With five, the model found no
+error either, but it took 565 s for 25,629,092 states, past the five minutes
+that ``make model`` allows, so it was cut to four.
