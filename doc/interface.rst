@@ -332,7 +332,7 @@ The port is four-phase on ``clk_reg``. The host sets ``reg_write``, ``reg_addr``
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs, active low, and each is taken through a two-flop synchronizer, so a reset acts two edges after it is asserted and ends two edges after it is released.
+``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs, active low, and each is taken through a two-flop synchronizer and a reset register, so a reset acts three edges after it is asserted and ends three edges after it is released.
 
 .. list-table::
    :header-rows: 1

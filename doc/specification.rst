@@ -268,9 +268,12 @@ crosses into ``clk_reg`` through a ``sync_cell`` as well.
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs, and each passes
 through its own ``reset_sync``, so assertion and release are both synchronous to
 the domain. No ASAP7 scan flop has an asynchronous reset, so every other flop
-has a synchronous reset or none, and datapath registers have none. The
-synchronizer also gives the value that its output takes at the next edge, and
-``hit_ready`` and ``trig_valid`` are computed from it. They are plain flops at
+has a synchronous reset or none, and datapath registers have none. A
+``reset_sync`` is a two-flop synchronizer followed by the reset register, so a
+reset acts three edges after it is asserted. The synchronizer's output is the
+value that the reset takes at the next edge, and ``hit_ready``, ``trig_valid``,
+the link valids and ``reg_ack`` are computed from it. The first stage feeds
+nothing but the second, as a synchronizer must. They are plain flops at
 the pins and are 0 in every cycle in which the logic behind them is in reset.
 
 Reset of the core alone
@@ -306,7 +309,7 @@ Modes and scan
 The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0 and
 the clocks run at their own rates. In ``shift``, ``scan_en`` and ``scan_mode``
 are 1 and both clocks run at 100 MHz. ``scan_mode`` is read nowhere in the
-block. Both stages of each reset synchronizer lie on the chains, so capture
+block. All three stages of each reset synchronizer lie on the chains, so capture
 controls the resets without a bypass.
 
 Every flop is on a chain. Each plain flop is a ``DFFHQN*`` after synthesis and

@@ -93,11 +93,13 @@ module kampala_bdt_tb;
   int neighbor_total_high = 40;
   bit checking;
 
-  // both resets, as the block's own two-flop synchronizers see them
+  // both resets, as the block's own three-flop synchronizers see them
+  bit core_sync_zero;
   bit core_sync_first;
   bit core_in_reset;
   bit core_was_in_reset;
   longint core_reset_start_cycle;
+  bit reg_sync_zero;
   bit reg_sync_first;
   bit reg_in_reset;
   bit reg_was_in_reset;
@@ -207,7 +209,7 @@ module kampala_bdt_tb;
     end
 
     // the neighbors share the core reset, so they stay quiet while it acts
-    links_active = rst_core_n && !core_sync_first;
+    links_active = rst_core_n && !core_sync_zero && !core_sync_first;
     link_word = '0;
     if (links_active) begin
       link_word = west.next_word();
@@ -233,7 +235,8 @@ module kampala_bdt_tb;
     end
     core_was_in_reset <= core_in_reset;
     core_in_reset <= core_sync_first;
-    core_sync_first <= !rst_core_n;
+    core_sync_first <= core_sync_zero;
+    core_sync_zero <= !rst_core_n;
   end
 
   // register clock: handshake rules and the reset masks of reg_ack
@@ -267,7 +270,8 @@ module kampala_bdt_tb;
 
     reg_was_in_reset <= reg_in_reset;
     reg_in_reset <= reg_sync_first;
-    reg_sync_first <= !rst_reg_n;
+    reg_sync_first <= reg_sync_zero;
+    reg_sync_zero <= !rst_reg_n;
     core_seen_last <= core_seen;
     core_seen <= core_seen_first;
     core_seen_first <= core_in_reset;
@@ -393,13 +397,13 @@ module kampala_bdt_tb;
   task automatic wait_core_out_of_reset();
     do begin
       @(posedge clk_core);
-    end while (core_in_reset || core_sync_first || !rst_core_n);
+    end while (core_in_reset || core_sync_first || core_sync_zero || !rst_core_n);
   endtask
 
   task automatic wait_register_side_out_of_reset();
     do begin
       @(posedge clk_reg);
-    end while (reg_in_reset || reg_sync_first || !rst_reg_n);
+    end while (reg_in_reset || reg_sync_first || reg_sync_zero || !rst_reg_n);
   endtask
 
   // returns at the edge where the synchronized register reset ends

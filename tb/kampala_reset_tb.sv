@@ -85,8 +85,9 @@ module kampala_reset_tb;
     end
   end
 
-  // checks start on the third edge after the resets are asserted, where both
-  // synchronizers have passed them on and the output registers have taken them
+  // checks start on the fourth edge after the resets are asserted, where both
+  // three-flop synchronizers have passed them on and the output registers have
+  // taken them
   always @(posedge clk_core) begin
     core_edges++;
     if (core_checking) begin
@@ -183,14 +184,14 @@ module kampala_reset_tb;
     // both resets from time 0, with every flop still unknown
     fork
       begin
-        repeat (3) begin
+        repeat (4) begin
           @(posedge clk_core);
         end
         #0.1ns;
         core_checking = 1'b1;
       end
       begin
-        repeat (3) begin
+        repeat (4) begin
           @(posedge clk_reg);
         end
         #0.1ns;
