@@ -8,7 +8,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-REMOVED = {"M8", "M9", "V7", "V8"}
+REMOVED = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 
 
 def blocks(text, kind):

@@ -2,7 +2,8 @@
 """Derive the seven-metal set-up from the installed ASAP7 platform.
 
 M8, M9, V7 and V8 are taken out of the technology LEF, together with every
-via and via rule that names them, and out of the track and RC scripts. Lines
+via and via rule that names them, and out of the track and RC scripts. V9 and
+the pad layer above M9 go too, since nothing is left for them to join. Lines
 are only ever removed, so the kit's rule decks still describe what is left.
 """
 
@@ -12,7 +13,7 @@ import re
 import sys
 from pathlib import Path
 
-REMOVED = ("M8", "M9", "V7", "V8")
+REMOVED = ("M8", "M9", "V7", "V8", "V9", "Pad")
 NAMES = re.compile(r"\b(?:%s)\b" % "|".join(REMOVED))
 BLOCK_START = re.compile(r"^\s*(LAYER|VIA|VIARULE|SITE|MACRO)\s+(\S+)(?:\s+\S+)*\s*$")
 
