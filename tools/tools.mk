@@ -8,8 +8,10 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tai
 
 count_cells = $(SYNTHESIS) counts $(foreach library,$(LIBERTY_SLOW),--lib $(library)) --top $(DESIGN) -o $(2) $(1) > $(LOGS)/cell_count.log 2>&1
 
-# place and route, one flow/NAME.tcl per stage
-run_layout = $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
+# place and route, one flow/NAME.tcl per stage; the hook holds the options
+# that only this tool takes
+LAYOUT_HOOK := tools/layout_hook.tcl
+run_layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
     || { tail -20 $(LOGS)/$(1).log; exit 1; }
 
 write_netlist = ODB=$(1) NETLIST=$(2) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) tools/write_netlist.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
@@ -31,3 +33,11 @@ cd "$$(realpath $(EQUIV)/$(2))" && $(EQUIVALENCE) --config job.yaml > check.log 
     || { tail -20 check.log; exit 1; }
 tail -3 $(EQUIV)/$(2)/check.log
 endef
+
+# a layout-tool script outside the stages, with its output in a log
+run_layout_script = $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# four-state simulation of an own check's testbench (top, files, log), and of
+# a netlist with the kit's cell models and timing checks off
+simulate_check = $(SIMULATOR) sim $(2) --top $(1) --seed 1 > $(3) 2>&1
+simulate_netlist = $(SIMULATOR) sim $(2) --top $(1) --seed 1 -nospecify > $(3) 2>&1
