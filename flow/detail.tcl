@@ -25,4 +25,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_tns
 report_wns
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage legal
+
 write_stage 6_detail

@@ -11,4 +11,7 @@ report_design_area
 report_tns
 report_wns
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage global
+
 write_stage 4_place

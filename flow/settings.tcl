@@ -32,3 +32,36 @@ set clock_layers M4-M7
 # scan
 set scan_chains_core 16
 set scan_chains_reg 1
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 40
+set port_buffer BUFx4_ASAP7_75t_L
+
+# timing repair
+# the cells that common.tcl bars, less SLVT, which setup repair may use
+set cells_barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+set setup_margin 10
+set hold_margin 10
+
+# global route
+# The macros block M1 to M4, so M6 is the only horizontal layer across the
+# tree memories, and the straps take part of it. The top two layers keep
+# more of their tracks for the global router.
+set route_adjustment_lower 0.25
+set route_adjustment_upper 0.10
+set lower_layers M2-M5
+set upper_layers M6-M7
+
+# eco
+set eco_rounds 2
+
+# finish
+# Decap cells take the larger gaps, largest first: the rows then need 86,000
+# fill instances where fillers alone took 461,000.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -247,9 +247,12 @@ def check_macros(design, settings, results):
             free = (box[0] - channel, box[1], box[0], box[3])
         else:
             free = (box[2], box[1], box[2] + channel, box[3])
+        # A neighbor flush with the far side of the channel only touches it. The
+        # tolerance absorbs the rounding of DEF units to microns.
         for other in names:
             b = design.box(other)
-            if other != name and b[0] < free[2] and free[0] < b[2] and b[1] < free[3] and free[1] < b[3]:
+            if (other != name and b[0] < free[2] - 1e-3 and free[0] + 1e-3 < b[2]
+                    and b[1] < free[3] - 1e-3 and free[1] + 1e-3 < b[3]):
                 problems.append(f"{other} stands in the pin channel of {name}")
     rings = design.macros(RING)
     for name in rings:
