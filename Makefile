@@ -1,5 +1,5 @@
 DESIGN := kampala_bdt
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -180,8 +180,13 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS) -D kit=$(KIT) -D res
 early: $(RESULTS)/6_detail.odb
 	$(SIGNOFF) --early $(RESULTS)/6_detail.def
 
-signoff:
-	$(SIGNOFF)
+# the whole sign-off on the final layout, then every own check; all of them
+# run before the verdict
+signoff: $(RESULTS)/final.gds
+	@failed=0; $(SIGNOFF) || failed=1; \
+	for check in checks layers check-reset; do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(RESULTS)/final.v || failed=1; \
+	test $$failed = 0
 
 # own checks of the targets that sign-off does not measure, on the final
 # design and the sign-off run's parasitics
@@ -242,13 +247,13 @@ checks-bad: $(RESULTS)/6_detail.odb
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
 # any failed. The flow's stages stop on their own checks (flow/checks.tcl).
-.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-reset ci-scan
 
-CI_STEPS := function flow equiv early floorplan
+CI_STEPS := function flow equiv early floorplan reset scan
 CI_LOGS := $(BUILD)/ci
 
-# mutants, and coverage from RTL freeze on, join this list
-CI_FUNCTION_CHECKS := lock,design,bench
+# mutants since the bench passed, coverage since RTL freeze
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
@@ -261,6 +266,10 @@ ci-early: $(RESULTS)/6_detail.odb
 	$(SIGNOFF) --early $(RESULTS)/6_detail.def --out $(BUILD)/signoff/ci_early
 
 ci-floorplan: check-floorplan
+
+ci-reset: check-reset
+
+ci-scan: check-scan
 
 ci:
 	@mkdir -p $(CI_LOGS)
