@@ -6,7 +6,7 @@ by 32 wires, scores every hit with an ensemble of 64 boosted decision trees and
 votes the scores of good hits into helix-ring candidate bins. Eight slices side
 by side cover the chamber, and each exchanges its edge wires with the slice to
 the west and to the east. The block is built flat on ASAP7 with the metal stack
-cut at M7 and runs at 1.0 GHz. It holds nine SRAM macros and about 48,000 cell
+cut at M7 and runs at 1.0 GHz. It holds nine SRAM macros and about 55,000 cell
 instances. The top module and the sign-off level are both ``kampala_bdt``.
 
 The ports, registers, word formats and the outcome of every request that can
@@ -57,7 +57,7 @@ then sends the bins over the bin threshold north on the trigger output.
      - 768 + 384 flops, 2 x 128 flops a lane
    * - ``score_lane``
      - one for each of ``LANES``: 31 node compares, path and leaf select, accumulation
-     - 31 decisions, 18-bit sum
+     - 31 decisions, 19-bit sum that starts at minus the hit threshold
    * - ``ring_accumulator``
      - vote queue, read-modify-write of the bins, readout, trigger port
      - 2 x ``fakeram7_256x32``, 2 x 256 written-word flops
@@ -168,7 +168,7 @@ once, and the path through the tree then selects one of the 32 leaves.
      - 6 bits, valid, first and last of pass
    * - S1
      - macro read, tree word registered at the macro pins
-     - 768, valid
+     - 756 (bits 767 to 756 are not stored), valid
    * - S2
      - in every lane, 31 feature selects (16:1 of 8 bits) and compares
      - 31 decisions a lane, leaf scores delayed once (384, one copy for all lanes)
@@ -177,9 +177,12 @@ once, and the path through the tree then selects one of the 32 leaves.
      - 12 bits a lane
    * - S4
      - accumulate
-     - 18 bits a lane
+     - 19 bits a lane
 
-The score is added in the fifth cycle after its tree address. The requirement
+The score is added in the fifth cycle after its tree address. Each sum starts
+at minus ``HIT_THRESHOLD`` and so ends as the score's excess over it, in 19
+bits, which leaves the ring accumulator no subtraction. A change of the
+threshold acts from the next pass. The requirement
 allows six, so one stage is held in reserve for a copy register of the tree word
 if the placed broadcast does not meet S2 timing.
 
@@ -377,24 +380,38 @@ on the row and track grids.
 Measured size and lane count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``LANES`` and the instance count are set from the first synthesis of the full
-design. The choice and the figures of that synthesis are recorded here.
+``LANES`` and the instance count were set from the first synthesis and the
+first placements of the full design, which took six and four lanes through
+detailed placement with the same scripts. Placed cells leave out taps, fill
+and macros.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - planned
-     - measured
-   * - ``LANES``
-     - 6 (4 to 8 accepted)
+     - 6 lanes
+     - 4 lanes
+   * - synthesized cells
      -
-   * - cell instances
+     - 57,361
+     - 50,584
+   * - placed cells
      - about 48,000
-     -
+     - 62,941
+     - 54,985
    * - cell area after the scan swap (um2)
      - about 8,000
      -
+     - 9,279
+
+Four lanes come nearest the planned count, and ``LANES`` is 4 (62.5 M hits/s).
+The planned size is corrected to about 55,000 placed cells rather than cutting
+function. The difference lies in two units that the plan sized by their flops
+alone: the halo store's read port, about 5,000 cells for a random read of 6,144
+flops, and the ring accumulator's search of its 512 written-word flops, about
+5,900 cells. With the larger cell area the core at 52% is 221.076 x 149.040 um
+(1.48:1), and the die 225.396 x 153.360 um.
 
 Regions
 ~~~~~~~

@@ -1,0 +1,121 @@
+Kampala-BDT integration notes
+=============================
+
+The chip holds eight copies of the slice in a row, abutted west to east. Each
+slice's west link faces its western neighbor's east link, the hit input comes
+from the south, and the trigger output and register port leave to the north.
+The views that integration reads are listed in the Kampala-BDT hand-off views
+document.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 225.396 x 153.360 um
+   * - routing and supply layers
+     - M1 to M7, nothing on V7 or above
+   * - west edge
+     - ``west_*`` link pins, on the part of the edge north of the neighbor map
+   * - east edge
+     - ``east_*`` link pins, south of the bin memories
+   * - south edge
+     - ``hit_*``, ``clk_core``, ``rst_core_n``, ``scan_*``
+   * - north edge
+     - ``trig_*``, ``reg_*``, ``clk_reg``, ``rst_reg_n``
+
+Every port is registered at the pin, with a buffer between the pin and its
+register, and no port reaches another in the same cycle.
+
+Clocks
+------
+
+``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz) are asynchronous. The block's
+port budgets count from the mean arrival of its clock at the port registers,
+so the chip must deliver ``clk_core`` to all eight slices with the same
+insertion, at most 350 ps including the block's own tree, and the neighbor
+links then see the 350 ps budget on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the registers
+     - latest sink
+   * - ``clk_core``
+     - SS
+     - MEAN_SS ps
+     - LATEST_SS ps
+   * - ``clk_core``
+     - TT
+     - MEAN_TT ps
+     -
+   * - ``clk_core``
+     - FF
+     - MEAN_FF ps
+     - LATEST_FF ps
+   * - ``clk_reg``
+     - SS
+     - REG_SS ps
+     -
+
+The Liberty views carry the block's own tree in their arcs, so the chip must
+time them with a propagated clock at the block's clock pin.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input and output delay, functional mode
+     - driver and load
+   * - ``west_*``, ``east_*``
+     - 350 ps
+     - BUFx4, 4 fF
+   * - ``hit_*``
+     - 500 ps
+     - BUFx4, 10 fF
+   * - ``trig_*``
+     - 450 ps
+     - BUFx4, 10 fF
+   * - ``reg_*``
+     - 4 ns on ``clk_reg``
+     - BUFx4, 10 fF
+
+Minimum delays are 0 ps. In shift mode both clocks run at 100 MHz.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS alternating across the
+width, each running from the south to the north edge. The chip grid must join
+every strap at both ends. The block was analyzed with ideal supplies at those
+points, and its own static drop at the sustained workload's activity is
+IR_FIGURE of the supply. The chip's grid drop adds to it, so the chip has the
+rest of the 3% budget for its own share.
+
+Resets
+------
+
+The eight slices share one ``rst_core_n``. Each slice synchronizes it on its
+own, so two neighbors can leave reset one cycle apart, and no link word leaves
+a slice in the first two cycles after its reset ends. A reset of one slice
+alone is not supported, because its neighbors would keep credits and halo
+contents of the old events. ``rst_reg_n`` may be applied alone.
+
+Scan
+----
+
+There are 16 chains on ``clk_core`` (898 or 899 flops each) and one on
+``clk_reg`` (93 flops), from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
+stores its data inverted (the library's scan flop has only QN), so a chain of
+odd length inverts what it shifts. ``scan_en`` and ``scan_mode`` are 1 in
+shift mode, where both clocks run at 100 MHz. ``scan_en`` is buffered inside
+the block. Chain lengths and ends are in ``build/kampala_bdt/reports/scan_chains.rpt``.

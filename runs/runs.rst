@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run below is at 1.0 GHz, with slack in ps from the flow's own timer at
+SS (setup) and FF (hold) unless sign-off is named. Area is the cell area
+without macros, from the stage's report. Records of the runs that decided
+something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 8 9 10 8 10 9
+
+   * - run
+     - change
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - 1
+     - first synthesis, 6 lanes
+     - synthesis
+     - +2 (estimate)
+     - 0
+     -
+     -
+     -
+     - 9,033
+   * - 2
+     - 6 lanes (lanes.rst)
+     - detailed placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 11,005
+   * - 3
+     - 4 lanes (lanes.rst)
+     - detailed placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 9,851
+   * - 4
+     - clock tree, macros on the nearest leaf (clock_tree.rst)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5
+     - macros on their own buffers, hold margin 20 ps (hold.rst)
+     - GDS
+     - +33.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 10,284
+   * - 6
+     - hold margin 10 ps, missing ends only, port buffers (hold.rst)
+     - GDS
+     - +31.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,311
+   * - 7
+     - first whole sign-off on run 6 (signoff_first.rst)
+     - sign-off
+     - +51.0 sign-off
+     - 0
+     - +7.8 sign-off
+     - 0
+     - 0
+     - 10,313
+   * - 8
+     - three-stage reset synchronizer, crossing entries, V9 removed
+     - GDS
+     - +56.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,325
