@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_design 2_floorplan.odb
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -20,6 +23,19 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitc
   -offset $strap_m6_offset -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch \
   -offset $strap_m7_offset -snap_to_grid -extend_to_boundary
+
+# edge pairs
+# Every memory touches the north or south core edge, a few microns from the
+# feeds. A wide M6 pair along each edge hands the memory current from the
+# strap ends to the M5 straps at once, so that it does not run down the M7
+# straps to the first inner M6 strap and load the whole column below.
+set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
+set edge_pair [expr {2 * $strap_edge_width + $strap_edge_spacing}]
+foreach offset [list [expr {$strap_edge_width / 2}] [expr {$core_height - $edge_pair}]] {
+  add_pdn_stripe -grid core -layer M6 -width $strap_edge_width -spacing $strap_edge_spacing \
+    -pitch $strap_m6_pitch -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -28,25 +44,40 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_m6_m7_cut_pitch
 
 # macros
-# The M5 straps cross every macro, whose supply pins are horizontal M4
-# bars over its whole width.
-set block [ord::get_db_block]
-set macro_masters {}
+# A memory's supply pins are horizontal M4 bars over its whole width, taken
+# by every M5 strap that crosses it. A memory narrower than two core M5
+# pitches (a ring memory, 8.36 um) would meet a single strap of one net, so it
+# gets M5 straps of its own.
+set wide_masters {}
+set narrow_masters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getWidth] < 2 * $strap_m5_pitch * $dbu} {
+    lappend narrow_masters [$master getName]
+  } else {
+    lappend wide_masters [$master getName]
   }
 }
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+set halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+
+define_pdn_grid -name macros -macro -cells [lsort -unique $wide_masters] -voltage_domains CORE -halo $halo
 add_pdn_connect -grid macros -layers {M4 M5}
+
+define_pdn_grid -name narrow_macros -macro -cells [lsort -unique $narrow_masters] -voltage_domains CORE \
+  -halo $halo
+add_pdn_stripe -grid narrow_macros -layer M5 -width $narrow_macro_m5_width -pitch $narrow_macro_m5_pitch \
+  -offset $narrow_macro_m5_offset
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # feed points for the drop analysis, one at each end of every M7 strap
-set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(RESULTS)/reports
 set feeds [open $::env(RESULTS)/reports/supply_feeds.txt w]
 foreach net_name {VDD VSS} {

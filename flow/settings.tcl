@@ -19,9 +19,16 @@ set strap_m5_offset 1.62
 set strap_m6_width 0.16
 set strap_m6_pitch 10.8
 set strap_m6_offset 5.4
+# M7 takes the widest strap that the kit allows. At this pitch the pattern
+# begins and ends with VSS within 1 um of the west and east core edges.
 set strap_m7_width 0.544
-set strap_m7_pitch 5.12
+set strap_m7_pitch 5.76
 set strap_m7_offset 1.28
+set strap_edge_width 0.544
+set strap_edge_spacing 0.144
+set narrow_macro_m5_width 0.504
+set narrow_macro_m5_pitch 2.7
+set narrow_macro_m5_offset 0.5
 set via_m6_m7_cut_pitch 0.078
 
 # placement

@@ -151,92 +151,83 @@ to_ns = "traffic_to_ns"
 # the south and north ends of every M7 strap, where the chip grid continues,
 # as the power grid stage lists them in reports/supply_feeds.txt
 sources.VDD = [
-  ["M7", 5.968, 0.272], ["M7", 5.968, 153.088],
-  ["M7", 11.088, 0.272], ["M7", 11.088, 153.088],
-  ["M7", 16.208, 0.272], ["M7", 16.208, 153.088],
-  ["M7", 21.328, 0.272], ["M7", 21.328, 153.088],
-  ["M7", 26.448, 0.272], ["M7", 26.448, 153.088],
-  ["M7", 31.568, 0.272], ["M7", 31.568, 153.088],
-  ["M7", 36.688, 0.272], ["M7", 36.688, 153.088],
-  ["M7", 41.808, 0.272], ["M7", 41.808, 153.088],
-  ["M7", 46.928, 0.272], ["M7", 46.928, 153.088],
-  ["M7", 52.048, 0.272], ["M7", 52.048, 153.088],
-  ["M7", 57.168, 0.272], ["M7", 57.168, 153.088],
-  ["M7", 62.288, 0.272], ["M7", 62.288, 153.088],
-  ["M7", 67.408, 0.272], ["M7", 67.408, 153.088],
-  ["M7", 72.528, 0.272], ["M7", 72.528, 153.088],
-  ["M7", 77.648, 0.272], ["M7", 77.648, 153.088],
-  ["M7", 82.768, 0.272], ["M7", 82.768, 153.088],
-  ["M7", 87.888, 0.272], ["M7", 87.888, 153.088],
-  ["M7", 93.008, 0.272], ["M7", 93.008, 153.088],
-  ["M7", 98.128, 0.272], ["M7", 98.128, 153.088],
-  ["M7", 103.248, 0.272], ["M7", 103.248, 153.088],
-  ["M7", 108.368, 0.272], ["M7", 108.368, 153.088],
-  ["M7", 113.488, 0.272], ["M7", 113.488, 153.088],
-  ["M7", 118.608, 0.272], ["M7", 118.608, 153.088],
-  ["M7", 123.728, 0.272], ["M7", 123.728, 153.088],
-  ["M7", 128.848, 0.272], ["M7", 128.848, 153.088],
-  ["M7", 133.968, 0.272], ["M7", 133.968, 153.088],
-  ["M7", 139.088, 0.272], ["M7", 139.088, 153.088],
-  ["M7", 144.208, 0.272], ["M7", 144.208, 153.088],
-  ["M7", 149.328, 0.272], ["M7", 149.328, 153.088],
-  ["M7", 154.448, 0.272], ["M7", 154.448, 153.088],
-  ["M7", 159.568, 0.272], ["M7", 159.568, 153.088],
-  ["M7", 164.688, 0.272], ["M7", 164.688, 153.088],
-  ["M7", 169.808, 0.272], ["M7", 169.808, 153.088],
-  ["M7", 174.928, 0.272], ["M7", 174.928, 153.088],
-  ["M7", 180.048, 0.272], ["M7", 180.048, 153.088],
-  ["M7", 185.168, 0.272], ["M7", 185.168, 153.088],
-  ["M7", 190.288, 0.272], ["M7", 190.288, 153.088],
-  ["M7", 195.408, 0.272], ["M7", 195.408, 153.088],
-  ["M7", 200.528, 0.272], ["M7", 200.528, 153.088],
-  ["M7", 205.648, 0.272], ["M7", 205.648, 153.088],
-  ["M7", 210.768, 0.272], ["M7", 210.768, 153.088],
-  ["M7", 215.888, 0.272], ["M7", 215.888, 153.088],
-  ["M7", 221.008, 0.272], ["M7", 221.008, 153.088],
+  ["M7", 6.288, 0.272], ["M7", 6.288, 153.088],
+  ["M7", 12.048, 0.272], ["M7", 12.048, 153.088],
+  ["M7", 17.808, 0.272], ["M7", 17.808, 153.088],
+  ["M7", 23.568, 0.272], ["M7", 23.568, 153.088],
+  ["M7", 29.328, 0.272], ["M7", 29.328, 153.088],
+  ["M7", 35.088, 0.272], ["M7", 35.088, 153.088],
+  ["M7", 40.848, 0.272], ["M7", 40.848, 153.088],
+  ["M7", 46.608, 0.272], ["M7", 46.608, 153.088],
+  ["M7", 52.368, 0.272], ["M7", 52.368, 153.088],
+  ["M7", 58.128, 0.272], ["M7", 58.128, 153.088],
+  ["M7", 63.888, 0.272], ["M7", 63.888, 153.088],
+  ["M7", 69.648, 0.272], ["M7", 69.648, 153.088],
+  ["M7", 75.408, 0.272], ["M7", 75.408, 153.088],
+  ["M7", 81.168, 0.272], ["M7", 81.168, 153.088],
+  ["M7", 86.928, 0.272], ["M7", 86.928, 153.088],
+  ["M7", 92.688, 0.272], ["M7", 92.688, 153.088],
+  ["M7", 98.448, 0.272], ["M7", 98.448, 153.088],
+  ["M7", 104.208, 0.272], ["M7", 104.208, 153.088],
+  ["M7", 109.968, 0.272], ["M7", 109.968, 153.088],
+  ["M7", 115.728, 0.272], ["M7", 115.728, 153.088],
+  ["M7", 121.488, 0.272], ["M7", 121.488, 153.088],
+  ["M7", 127.248, 0.272], ["M7", 127.248, 153.088],
+  ["M7", 133.008, 0.272], ["M7", 133.008, 153.088],
+  ["M7", 138.768, 0.272], ["M7", 138.768, 153.088],
+  ["M7", 144.528, 0.272], ["M7", 144.528, 153.088],
+  ["M7", 150.288, 0.272], ["M7", 150.288, 153.088],
+  ["M7", 156.048, 0.272], ["M7", 156.048, 153.088],
+  ["M7", 161.808, 0.272], ["M7", 161.808, 153.088],
+  ["M7", 167.568, 0.272], ["M7", 167.568, 153.088],
+  ["M7", 173.328, 0.272], ["M7", 173.328, 153.088],
+  ["M7", 179.088, 0.272], ["M7", 179.088, 153.088],
+  ["M7", 184.848, 0.272], ["M7", 184.848, 153.088],
+  ["M7", 190.608, 0.272], ["M7", 190.608, 153.088],
+  ["M7", 196.368, 0.272], ["M7", 196.368, 153.088],
+  ["M7", 202.128, 0.272], ["M7", 202.128, 153.088],
+  ["M7", 207.888, 0.272], ["M7", 207.888, 153.088],
+  ["M7", 213.648, 0.272], ["M7", 213.648, 153.088],
+  ["M7", 219.408, 0.272], ["M7", 219.408, 153.088],
 ]
 sources.VSS = [
   ["M7", 3.408, 0.272], ["M7", 3.408, 153.088],
-  ["M7", 8.528, 0.272], ["M7", 8.528, 153.088],
-  ["M7", 13.648, 0.272], ["M7", 13.648, 153.088],
-  ["M7", 18.768, 0.272], ["M7", 18.768, 153.088],
-  ["M7", 23.888, 0.272], ["M7", 23.888, 153.088],
-  ["M7", 29.008, 0.272], ["M7", 29.008, 153.088],
-  ["M7", 34.128, 0.272], ["M7", 34.128, 153.088],
-  ["M7", 39.248, 0.272], ["M7", 39.248, 153.088],
-  ["M7", 44.368, 0.272], ["M7", 44.368, 153.088],
+  ["M7", 9.168, 0.272], ["M7", 9.168, 153.088],
+  ["M7", 14.928, 0.272], ["M7", 14.928, 153.088],
+  ["M7", 20.688, 0.272], ["M7", 20.688, 153.088],
+  ["M7", 26.448, 0.272], ["M7", 26.448, 153.088],
+  ["M7", 32.208, 0.272], ["M7", 32.208, 153.088],
+  ["M7", 37.968, 0.272], ["M7", 37.968, 153.088],
+  ["M7", 43.728, 0.272], ["M7", 43.728, 153.088],
   ["M7", 49.488, 0.272], ["M7", 49.488, 153.088],
-  ["M7", 54.608, 0.272], ["M7", 54.608, 153.088],
-  ["M7", 59.728, 0.272], ["M7", 59.728, 153.088],
-  ["M7", 64.848, 0.272], ["M7", 64.848, 153.088],
-  ["M7", 69.968, 0.272], ["M7", 69.968, 153.088],
-  ["M7", 75.088, 0.272], ["M7", 75.088, 153.088],
-  ["M7", 80.208, 0.272], ["M7", 80.208, 153.088],
-  ["M7", 85.328, 0.272], ["M7", 85.328, 153.088],
-  ["M7", 90.448, 0.272], ["M7", 90.448, 153.088],
+  ["M7", 55.248, 0.272], ["M7", 55.248, 153.088],
+  ["M7", 61.008, 0.272], ["M7", 61.008, 153.088],
+  ["M7", 66.768, 0.272], ["M7", 66.768, 153.088],
+  ["M7", 72.528, 0.272], ["M7", 72.528, 153.088],
+  ["M7", 78.288, 0.272], ["M7", 78.288, 153.088],
+  ["M7", 84.048, 0.272], ["M7", 84.048, 153.088],
+  ["M7", 89.808, 0.272], ["M7", 89.808, 153.088],
   ["M7", 95.568, 0.272], ["M7", 95.568, 153.088],
-  ["M7", 100.688, 0.272], ["M7", 100.688, 153.088],
-  ["M7", 105.808, 0.272], ["M7", 105.808, 153.088],
-  ["M7", 110.928, 0.272], ["M7", 110.928, 153.088],
-  ["M7", 116.048, 0.272], ["M7", 116.048, 153.088],
-  ["M7", 121.168, 0.272], ["M7", 121.168, 153.088],
-  ["M7", 126.288, 0.272], ["M7", 126.288, 153.088],
-  ["M7", 131.408, 0.272], ["M7", 131.408, 153.088],
-  ["M7", 136.528, 0.272], ["M7", 136.528, 153.088],
+  ["M7", 101.328, 0.272], ["M7", 101.328, 153.088],
+  ["M7", 107.088, 0.272], ["M7", 107.088, 153.088],
+  ["M7", 112.848, 0.272], ["M7", 112.848, 153.088],
+  ["M7", 118.608, 0.272], ["M7", 118.608, 153.088],
+  ["M7", 124.368, 0.272], ["M7", 124.368, 153.088],
+  ["M7", 130.128, 0.272], ["M7", 130.128, 153.088],
+  ["M7", 135.888, 0.272], ["M7", 135.888, 153.088],
   ["M7", 141.648, 0.272], ["M7", 141.648, 153.088],
-  ["M7", 146.768, 0.272], ["M7", 146.768, 153.088],
-  ["M7", 151.888, 0.272], ["M7", 151.888, 153.088],
-  ["M7", 157.008, 0.272], ["M7", 157.008, 153.088],
-  ["M7", 162.128, 0.272], ["M7", 162.128, 153.088],
-  ["M7", 167.248, 0.272], ["M7", 167.248, 153.088],
-  ["M7", 172.368, 0.272], ["M7", 172.368, 153.088],
-  ["M7", 177.488, 0.272], ["M7", 177.488, 153.088],
-  ["M7", 182.608, 0.272], ["M7", 182.608, 153.088],
+  ["M7", 147.408, 0.272], ["M7", 147.408, 153.088],
+  ["M7", 153.168, 0.272], ["M7", 153.168, 153.088],
+  ["M7", 158.928, 0.272], ["M7", 158.928, 153.088],
+  ["M7", 164.688, 0.272], ["M7", 164.688, 153.088],
+  ["M7", 170.448, 0.272], ["M7", 170.448, 153.088],
+  ["M7", 176.208, 0.272], ["M7", 176.208, 153.088],
+  ["M7", 181.968, 0.272], ["M7", 181.968, 153.088],
   ["M7", 187.728, 0.272], ["M7", 187.728, 153.088],
-  ["M7", 192.848, 0.272], ["M7", 192.848, 153.088],
-  ["M7", 197.968, 0.272], ["M7", 197.968, 153.088],
-  ["M7", 203.088, 0.272], ["M7", 203.088, 153.088],
-  ["M7", 208.208, 0.272], ["M7", 208.208, 153.088],
-  ["M7", 213.328, 0.272], ["M7", 213.328, 153.088],
-  ["M7", 218.448, 0.272], ["M7", 218.448, 153.088],
+  ["M7", 193.488, 0.272], ["M7", 193.488, 153.088],
+  ["M7", 199.248, 0.272], ["M7", 199.248, 153.088],
+  ["M7", 205.008, 0.272], ["M7", 205.008, 153.088],
+  ["M7", 210.768, 0.272], ["M7", 210.768, 153.088],
+  ["M7", 216.528, 0.272], ["M7", 216.528, 153.088],
+  ["M7", 222.288, 0.272], ["M7", 222.288, 153.088],
 ]
