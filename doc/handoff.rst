@@ -53,8 +53,8 @@ the chip's timing sessions need that file at the same path.
 Abstract
 --------
 
-The ``VDD`` and ``VSS`` pins are the 0.544 um M7 straps of the grid, 43 of
-each, running over the full height of the block. The chip grid feeds them at
+The ``VDD`` and ``VSS`` pins are the 0.544 um M7 straps of the grid, 38 ``VDD``
+and 39 ``VSS``, running over the full height of the block. The chip grid feeds them at
 their north and south ends. Every layer that the block uses, from M1 to M7
 and the Vt implant layers, is obstructed over the whole outline. Nothing of
 the chip is routed across a slice, because the slices abut and the grid
@@ -136,7 +136,7 @@ checks, before sign-off. The whole target took 80 to 95 s on four threads.
    * - check
      - result
    * - abstract
-     - 451 signal pins, 43 ``VDD`` and 43 ``VSS`` straps, 225.396 by
+     - 451 signal pins, 38 ``VDD`` and 39 ``VSS`` straps, 225.396 by
        153.360 um
    * - views SS
      - 451 ports, every net with a load annotated, 28 nets without load

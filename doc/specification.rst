@@ -508,6 +508,15 @@ ends where the chip grid continues. The grid may take at most about 20% of the
 M5 to M7 tracks, and no shape may lie on V7, M8, V8 or M9. The macros' supply
 bars on M4 are joined to the M5 straps that cross them.
 
+The memories draw about three quarters of the block's current (4.3 mW each at
+the typical corner, 1.5 mW of it from the macro allowance), and every one of
+them touches the north or south core edge, a few microns from the feeds. A
+pair of 0.544 um M6 straps runs along each of these two edges, so that a
+memory's current passes from the ends of the M7 straps to the M5 straps over
+it at once. The bin memories are 8.36 um wide, less than two M5 pitches, and
+carry M5 straps of their own every 2.7 um. Counted over the core from its
+shapes, the grid takes 19.0% of the M5 to M7 tracks.
+
 The static drop may be at most 3% of the supply on each rail at the typical
 corner, 21 mV of 0.70 V for VDD and for VSS, with the activity of the sustained
 workload and 1.5 mW for each macro (13.5 mW in all). The block's share is
@@ -515,10 +524,10 @@ counted from the ends of its M7 straps. The drop of the chip grid up to those
 ends adds to it and must fit in the chip's own share.
 
 As an estimate, the M5 straps (0.504 um every 6.75 um) and the M7 straps (0.544
-um every 5.12 um) in parallel form a vertical sheet of about 2.35 ohm per square
+um every 5.76 um) in parallel form a vertical sheet of about 2.5 ohm per square
 for each net. Fed at both ends over a 147 um by 218 um die with the current
-spread evenly, the drop at the middle is about 0.20 ohm times the block current,
-so the straps alone reach 21 mV at about 106 mA, or 74 mW. The rails and the via
+spread evenly, the drop at the middle is about 0.21 ohm times the block current,
+so the straps alone reach 21 mV at about 99 mA, or 69 mW. The rails and the via
 stacks take their own part, and the figure is checked by the static drop
 analysis with the workload's activity.
 

@@ -91,3 +91,21 @@ something are beside this table.
      - 0
      - 0
      - 10,325
+   * - 9
+     - whole sign-off on run 8
+     - sign-off
+     - +63.2 sign-off
+     - 0
+     - +6.5 sign-off
+     - 0
+     - 0
+     - 10,202
+   * - 10
+     - M6 edge pairs, memory straps (power_grid.rst)
+     - GDS
+     - +26.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,344
