@@ -45,23 +45,23 @@ links then see the 350 ps budget on both sides.
 
    * - clock
      - corner
-     - mean arrival at the registers
-     - latest sink
+     - mean arrival at the registers (sign-off)
+     - latest sink (own clock check)
    * - ``clk_core``
      - SS
-     - MEAN_SS ps
-     - LATEST_SS ps
+     - 211.0 ps
+     - 259.7 ps
    * - ``clk_core``
      - TT
-     - MEAN_TT ps
+     - 155.3 ps
      -
    * - ``clk_core``
      - FF
-     - MEAN_FF ps
-     - LATEST_FF ps
+     - 124.4 ps
+     - 154.8 ps
    * - ``clk_reg``
      - SS
-     - REG_SS ps
+     - 61.2 ps
      -
 
 The Liberty views carry the block's own tree in their arcs, so the chip must
@@ -98,7 +98,7 @@ The block's supply pins are its M7 straps, VDD and VSS alternating across the
 width, each running from the south to the north edge. The chip grid must join
 every strap at both ends. The block was analyzed with ideal supplies at those
 points, and its own static drop at the sustained workload's activity is
-IR_FIGURE of the supply. The chip's grid drop adds to it, so the chip has the
+2.13% (VDD) and 1.97% (VSS) of the supply at 59.0 mW, an estimate on the memories' typical views. The chip's grid drop adds to it, so the chip has the
 rest of the 3% budget for its own share.
 
 Resets

@@ -109,3 +109,12 @@ something are beside this table.
      - 0
      - 0
      - 10,344
+   * - 11
+     - whole sign-off on run 10: SIGNOFF PASS (signoff_report.txt)
+     - sign-off
+     - +31.6 sign-off
+     - 0
+     - +8.7 sign-off
+     - 0
+     - 0
+     - 10,221
