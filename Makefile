@@ -236,6 +236,14 @@ checks-bad: $(RESULTS)/6_detail.odb
 	@if $(PYTHON) scripts/check_vt.py tests/cases/slvt_heavy.v > $(CASES)/slvt_heavy.log; then \
 	  echo "slvt_heavy.v: SLVT check passed, a failure was expected"; exit 1; \
 	else echo "slvt_heavy.v: $$(grep slvt_share_pct $(CASES)/slvt_heavy.log), SLVT check failed"; fi
+	@mkdir -p $(CASES)/unpaired_link_pin
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/unpaired_link_pin/2_floorplan.def
+	@$(PYTHON) tests/cases/unpaired_link_pin.py $(RESULTS)/6_detail.def $(CASES)/unpaired_link_pin/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --results $(CASES)/unpaired_link_pin > $(CASES)/unpaired_link_pin.log; then \
+	  echo "unpaired_link_pin.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL link pin pairs" $(CASES)/unpaired_link_pin.log; then \
+	  echo "unpaired_link_pin.py: $$(grep '^FAIL link pin pairs' $(CASES)/unpaired_link_pin.log)"; \
+	else echo "unpaired_link_pin.py: floorplan check failed, but not on the link pins"; exit 1; fi
 	@CASE_OUTPUT=$(CASES)/long_clock_root CLOCK_DEF=$(CLOCK_DEF) \
 	  $(call run_layout_script,tests/cases/long_clock_root.tcl,$(CASES)/long_clock_root_build.log) \
 	  || { tail -20 $(CASES)/long_clock_root_build.log; exit 1; }

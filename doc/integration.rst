@@ -20,9 +20,9 @@ Outline and pins
    * - routing and supply layers
      - M1 to M7, nothing on V7 or above
    * - west edge
-     - ``west_*`` link pins, on the part of the edge north of the neighbor map
+     - ``west_*`` link pins, M4, from 88.380 to 106.956 um
    * - east edge
-     - ``east_*`` link pins, south of the bin memories
+     - ``east_*`` link pins, M4, at the heights of the west pins
    * - south edge
      - ``hit_*``, ``clk_core``, ``rst_core_n``, ``scan_*``
    * - north edge
@@ -30,6 +30,43 @@ Outline and pins
 
 Every port is registered at the pin, with a buffer between the pin and its
 register, and no port reaches another in the same cycle.
+
+Link abutment
+-------------
+
+The slices abut with no channel, and each east link pin touches the west link
+pin of the slice to its east. Both pins of a pair lie at the same height, on
+M4, and are 0.084 x 0.024 um rectangles at the die edge, centred on an M4
+track. Pin i of a bus lies at the height of bit 0 plus i times the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - west pin
+     - east pin
+     - layer
+     - y of bit 0
+     - pitch
+   * - ``west_in_data[i]``
+     - ``east_out_data[i]``
+     - M4
+     - 88.380 um
+     - 0.288 um
+   * - ``west_out_data[i]``
+     - ``east_in_data[i]``
+     - M4
+     - 88.524 um
+     - 0.288 um
+   * - ``west_in_valid``
+     - ``east_out_valid``
+     - M4
+     - 106.812 um
+     -
+   * - ``west_out_valid``
+     - ``east_in_valid``
+     - M4
+     - 106.956 um
+     -
 
 Clocks
 ------

@@ -443,8 +443,8 @@ face the logic it serves, and none is rotated by 90 degrees.
      - The neighbor map, MY, flush with the south and west edges, pins east
        toward the builder.
    * - west and east edges
-     - Link registers at the pins. The west link pins lie on the part of the
-       west edge that the neighbor map leaves free.
+     - Link registers at the pins, which lie in the band of both edges
+       between the neighbor map and the bin memories.
 
 Along the north edge the two bin memories and their channel take 29.7 um, the
 three tree memories with their channels 138.6 um, and the halos between them 4.3
@@ -475,14 +475,26 @@ south edges, below the straps of M6 and M7.
    * - west
      - ``west_in_*`` (65), ``west_out_*`` (65)
      - 130
-     - about 57 um above the neighbor map
+     - 20.88 um between the neighbor map and the bin memories
    * - east
      - ``east_in_*`` (65), ``east_out_*`` (65)
      - 130
-     - about 99 um below the bin memories
+     - the same 20.88 um as the west
 
-The tightest edge is the west, where 130 pins get about 0.44 um each, nine M4
-tracks. The scan pins go in pairs along the south edge, one pair for each
+The eight slices abut with no channel between them, so every link pin must
+meet its partner in the next slice at the same height, on the same layer and
+with the same shape. Bit i of ``west_in_data`` therefore lies level with bit i
+of ``east_out_data`` across the slice, ``west_out_data[i]`` level with
+``east_in_data[i]``, and the valids pair the same way. The west edge is free
+above the neighbor map and the east edge below the bin memories, so both use
+the band between the two macros and their halos, from 87.24 to 108.12 um. Its
+435 M4 tracks hold the 130 pins of an edge on every third track (0.144 um),
+centred in the band. Inputs and outputs alternate from bit 0 at the south end
+up to the valids at the north end, so that the link registers of each side sit
+next to their own pins. The pin heights are listed in the Kampala-BDT
+integration notes, section Link abutment.
+
+The scan pins go in pairs along the south edge, one pair for each
 ``clk_core`` chain, so that every chain starts and ends near its own pins.
 
 Tree-word broadcast

@@ -238,16 +238,57 @@ place_pin -pin_name "scan_in\[$scan_chains_core\]" -layer $pin_layer_vertical \
 place_pin -pin_name "scan_out\[$scan_chains_core\]" -layer $pin_layer_vertical \
   -location [list [expr {$x + $half_pair}] 0] -force_to_die_boundary
 
+# link pins
+# Slices abut, so each west pin must sit level with the east pin that it
+# meets in the next slice. Both edges use the band that the neighbor map and
+# the ring memories leave free. Inputs and outputs alternate so that the
+# registers of each side stay next to their pins.
+set link_layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set link_pin_width [expr {double([$link_layer getWidth]) / $dbu}]
+set band_ly [expr {$core_ly + $map_height + $macro_halo_y + $link_pin_width / 2}]
+set band_uy [expr {$core_uy - $ring_height - $macro_halo_y - $link_pin_width / 2}]
+set band_tracks {}
+foreach y [[$block findTrackGrid $link_layer] getGridY] {
+  set y [expr {double($y) / $dbu}]
+  if {$y >= $band_ly && $y <= $band_uy} {
+    lappend band_tracks $y
+  }
+}
+set link_width 0
+foreach bterm [$block getBTerms] {
+  if {[string match {west_in_data\[*} [$bterm getName]]} {
+    incr link_width
+  }
+}
+set link_slots [expr {2 * $link_width + 2}]
+set link_step [expr {([llength $band_tracks] - 1) / ($link_slots - 1)}]
+if {$link_step < 1} {
+  error "[llength $band_tracks] tracks between the neighbor map and the ring memories, $link_slots link pins per edge"
+}
+set first_track [expr {([llength $band_tracks] - 1 - $link_step * ($link_slots - 1)) / 2}]
+
+set link_pairs {}
+for {set bit 0} {$bit < $link_width} {incr bit} {
+  lappend link_pairs "west_in_data\[$bit\]" "east_out_data\[$bit\]" "west_out_data\[$bit\]" "east_in_data\[$bit\]"
+}
+lappend link_pairs west_in_valid east_out_valid west_out_valid east_in_valid
+set slot 0
+foreach {west_pin east_pin} $link_pairs {
+  set y [lindex $band_tracks [expr {$first_track + $slot * $link_step}]]
+  place_pin -pin_name $west_pin -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $east_pin -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
+  incr slot
+}
+puts [format "link pins: %d a side on %s from %.3f to %.3f um, every %d tracks (%.3f um)" \
+  $slot $pin_layer_horizontal [lindex $band_tracks $first_track] $y $link_step \
+  [expr {$link_step * ([lindex $band_tracks 1] - [lindex $band_tracks 0])}]]
+
 set hit_region [format "bottom:%.2f-%.2f" $bank_channels_lx $bank_channels_ux]
 set_io_pin_constraint -pin_names [get_ports {hit_* clk_core rst_core_n scan_en scan_mode}] -region $hit_region
 set_io_pin_constraint -pin_names [get_ports {trig_*}] \
   -region [format "top:%.2f-%.2f" $ring_west_x $core_ux]
 set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] \
   -region [format "top:%.2f-%.2f" $core_lx $register_zone_x]
-set_io_pin_constraint -pin_names [get_ports {west_*}] \
-  -region [format "left:%.2f-%.2f" [expr {$core_ly + $map_height + $macro_halo_y}] $core_uy]
-set_io_pin_constraint -pin_names [get_ports {east_*}] \
-  -region [format "right:%.2f-%.2f" $core_ly [expr {$core_uy - $ring_height - $macro_halo_y}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 write_stage 2_floorplan

@@ -17,6 +17,7 @@ GRID_TRACK_SHARE = 0.20
 TOP_LAYER = 7
 CORE_CHAINS = 16
 REGISTER_CHAINS = 1
+LINK_BITS = 64
 
 PIN_EDGES = [
     (r"west_", "left"),
@@ -124,12 +125,16 @@ class Design:
             layer = re.search(r"\+ LAYER (\S+)", body)
             place = re.search(r"\+ (PLACED|FIXED) \( (\S+) (\S+) \)", body)
             direction = re.search(r"\+ DIRECTION (\S+)", body)
+            shape = re.search(r"\+ LAYER \S+ (?:\+ MASK \d+ )?\( (\S+) (\S+) \) \( (\S+) (\S+) \)", body)
+            orient = re.search(r"\+ (?:PLACED|FIXED) \( \S+ \S+ \) (\S+)", body)
             self.pins[name] = {
                 "special": "+ SPECIAL" in body,
                 "direction": direction.group(1) if direction else None,
                 "layers": set(re.findall(r"\+ LAYER (\S+)", body)),
                 "location": (float(place.group(2)) / self.dbu, float(place.group(3)) / self.dbu) if place else None,
                 "layer": layer.group(1) if layer else None,
+                "shape": tuple(float(v) / self.dbu for v in shape.groups()) if shape else None,
+                "orient": orient.group(1) if orient else None,
             }
 
         self.nets = {}
@@ -336,6 +341,69 @@ def check_pins(design, results):
     results.report("pin sides", not wrong, "every port on its planned edge" if not wrong else "; ".join(wrong[:8]))
 
 
+def pin_box(pin):
+    x0, y0, x1, y1 = pin["shape"]
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+            "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+            "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}[pin["orient"]]
+    corners = [turn(x0, y0), turn(x1, y1)]
+    x, y = pin["location"]
+    return (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
+            x + max(c[0] for c in corners), y + max(c[1] for c in corners))
+
+
+def link_pairs():
+    pairs = []
+    for bit in range(LINK_BITS):
+        pairs.append((f"west_in_data[{bit}]", f"east_out_data[{bit}]"))
+        pairs.append((f"west_out_data[{bit}]", f"east_in_data[{bit}]"))
+    pairs.append(("west_in_valid", "east_out_valid"))
+    pairs.append(("west_out_valid", "east_in_valid"))
+    return pairs
+
+
+def check_link_pins(design, results):
+    pins = {name.replace("\\", ""): pin for name, pin in design.pins.items() if not pin["special"]}
+    _, _, die_ux, _ = design.die
+    tolerance = 0.5 / design.dbu
+    problems = []
+    heights = []
+    layers = set()
+    for west, east in link_pairs():
+        missing = [name for name in (west, east)
+                   if name not in pins or pins[name]["location"] is None or pins[name]["shape"] is None]
+        if missing:
+            problems.append(" and ".join(missing) + " missing or unplaced")
+            continue
+        west_box, east_box = pin_box(pins[west]), pin_box(pins[east])
+        if abs(west_box[0]) > tolerance:
+            problems.append(f"{west} not on the west edge")
+        if abs(east_box[2] - die_ux) > tolerance:
+            problems.append(f"{east} not on the east edge")
+        west_center = (west_box[1] + west_box[3]) / 2
+        east_center = (east_box[1] + east_box[3]) / 2
+        if abs(west_center - east_center) > tolerance:
+            problems.append(f"{west} at y {west_center:.3f}, {east} at y {east_center:.3f}")
+        if pins[west]["layer"] != pins[east]["layer"]:
+            problems.append(f"{west} on {pins[west]['layer']}, {east} on {pins[east]['layer']}")
+        west_size = (west_box[2] - west_box[0], west_box[3] - west_box[1])
+        east_size = (east_box[2] - east_box[0], east_box[3] - east_box[1])
+        if any(abs(a - b) > tolerance for a, b in zip(west_size, east_size)):
+            problems.append(f"{west} is {west_size[0]:.3f} x {west_size[1]:.3f} um, "
+                            f"{east} {east_size[0]:.3f} x {east_size[1]:.3f} um")
+        heights.append(west_center)
+        layers.add(pins[west]["layer"])
+    count = len(link_pairs())
+    if heights:
+        levels = sorted(set(round(y, 3) for y in heights))
+        step = min((b - a for a, b in zip(levels, levels[1:])), default=0.0)
+        results.figure(f"link pins: {len(heights)} of {count} pairs, west pins at y {levels[0]:.3f} to "
+                       f"{levels[-1]:.3f} um on {' '.join(sorted(layers))}, at least {step:.3f} um apart")
+    results.report("link pin pairs", not problems,
+                   f"each of {count} west pins level with its east partner, same layer and shape"
+                   if not problems else f"{len(problems)} fault{'s' * (len(problems) > 1)}: " + "; ".join(problems[:6]))
+
+
 def check_layers(design, settings, results):
     problems = []
     for key in ("signal_layers", "clock_layers"):
@@ -520,6 +588,7 @@ def main():
         check_macros(design, settings, results)
         check_keepouts(design, settings, results)
         check_pins(design, results)
+        check_link_pins(design, results)
         check_layers(design, settings, results)
         check_grid(design, settings, results)
         if stitched == placed:
