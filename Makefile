@@ -244,6 +244,14 @@ checks-bad: $(RESULTS)/6_detail.odb
 	elif grep -q "^FAIL link pin pairs" $(CASES)/unpaired_link_pin.log; then \
 	  echo "unpaired_link_pin.py: $$(grep '^FAIL link pin pairs' $(CASES)/unpaired_link_pin.log)"; \
 	else echo "unpaired_link_pin.py: floorplan check failed, but not on the link pins"; exit 1; fi
+	@mkdir -p $(CASES)/dense_grid
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/dense_grid/2_floorplan.def
+	@$(PYTHON) tests/cases/dense_grid.py $(RESULTS)/6_detail.def $(CASES)/dense_grid/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --results $(CASES)/dense_grid > $(CASES)/dense_grid.log; then \
+	  echo "dense_grid.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL grid tracks" $(CASES)/dense_grid.log; then \
+	  echo "dense_grid.py: $$(grep '^FAIL grid tracks' $(CASES)/dense_grid.log)"; \
+	else echo "dense_grid.py: floorplan check failed, but not on the grid"; exit 1; fi
 	@CASE_OUTPUT=$(CASES)/long_clock_root CLOCK_DEF=$(CLOCK_DEF) \
 	  $(call run_layout_script,tests/cases/long_clock_root.tcl,$(CASES)/long_clock_root_build.log) \
 	  || { tail -20 $(CASES)/long_clock_root_build.log; exit 1; }

@@ -147,8 +147,14 @@ class Design:
                 self.net_of[(inst, pin)] = name
 
         self.special_layers = set()
+        self.stripes = []
         for body in statements(text, "SPECIALNETS"):
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", body))
+            for layer, width, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body):
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                self.stripes.append((layer, int(width) / self.dbu, *(float(v) / self.dbu for v in (x1, y1, x2, y2))))
         self.via_layers = set()
         for body in statements(text, "VIAS"):
             for group in re.findall(r"\+ LAYERS (\S+) (\S+) (\S+)", body):
@@ -423,23 +429,33 @@ def check_layers(design, settings, results):
                    f"pins and grid on M1 to M{TOP_LAYER}" if not problems else "; ".join(problems))
 
 
-def check_grid(design, settings, results):
+def check_grid(design, results):
     lx, ly, ux, uy = design.core
-    used = total = 0.0
+    used = {layer: 0.0 for layer in STRAP_LAYERS}
+    for layer, width, x1, y1, x2, y2 in design.stripes:
+        if layer not in STRAP_LAYERS:
+            continue
+        min_width, spacing, pitch = STRAP_LAYERS[layer]
+        if layer in VERTICAL:
+            length = max(0.0, min(max(y1, y2), uy) - max(min(y1, y2), ly))
+        else:
+            length = max(0.0, min(max(x1, x2), ux) - max(min(x1, x2), lx))
+        used[layer] += (width + 2 * spacing + min_width) / pitch * length
+    blocked = total = 0.0
     parts = []
     for layer, (min_width, spacing, pitch) in STRAP_LAYERS.items():
-        number = layer[1]
-        width = settings[f"strap_m{number}_width"]
-        strap_pitch = settings[f"strap_m{number}_pitch"]
-        span = (ux - lx) if layer in VERTICAL else (uy - ly)
-        tracks = span / pitch
-        blocked = 2 * (width + 2 * spacing + min_width) / pitch * span / strap_pitch
-        parts.append(f"{layer} {100 * blocked / tracks:.1f}%")
-        used += blocked
+        tracks = ((ux - lx) if layer in VERTICAL else (uy - ly)) / pitch
+        length = (uy - ly) if layer in VERTICAL else (ux - lx)
+        parts.append(f"{layer} {100 * used[layer] / (tracks * length):.1f}%")
+        blocked += used[layer] / length
         total += tracks
-    share = used / total
+    if not any(used.values()):
+        results.report("grid tracks", False, f"no stripe on {', '.join(STRAP_LAYERS)} in {design.path}")
+        return
+    share = blocked / total
     results.report("grid tracks", share <= GRID_TRACK_SHARE,
-                   f"{100 * share:.1f}% of the M5 to M7 tracks ({', '.join(parts)}), limit {100 * GRID_TRACK_SHARE:.1f}%")
+                   f"{100 * share:.1f}% of the M5 to M7 tracks under straps and their spacing "
+                   f"({', '.join(parts)}), limit {100 * GRID_TRACK_SHARE:.1f}%")
 
 
 def buffer_like(master):
@@ -590,7 +606,7 @@ def main():
         check_pins(design, results)
         check_link_pins(design, results)
         check_layers(design, settings, results)
-        check_grid(design, settings, results)
+        check_grid(design, results)
         if stitched == placed:
             check_chains(design, results)
         elif stitched:
