@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. Each finding below was worked
 through as a concrete case, and the plan was changed as stated. Rows R1 to R9
 come from that review. Row P1 is a counterexample of the protocol models, and
-row P2 came from the queue timing worked out for them. Both are described in
+row P2 came from the queue timing worked out for them. Rows R10 to R12 come from
+a second reading of the plan against the requirements, made after the first
+layout, and were worked through on the design as built. Both are described in
 the Kampala-BDT specification (Protocol models and Throughput).
 
 Tests are named by their ``+test=`` word. Every test runs alone under its own
@@ -45,7 +47,7 @@ and the credit start-up between slices.
    * - R4
      - A 32-bit write into a 256-bit tree row needs the other 224 bits, because the macros have no write mask. Writing the 24 words of one tree during scoring leaves about 200 hits scored with a mix of old and new fields.
      - medium
-     - Tree and map rows are assembled in a staging register and stored by their last word, only while ``RUN`` is 0 and the engine is idle. An access while running is not performed, sets ``ACCESS_ERROR`` and is acknowledged.
+     - Tree and map rows are assembled in a staging register and stored by their last word, only while the slice is idle (row R12). Any other access is not performed, sets ``ACCESS_ERROR`` and is acknowledged.
      - ``+test=registers``
    * - R5
      - A hit on layer 24, wire 9 maps to bank 0 word 0 (layer 0, wires 8 to 11). It overwrites a real hit, has no occupancy flop, and reads the ring table as feature descriptors.
@@ -82,3 +84,18 @@ and the credit start-up between slices.
      - low
      - None while ``LANES`` is 7 or less, which keeps the full rate. Eight lanes would need the queue to take a pass while the last entry of the one before is still voting.
      - ``+test=workload`` (rate and lanes)
+   * - R10
+     - ``trig_ready`` is low during the readout of event 10, and events 11 onward are empty or have no hit over the hit threshold. They bring no votes, so in the plan neither the vote queue nor the pass boundary holds them back, the builder releases their buffers and the intake keeps taking events. Each owes an end word behind event 10, so any finite count of them overflows, end words are lost, and with six-bit event numbers event 74 is taken for event 10.
+     - high
+     - None needed in the design: an event without votes is dispatched as an end token, takes a lane slot and waits in the vote queue under the E-2 rule, so a stalled output fills the stages and ``hit_ready`` falls. The bound, 18 + 3 ``LANES`` events (30 at four lanes), is now stated in the specification and the interface, counted in ``core_registers`` and held by an assertion.
+     - ``+test=stall``, and the events-held check in every run
+   * - R11
+     - All slices use one layout and abut, so ``east_out_data[i]`` of one slice must meet ``west_in_data[i]`` of the next at the same height, layer and shape. The plan placed the west pins above the neighbor map and gave the east pins no position or bit order, so placed pins meet the wrong bits or none. There is no channel and no layer above M7 to mend it at assembly, and every check of the block passes.
+     - high
+     - The link pins are placed bit by bit at paired heights in the band that both edges leave free, with one layer and size, and the floorplan check compares every pair.
+     - floorplan check in CI, with a bad pin placement among the bad inputs
+   * - R12
+     - Software clears ``RUN`` in neighbors A and B to load trees. A has taken all of event 10 and B has not started it. Event 10 waits in A for B's end mark while A's tree pipeline is empty. If idle means an empty pipeline, the load goes ahead and event 10 is scored with the new trees. If it means no event taken, every load is refused while B stands. The plan did not say what ``RUN`` stops.
+     - medium
+     - ``RUN`` = 0 stops only the intake, at the next event boundary, and every event taken is scored and read out. ``IDLE`` (``STATUS`` bit 1) needs ``RUN`` at 0, the intake between events and no event held, and only then are tree and map accesses performed. The integration notes make software stop all slices after the same event.
+     - ``+test=stop``

@@ -147,6 +147,31 @@ a slice in the first two cycles after its reset ends. A reset of one slice
 alone is not supported, because its neighbors would keep credits and halo
 contents of the old events. ``rst_reg_n`` may be applied alone.
 
+Starting, stopping and loading
+------------------------------
+
+After a core reset ``RUN`` is 0 and a slice takes no hits. Trees, the neighbor
+map and the ring table are loaded over the register port, and the slice then
+starts when ``CONTROL`` is written with ``RUN`` = 1. Memory contents survive
+both resets, so a reset alone needs only the thresholds and ``RUN`` again.
+
+A slice finishes an event only after both neighbors have sent their end marks
+for it, and it loads memories only while ``IDLE`` is 1. A reload of trees or
+maps while hits flow is therefore done for all eight slices together:
+
+#. Hold the hit source between two events, for every slice.
+#. Write ``CONTROL`` = 0 in every slice.
+#. Read ``STATUS`` in every slice until ``IDLE`` is 1. The trigger output must
+   keep taking words meanwhile.
+#. Load the memories and clear ``ACCESS_ERROR`` if it is set.
+#. Write ``CONTROL`` = 1 in every slice and release the hit source.
+
+If the source cannot be held, ``RUN`` cleared while it runs stops each slice at
+its own next event boundary, and a slice that took one event more than a
+neighbor never becomes idle. Such a slice can be told by ``IDLE`` staying 0
+with its trigger output drained. Setting ``RUN`` again in all slices lets the
+event finish, and a core reset of all slices clears it.
+
 Scan
 ----
 

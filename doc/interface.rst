@@ -174,6 +174,8 @@ Trigger word
 
 Events leave in event order. Each event sends its bin words in ascending order of ``{class, phi}``, and then exactly one end word. An event with no bin over threshold sends its end word alone.
 
+The slice holds at most 18 + 3 ``LANES`` events (30 at four lanes), counted from the transfer of an event's ``event_end`` word on ``hit_*`` to the transfer of its end word on ``trig_*``. An event without votes, empty or with no hit over ``HIT_THRESHOLD``, takes a lane slot and waits in the vote queue like any other. While the trigger output stalls, the slice therefore takes events only until its buffers ahead of the readout are full, and then holds ``hit_ready`` at 0. No end word is lost, and the event numbers of the events held are all different.
+
 Links
 -----
 
@@ -262,12 +264,12 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``RUN``: scoring runs while 1
+     - bit 0 ``RUN``: the intake starts new events while 1
    * - 0x0001
      - ``STATUS``
      - see text
      - 0x2
-     - bit 0 ``ACCESS_ERROR`` (write 1 to clear), bit 1 ``ENGINE_IDLE`` (read only)
+     - bit 0 ``ACCESS_ERROR`` (write 1 to clear), bit 1 ``IDLE`` (read only)
    * - 0x0002
      - ``HIT_THRESHOLD``
      - RW
@@ -318,11 +320,11 @@ Words 24 to 31 of a tree are not mapped. Rows 0 to 191 hold the descriptors of l
 
 The memories have no write mask. A tree word is stored as three rows of 256 bits (words 0 to 7, 8 to 15 and 16 to 23) and a map row as 128 bits. A write goes into a staging register, and the write of the last word of a row (k = 7, 15 or 23 for trees, k = 3 for the map) stores the whole staged row. Write every word of a row, the last one last. A read returns the stored row's word, not the staged one.
 
-``ENGINE_IDLE`` is 1 while no pass is running and the builder is not gathering a hit. The builder starts a hit only while ``RUN`` is 1. After ``RUN`` is cleared, the running pass ends and the engine then stops. Hit intake and trigger output go on while ``RUN`` is 0, so hits wait in the hit map and the FIFO.
+``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it, and it rises before the acknowledge of that write. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
 
-``ENGINE_IDLE`` does not wait for hits that the builder has already handed to the lanes' shadow slots. Trees loaded while such hits wait are the trees that score them, so an event can be scored partly with the old and partly with the new trees. Load trees before the first event, or once the trigger output has sent the end word of every event taken.
+``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. Every event is therefore scored with one set of trees and one neighbor map.
 
-An access to the tree memory or the neighbor map while ``RUN`` is 1 or ``ENGINE_IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0.
+An event taken by this slice is scored only once both neighbors have sent their ``end`` for it. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
 
 Register port
 ~~~~~~~~~~~~~
@@ -346,7 +348,7 @@ Resets
    * - both
      - Both of the above.
 
-No stream transfer is accepted while the logic behind it is in reset. In the first cycle after a core reset ends, ``hit_ready`` is 1 and a hit is taken. In the first ``clk_reg`` cycle after the register reset ends, a request is taken, unless an access from before the reset is still being finished.
+No stream transfer is accepted while the logic behind it is in reset. After a core reset ``RUN`` is 0, so no hit is taken until ``RUN`` is set, while a link word that arrives in the first cycle after the reset ends is taken. In the first ``clk_reg`` cycle after the register reset ends, a request is taken, unless an access from before the reset is still being finished.
 
 Shared resources
 ----------------
@@ -365,11 +367,13 @@ Shared resources
      - Dropped and counted. The first stays.
    * - hit of the next event of the same parity while the builder still reads that parity
      - The intake waits until the builder has released the buffer and both credits are back.
-   * - tree or map write while ``RUN`` is 1 or the engine is busy
+   * - tree or map access while ``IDLE`` is 0
      - Not performed, ``ACCESS_ERROR`` set, acknowledged.
    * - votes of event E and readout of E-2 on one bin memory
      - The votes wait until the readout of E-2 has ended. The votes of E+1 go to the other bin memory and do not wait.
-   * - ``RUN`` cleared during a pass
-     - The pass ends normally and its votes are made.
+   * - ``RUN`` cleared inside an event
+     - The intake takes the rest of the event, at most one word every two cycles. That event and all events before it are scored and read out, and ``IDLE`` rises after the last end word.
+   * - ``RUN`` cleared while the trigger output stalls
+     - The events taken wait for the output. ``IDLE`` stays 0 until their end words are transferred.
    * - register access across a reset
      - As in Resets above: performed once, and never acknowledged while either side is in reset.

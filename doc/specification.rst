@@ -186,7 +186,7 @@ threshold acts from the next pass. The requirement
 allows six, so one stage is held in reserve for a copy register of the tree word
 if the placed broadcast does not meet S2 timing.
 
-A pass starts at a pass boundary when ``RUN`` is 1, at least one shadow slot is
+A pass starts at a pass boundary when at least one shadow slot is
 full, either all ``LANES`` slots are full or no dispatch is offered, and the
 vote queue is empty. At the start the shadow slots become the active slots, so a
 pass follows the last one without a gap while the builder fills the shadow slots
@@ -233,9 +233,41 @@ the votes of E+1 go to the other, so the full rate holds while each readout
 event. ``trig_valid`` and ``trig_data`` come from flops at the pins, fed from a
 short output queue.
 
-Event numbers are six bits. With eight lanes and every event empty, about 40
-events can be inside the slice at once, so an event number never meets a live
-event of the same number and the E-2 comparison is exact.
+Event numbers are six bits. An event without votes still passes through every
+stage as an end token and an end mark, so the E-2 rule holds it back like any
+other, and a stalled output stops the intake. The table counts the events that
+can stand in the slice at once, from the intake's pin register to the trigger
+output register, when every event is empty and the output stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - stage
+     - events
+   * - pin register and FIFO (``hit_ready`` leaves room for both)
+     - 8
+   * - decode stage, waiting for a buffer
+     - 1
+   * - hit map and halo buffers, one event a parity
+     - 2
+   * - shadow slots
+     - ``LANES``
+   * - lanes and vote queue, two passes
+     - 2 ``LANES``
+   * - bin memories, one event each
+     - 2
+   * - output queue and output register
+     - 5
+
+The sum, 18 + 3 ``LANES``, is an upper bound, since the stages do not all fill
+at once. It is 30 at four lanes and 42 at eight, below the 64 event numbers, so an event number never meets a live event of the same number
+and the E-2 comparison is exact. ``core_registers`` counts the events held
+(incremented by an ``event_end`` word at the pins, decremented by an end word
+on ``trig_*``) for the ``IDLE`` status, and an assertion holds the count to
+this sum. Behind a stalled output and a flood of events without votes, the
+bench's ``+test=stall`` reached 23 events at four lanes in the sign-off bench run
+``backpressure+burst+stall+random``.
 
 Throughput
 ~~~~~~~~~~
@@ -250,8 +282,14 @@ about six cycles at its boundary, which gives 8 hits in about 70 cycles (about
 Memory loads
 ------------
 
-The register port reaches the tree memory and the neighbor map only while
-``RUN`` is 0 and the engine and builder are idle. Each 256-bit tree row and each
+``RUN`` stops the intake at the next event boundary and nothing else, so every
+event taken is scored and read out. The register port reaches the tree memory
+and the neighbor map only while the slice is idle, that is while ``RUN`` is 0,
+the intake stands between events and the count of events held is 0. An event
+is therefore scored with one set of trees and one neighbor map. The intake's
+pins are registered, so it cannot see in time whether the word taken at an edge
+ends its event. With ``RUN`` at 0 inside an event it therefore raises
+``hit_ready`` only in a cycle after one in which it was 0. Each 256-bit tree row and each
 128-bit map row is assembled from 32-bit writes in a clock-gated staging
 register (256 bits in ``tree_memory``, 128 bits in ``neighbor_map``) and stored
 by the write of its last word, so the macros need no write mask. A read performs

@@ -19,8 +19,8 @@ module core_registers
   output logic [15:0] bin_threshold,
 
   // status and counts
-  input  logic tree_idle,
-  input  logic builder_idle,
+  input  logic event_taken,
+  input  logic intake_stopped,
   input  logic hit_accepted,
   input  logic hit_dropped,
   input  logic [3:0] hits_scored,
@@ -45,7 +45,8 @@ module core_registers
   input  logic [31:0] map_cfg_rdata
 );
 
-  logic engine_idle;
+  logic idle;
+  logic [5:0] events_held;
   logic access_error;
   logic select_tree;
   logic select_map;
@@ -67,12 +68,23 @@ module core_registers
   logic [31:0] hits_scored_count;
   logic [31:0] events_done_count;
 
-  assign engine_idle = tree_idle & builder_idle;
+  // events taken at the hit pins whose end word has not yet left on trig_*
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      events_held <= '0;
+    end else if (event_taken != event_done) begin
+      events_held <= event_taken ? events_held + 6'd1 : events_held - 6'd1;
+    end
+  end
+
+  assign idle = ~run & intake_stopped & (events_held == 6'd0);
+
+  events_held_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) events_held <= 6'(EVENTS_HELD_MAX));
 
   // address decode
   assign select_tree = access_address[15:11] == TREE_WINDOW[15:11] && access_address[4:3] != 2'b11;
   assign select_map = access_address[15:10] == MAP_WINDOW[15:10];
-  assign memory_allowed = ~run & engine_idle;
+  assign memory_allowed = idle;
   assign memory_start = access_valid & (select_tree | select_map) & memory_allowed;
   assign memory_refused = access_valid & (select_tree | select_map) & ~memory_allowed;
 
@@ -115,7 +127,7 @@ module core_registers
     register_read_data = '0;
     case (access_address)
       REG_CONTROL: register_read_data[0] = run;
-      REG_STATUS: register_read_data[1:0] = {engine_idle, access_error};
+      REG_STATUS: register_read_data[1:0] = {idle, access_error};
       REG_HIT_THRESHOLD: register_read_data[17:0] = hit_threshold;
       REG_BIN_THRESHOLD: register_read_data[15:0] = bin_threshold;
       REG_HITS_ACCEPTED: register_read_data = hits_accepted_count;

@@ -3,8 +3,6 @@ module feature_builder
 (
   input  logic clk,
   input  logic reset,
-  input  logic run,
-  output logic builder_idle,
 
   input  logic [1:0] event_ended,
   input  logic [1:0] west_end,
@@ -229,7 +227,7 @@ module feature_builder
 
   // the gather writes the window from the end of its second cycle on, which
   // is safe once the feature stage has started on the previous hit
-  assign gather_launch = item_valid & run & ~gather_busy & ~window_full;
+  assign gather_launch = item_valid & ~gather_busy & ~window_full;
 
   assign launch_layer_bank = 2'(item_layer % 5'd3);
   assign launch_layer_third = 3'(item_layer / 5'd3);
@@ -474,8 +472,6 @@ module feature_builder
       end
     end
   end
-
-  assign builder_idle = ~gather_busy & ~feature_busy;
 
   function automatic logic [11:0] mask_window(input logic [31:0] row, input logic [2:0] group);
     logic [39:0] extended;

@@ -4,6 +4,7 @@ module hit_intake
   input  logic clk,
   input  logic reset,
   input  logic reset_next,
+  input  logic run,
 
   input  logic hit_valid,
   input  logic [31:0] hit_data,
@@ -37,6 +38,8 @@ module hit_intake
   output logic send_parity,
   output logic [31:0] send_word,
 
+  output logic event_taken,
+  output logic intake_stopped,
   output logic hit_accepted,
   output logic hit_dropped
 );
@@ -59,6 +62,8 @@ module hit_intake
   logic push;
   logic pop;
   logic [4:0] head_layer;
+  logic event_boundary;
+  logic boundary_next;
 
   logic decode_valid;
   logic [31:0] decode_word;
@@ -132,10 +137,27 @@ module hit_intake
     end
   end
 
-  // hit_ready counts the word in the pin register and the one that may be
-  // taken at this edge, but not the pop, to keep the decode stage off its path
+  // event boundary at the pins
+  assign boundary_next = push ? pin_data[HIT_EVENT_END] : event_boundary;
+  assign event_taken = push & pin_data[HIT_EVENT_END];
+  assign intake_stopped = event_boundary & ~hit_ready & ~push;
+
   always_ff @(posedge clk) begin
-    hit_ready <= ~reset_next & (count_after_push + {3'd0, hit_ready} < 4'(FIFO_DEPTH));
+    if (reset) begin
+      event_boundary <= 1'b1;
+    end else begin
+      event_boundary <= boundary_next;
+    end
+  end
+
+  // hit_ready counts the word in the pin register and the one that may be
+  // taken at this edge, but not the pop, to keep the decode stage off its path.
+  // With RUN cleared inside an event, a word is taken only every other cycle,
+  // because the pins are registered and the word taken at this edge could
+  // already be the end of the event.
+  always_ff @(posedge clk) begin
+    hit_ready <= ~reset_next & (count_after_push + {3'd0, hit_ready} < 4'(FIFO_DEPTH))
+                 & (run | (~hit_ready & ~boundary_next));
   end
 
   // decode stage

@@ -55,8 +55,8 @@ module kampala_bdt
   logic run;
   logic [17:0] hit_threshold;
   logic [15:0] bin_threshold;
-  logic tree_idle;
-  logic builder_idle;
+  logic event_taken;
+  logic intake_stopped;
   logic hit_accepted;
   logic hit_dropped;
   logic [3:0] hits_scored;
@@ -207,8 +207,8 @@ module kampala_bdt
     .run              (run),
     .hit_threshold    (hit_threshold),
     .bin_threshold    (bin_threshold),
-    .tree_idle        (tree_idle),
-    .builder_idle     (builder_idle),
+    .event_taken      (event_taken),
+    .intake_stopped   (intake_stopped),
     .hit_accepted     (hit_accepted),
     .hit_dropped      (hit_dropped),
     .hits_scored      (hits_scored),
@@ -234,6 +234,7 @@ module kampala_bdt
     .clk            (clk_core),
     .reset          (core_reset),
     .reset_next     (core_reset_next),
+    .run            (run),
     .hit_valid      (hit_valid),
     .hit_data       (hit_data),
     .hit_ready      (hit_ready),
@@ -261,6 +262,8 @@ module kampala_bdt
     .send_end       (send_end),
     .send_parity    (send_parity),
     .send_word      (send_word),
+    .event_taken    (event_taken),
+    .intake_stopped (intake_stopped),
     .hit_accepted   (hit_accepted),
     .hit_dropped    (hit_dropped)
   );
@@ -366,8 +369,6 @@ module kampala_bdt
   feature_builder u_feature_builder (
     .clk              (clk_core),
     .reset            (core_reset),
-    .run              (run),
-    .builder_idle     (builder_idle),
     .event_ended      (event_ended),
     .west_end         (west_end),
     .east_end         (east_end),
@@ -435,7 +436,6 @@ module kampala_bdt
     .clk              (clk_core),
     .reset            (core_reset),
     .scan_en          (scan_en),
-    .run              (run),
     .hit_threshold    (hit_threshold),
     .dispatch_valid   (dispatch_valid),
     .dispatch_ready   (dispatch_ready),
@@ -456,7 +456,6 @@ module kampala_bdt
     .lane_event       (lane_event),
     .lane_phi         (lane_phi),
     .lane_excess      (lane_excess),
-    .tree_idle        (tree_idle),
     .hits_scored      (hits_scored)
   );
 

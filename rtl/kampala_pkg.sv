@@ -14,6 +14,7 @@ package kampala_pkg;
   parameter int TREE_BITS = 768;
   parameter int LEAF_BASE = 372;
   parameter int SCORE_BITS = 18;
+  parameter int EVENTS_HELD_MAX = 18 + 3 * LANES;
 
   // hit word
   parameter int HIT_DRIFT = 0;

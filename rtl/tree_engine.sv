@@ -4,7 +4,6 @@ module tree_engine
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
-  input  logic run,
   input  logic [17:0] hit_threshold,
 
   input  logic dispatch_valid,
@@ -29,7 +28,6 @@ module tree_engine
   output logic [LANES-1:0][CLASSES-1:0][6:0] lane_phi,
   output logic [LANES-1:0][SCORE_BITS:0] lane_excess,
 
-  output logic tree_idle,
   output logic [3:0] hits_scored
 );
 
@@ -39,7 +37,7 @@ module tree_engine
   logic [5:0] sequence_address;
   logic at_boundary;
   logic start;
-  logic [4:1] stage_valid;
+  logic [2:1] stage_valid;
   logic [4:1] stage_first;
   logic [4:1] stage_last;
   logic [LANES-1:0] slot_full;
@@ -52,7 +50,7 @@ module tree_engine
 
   // pass start
   assign at_boundary = ~sequence_valid | sequence_last;
-  assign start = at_boundary & run & slot_full[0] & (slot_full[LANES-1] | ~dispatch_valid) & ~queue_busy;
+  assign start = at_boundary & slot_full[0] & (slot_full[LANES-1] | ~dispatch_valid) & ~queue_busy;
 
   // tree address sequencer (S0)
   always_ff @(posedge clk) begin
@@ -80,20 +78,18 @@ module tree_engine
   assign tree_read_enable = sequence_valid;
   assign tree_read_address = sequence_address;
 
-  // valid and pass marks for S1 to S4
+  // valid and pass marks
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
       stage_first <= '0;
       stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], sequence_valid};
+      stage_valid <= {stage_valid[1], sequence_valid};
       stage_first <= {stage_first[3:1], sequence_first};
       stage_last <= {stage_last[3:1], sequence_last};
     end
   end
-
-  assign tree_idle = ~sequence_valid & ~|stage_valid;
 
   // shadow slots stay closed from the pass start until the first tree
   // reaches S4. Features move to the lanes at S1 and hit descriptions at
