@@ -59,8 +59,8 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=registers+reset",
-      "+test=backpressure+burst+random +seed=3",
+      "+test=registers+reset+stop",
+      "+test=backpressure+burst+stall+random +seed=3",
       "+test=edges+neighbors+random +seed=1"
     ],
     "timescale": "1ns/1ps",

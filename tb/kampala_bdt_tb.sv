@@ -91,7 +91,44 @@ module kampala_bdt_tb;
   int neighbor_edge_high = 4;
   int neighbor_total_low = 0;
   int neighbor_total_high = 40;
+  int leaf_limit;
   bit checking;
+
+  // RUN as the host last wrote it, unknown while a write of CONTROL is in flight
+  bit run_known = 1'b1;
+  bit run_value;
+  bit run_first_after_reset;
+
+  // the intake as seen at the pins, and the events held
+  bit source_in_event;
+  bit hit_ready_before;
+  bit hit_ready_risen;
+  longint last_hit_transfer;
+  longint quiet_since = -1;
+  int held_max;
+  int held_limit;
+
+  // ACCESS_ERROR as the bench expects it: 0, 1, or -1 where it cannot tell
+  int access_error = 0;
+
+  // the host's view of an access at its request
+  event request_raised;
+  event access_acknowledged;
+  logic [31:0] acked_data;
+  bit request_busy;
+  bit request_quiet;
+  int request_resets;
+  int core_resets;
+
+  // a long stall of the trigger output after a given number of end words
+  int stall_after_ends = -1;
+  int stall_cycles;
+  longint stall_start;
+  bit stall_full_check;
+
+  // link words offered in the first cycle after a core reset ends
+  bit [1:0] first_cycle_links;
+  int first_cycles_seen;
 
   // both resets, as the block's own three-flop synchronizers see them
   bit core_sync_zero;
@@ -144,8 +181,15 @@ module kampala_bdt_tb;
         fail($sformatf("unknown valid or ready: hit_ready %b trig_valid %b west_out_valid %b east_out_valid %b",
                        hit_ready, trig_valid, west_out_valid, east_out_valid));
       end
-      if (!core_in_reset && core_was_in_reset && hit_ready !== 1'b1) begin
-        fail("hit_ready is not 1 in the first cycle after the core reset");
+      if (!core_in_reset && run_known && !run_value && !source_in_event && hit_ready !== 1'b0) begin
+        fail($sformatf("hit_ready is %b with RUN cleared and no event open at the intake", hit_ready));
+      end
+      if (!core_in_reset && run_known && !run_value && hit_ready === 1'b1 && hit_ready_before) begin
+        fail("hit_ready is 1 in two cycles in a row with RUN cleared");
+      end
+      if (stall_full_check && !core_in_reset && trig_ready === 1'b0 && cycle < trig_hold_until
+          && board.held() >= held_limit && hit_ready !== 1'b0) begin
+        fail($sformatf("hit_ready is %b with %0d events held and the output stalled", hit_ready, board.held()));
       end
       if (!core_in_reset && !core_was_in_reset && trig_valid_last && !trig_ready_last
           && (trig_valid !== 1'b1 || trig_data !== trig_data_last)) begin
@@ -155,6 +199,12 @@ module kampala_bdt_tb;
     trig_valid_last = (trig_valid === 1'b1);
     trig_ready_last = trig_ready;
     trig_data_last = trig_data;
+    hit_ready_before = !core_in_reset && run_known && !run_value && hit_ready === 1'b1;
+    hit_ready_risen |= (hit_ready === 1'b1);
+    if (!core_in_reset && core_was_in_reset) begin
+      first_cycle_links = {west_in_valid === 1'b1, east_in_valid === 1'b1};
+      first_cycles_seen++;
+    end
 
     // block outputs of the last cycle, judged from the first reset on, because
     // before it every flop may start at any value
@@ -171,6 +221,11 @@ module kampala_bdt_tb;
       end
       if (trig_valid === 1'b1 && trig_ready) begin
         board.trigger_word(trig_data);
+        if (board.end_words == stall_after_ends) begin
+          trig_hold_until = cycle + stall_cycles;
+          stall_start = cycle;
+          stall_after_ends = -1;
+        end
       end
       if (west_out_valid === 1'b1) begin
         west.observe(west_out_data, closed_before, east.ends_sent);
@@ -184,6 +239,8 @@ module kampala_bdt_tb;
     holding = hit_valid;
     if (hit_valid && hit_ready === 1'b1) begin
       board.hit_transferred(hit_data);
+      source_in_event = !hit_data[HIT_EVENT_END];
+      last_hit_transfer = cycle;
       holding = 1'b0;
     end
     gap = noise.chance(hit_gap_percent);
@@ -200,12 +257,38 @@ module kampala_bdt_tb;
     end
     board.finalize_ready();
 
-    // the block's reset takes effect at this edge: whatever it held is gone
+    if (checking && held_limit > 0) begin
+      if (board.held() > held_max) begin
+        held_max = board.held();
+      end
+      if (board.held() > held_limit) begin
+        fail($sformatf("%0d events held, above the limit of %0d", board.held(), held_limit));
+      end
+    end
+
+    // the block's reset takes effect at this edge: whatever it held is gone, RUN
+    // and ACCESS_ERROR are 0 again, and a write still in flight is performed after it
     if (core_sync_first && !core_in_reset) begin
       board.restart();
       west.restart();
       east.restart();
       replan();
+      source_in_event = 1'b0;
+      core_resets++;
+      if (reg_req === 1'b1 && reg_write === 1'b1 && reg_addr == REG_CONTROL) begin
+        run_known = 1'b0;
+      end else begin
+        run_known = 1'b1;
+      end
+      run_value = 1'b0;
+      run_first_after_reset = 1'b1;
+      access_error = (reg_req === 1'b1 && memory_address(reg_addr)) ? -1 : 0;
+    end
+
+    if (core_in_reset || core_sync_first || !run_known || run_value || slice_busy()) begin
+      quiet_since = -1;
+    end else if (quiet_since < 0) begin
+      quiet_since = cycle;
     end
 
     // the neighbors share the core reset, so they stay quiet while it acts
@@ -300,11 +383,39 @@ module kampala_bdt_tb;
     east.plans.push_back(neighbor(1'b1));
   endfunction
 
+  // an event that the intake has begun or that has not sent its end word
+  function automatic bit slice_busy();
+    return board.held() > 0 || source_in_event;
+  endfunction
+
+  function automatic bit memory_address(bit [15:0] address);
+    return address >= TREE_WINDOW && address < MAP_WINDOW + 16'h0400;
+  endfunction
+
+  // tree words 24 to 31 and the gap between the windows are not mapped
+  function automatic bit mapped_memory(bit [15:0] address);
+    if (address >= TREE_WINDOW && address < TREE_WINDOW + 16'(32 * TREES)) begin
+      return address[4:0] < 24;
+    end
+    return address >= MAP_WINDOW && address < MAP_WINDOW + 16'h0400;
+  endfunction
+
+  // RUN is 1, or an event is open or held, so IDLE must read 0
+  function automatic bit must_be_busy();
+    return !core_in_reset && ((run_known && run_value) || slice_busy());
+  endfunction
+
+  // RUN is 0 and nothing is held, long enough for IDLE to have risen
+  function automatic bit settled_idle();
+    return !core_in_reset && quiet_since >= 0 && cycle - quiet_since >= 10;
+  endfunction
+
   function automatic void finish_run();
     $display("traffic: %0d events ended, %0d hits accepted, %0d dropped, %0d bin words",
              board.total_events + board.end_words, board.total_accepted + board.accepted,
              board.total_dropped + board.dropped, board.total_bin_words + board.bin_words);
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE events_held_max %0d", held_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -322,6 +433,7 @@ module kampala_bdt_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    -> request_raised;
   endtask
 
   // reg_ack_cycle is the core cycle of the clk_reg edge where reg_ack rose
@@ -343,6 +455,10 @@ module kampala_bdt_tb;
     if (write && reg_rdata !== 32'b0) begin
       fail($sformatf("reg_rdata is %h after the write of %h", reg_rdata, address));
     end
+    if (reg_ack === 1'b1) begin
+      acked_data = data;
+      -> access_acknowledged;
+    end
     @(negedge clk_reg);
     reg_req = 1'b0;
     waited = 0;
@@ -355,15 +471,100 @@ module kampala_bdt_tb;
     end
   endtask
 
+  // host view at each request
+  always @(request_raised) begin
+    if (reg_write && reg_addr == REG_CONTROL) begin
+      run_known = 1'b0;
+    end
+    hit_ready_risen = 1'b0;
+    request_busy = must_be_busy();
+    request_quiet = settled_idle();
+    request_resets = core_resets;
+  end
+
+  // IDLE is judged only where the bench's view held from the request to the acknowledge
+  always @(access_acknowledged) begin
+    access_done(reg_write, reg_addr, acked_data);
+  end
+
+  function automatic void access_done(bit write, bit [15:0] address, logic [31:0] data);
+    bit busy;
+    bit quiet;
+    busy = request_busy && must_be_busy() && request_resets == core_resets;
+    quiet = request_quiet && settled_idle() && request_resets == core_resets;
+
+    if (write && address == REG_CONTROL) begin
+      run_known = 1'b1;
+      run_value = reg_wdata[0];
+      // with hit_valid high the intake may already be full again by the acknowledge
+      if (run_value && run_first_after_reset && !hit_ready_risen && hit_ready !== 1'b1) begin
+        fail("hit_ready did not rise by the acknowledge of the first write of RUN after the core reset");
+      end
+      if (run_value) begin
+        run_first_after_reset = 1'b0;
+      end
+    end
+
+    if (memory_address(address)) begin
+      if (busy && !write && data !== 32'h0) begin
+        fail($sformatf("read of %h returned %h with the slice not idle", address, data));
+      end
+      if (busy && mapped_memory(address)) begin
+        access_error = 1;
+      end else if (!quiet && access_error != 1) begin
+        access_error = -1;
+      end
+    end
+
+    if (address == REG_STATUS && write && reg_wdata[0]) begin
+      access_error = 0;
+    end
+    if (address == REG_STATUS && !write) begin
+      if (busy && data[1] !== 1'b0) begin
+        fail($sformatf("STATUS reads %h with %s, IDLE must be 0", data,
+                       (run_known && run_value) ? "RUN set" : $sformatf("%0d events held", board.held())));
+      end
+      if (quiet && data[1] !== 1'b1) begin
+        fail($sformatf("STATUS reads %h with RUN cleared and every event ended, IDLE must be 1", data));
+      end
+      if (access_error >= 0 && data[0] !== access_error[0]) begin
+        fail($sformatf("STATUS reads %h, ACCESS_ERROR should be %0d", data, access_error));
+      end
+    end
+  endfunction
+
+  // one process performs the accesses of the tests, because a simulator may copy a
+  // task into every place that calls it
+  bit host_busy;
+  bit host_write;
+  bit [15:0] host_address;
+  bit [31:0] host_data;
+  logic [31:0] host_result;
+
+  initial begin
+    forever begin
+      wait (host_busy);
+      reg_request(host_write, host_address, host_data);
+      reg_complete(host_write, host_address, host_result);
+      host_busy = 1'b0;
+    end
+  end
+
   task automatic reg_write_word(bit [15:0] address, bit [31:0] data);
-    logic [31:0] unused;
-    reg_request(1'b1, address, data);
-    reg_complete(1'b1, address, unused);
+    host_write = 1'b1;
+    host_address = address;
+    host_data = data;
+    host_busy = 1'b1;
+    wait (!host_busy);
   endtask
 
   task automatic reg_read_word(bit [15:0] address, output logic [31:0] data);
-    reg_request(1'b0, address, '0);
-    reg_complete(1'b0, address, data);
+    host_write = 1'b0;
+    host_address = address;
+    host_data = '0;
+    host_busy = 1'b1;
+    wait (!host_busy);
+    data = host_result;
   endtask
 
   task automatic reg_expect(bit [15:0] address, bit [31:0] wanted, string what);
@@ -415,11 +616,15 @@ module kampala_bdt_tb;
 
   // memories, thresholds and traffic
 
+  task automatic load_tree(int t);
+    for (int k = 0; k < TREE_BITS / 32; k++) begin
+      reg_write_word(TREE_WINDOW + 16'(32 * t + k), model.tree[t][32 * k +: 32]);
+    end
+  endtask
+
   task automatic load_trees();
     for (int t = 0; t < TREES; t++) begin
-      for (int k = 0; k < TREE_BITS / 32; k++) begin
-        reg_write_word(TREE_WINDOW + 16'(32 * t + k), model.tree[t][32 * k +: 32]);
-      end
+      load_tree(t);
     end
   endtask
 
@@ -458,7 +663,7 @@ module kampala_bdt_tb;
   endtask
 
   // both resets, then CONFIG, then random trees and the map rows of the pool's layers
-  task automatic prepare_run(int leaf_limit, int extra_rows [$]);
+  task automatic prepare_run(int extra_rows [$]);
     logic [31:0] data;
     bit rows [256];
     reset_both();
@@ -475,6 +680,7 @@ module kampala_bdt_tb;
     end
     west.lanes = lanes;
     east.lanes = lanes;
+    held_limit = 18 + 3 * lanes;
     model.random_trees(leaf_limit);
     model.random_map();
     load_trees();
@@ -571,10 +777,52 @@ module kampala_bdt_tb;
     reg_expect(REG_HITS_DROPPED, 32'(board.dropped), "HITS_DROPPED");
     reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED");
     reg_expect(REG_EVENTS_DONE, 32'(board.end_words), "EVENTS_DONE");
-    reg_read_word(REG_STATUS, data);
-    if (data[1] !== 1'b1) begin
-      fail($sformatf("STATUS reads %h with all traffic done, ENGINE_IDLE expected", data));
+
+    // IDLE waits for RUN to be cleared, and RUN is set again for the traffic that follows
+    if (run_value) begin
+      reg_read_word(REG_STATUS, data);
+      if (data[1] !== 1'b0) begin
+        fail($sformatf("STATUS reads %h with all traffic done and RUN set, IDLE must be 0", data));
+      end
+      set_run(1'b0);
+      reg_expect(REG_STATUS, 32'h2, "STATUS with all traffic done and RUN cleared");
+      set_run(1'b1);
+    end else begin
+      reg_expect(REG_STATUS, 32'h2, "STATUS with all traffic done and RUN cleared");
     end
+  endtask
+
+  // RUN cleared, until every event taken is read out
+  task automatic wait_drained(longint limit, string what);
+    longint start;
+    start = cycle;
+    while (slice_busy() && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (slice_busy()) begin
+      fail($sformatf("%s: %0d events still held %0d cycles after RUN was cleared%s", what, board.held(), limit,
+                     source_in_event ? ", one of them open" : ""));
+    end
+  endtask
+
+  // STATUS until IDLE
+  task automatic wait_status_idle(longint limit, string what);
+    logic [31:0] data;
+    longint start;
+    int reads;
+    start = cycle;
+    reads = 0;
+    do begin
+      reg_read_word(REG_STATUS, data);
+      reads++;
+    end while (data[1] !== 1'b1 && cycle - start < limit);
+    if (data[1] !== 1'b1) begin
+      fail($sformatf("%s: IDLE not 1 after %0d cycles, %0d events held", what, limit, board.held()));
+    end else if (slice_busy()) begin
+      fail($sformatf("%s: IDLE read 1 with %0d events held", what, board.held()));
+    end
+    $display("%s: IDLE after %0d reads of STATUS, last end word at cycle %0d", what, reads,
+             board.end_cycle.size() > 0 ? board.end_cycle[board.end_cycle.size() - 1] : 0);
   endtask
 
   // tests
@@ -643,6 +891,7 @@ module kampala_bdt_tb;
     int before_reset;
     int after_reset;
     int in_window;
+    int first_seen;
     neighbor_edge_low = 1;
     neighbor_edge_high = 5;
     neighbor_total_low = 20;
@@ -688,10 +937,32 @@ module kampala_bdt_tb;
           || trig_valid !== 1'b1) begin
         fail("core reset test: the streams and links were not busy when the reset came");
       end
+      // each neighbor sends a word in the first cycle after the reset, on the first pass
+      // an end mark, so that the event never ends if the block drops it
+      west.gap_percent = 0;
+      east.gap_percent = 0;
+      if (side == 0) begin
+        neighbor_edge_low = 0;
+        neighbor_edge_high = 0;
+      end
+      first_seen = first_cycles_seen;
       reset_core(4);
       wait_core_out_of_reset();
+      neighbor_edge_low = 1;
+      neighbor_edge_high = 5;
+      west.gap_percent = 10;
+      east.gap_percent = 10;
       trig_hold_until = 0;
+
+      // hit_valid stays high, and no hit may be taken until RUN is set
       program_thresholds();
+      if (first_cycles_seen != first_seen + 1 || first_cycle_links != 2'b11) begin
+        fail($sformatf("no link word on both links in the first cycle after the core reset (%b)",
+                       first_cycle_links));
+      end
+      if (hit_valid !== 1'b1 || board.closed.size() != 0 || source_in_event) begin
+        fail("a hit was taken after the core reset before RUN was set");
+      end
       set_run(1'b1);
       wait_idle(30_000);
       check_counters();
@@ -989,13 +1260,13 @@ module kampala_bdt_tb;
     for (int k = 0; k < 8; k++) begin
       reg_write_word(TREE_WINDOW + 16'(32 * 9 + k), ~saved_tree[32 * k +: 32]);
     end
-    reg_expect(REG_STATUS, 32'h3, "STATUS after a tree write with RUN set");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a tree write with RUN set");
     reg_expect(TREE_WINDOW + 16'(32 * 9 + 2), 32'h0, "tree read with RUN set");
     reg_write_word(MAP_WINDOW + 16'(4 * 40 + 3), 32'hdead_beef);
     reg_write_word(REG_STATUS, 32'h0);
-    reg_expect(REG_STATUS, 32'h3, "STATUS after writing 0 to ACCESS_ERROR");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after writing 0 to ACCESS_ERROR");
     reg_write_word(REG_STATUS, 32'h1);
-    reg_expect(REG_STATUS, 32'h2, "STATUS after clearing ACCESS_ERROR");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after clearing ACCESS_ERROR with RUN set");
 
     // a tree write while the engine scores, then RUN cleared with hits waiting
     plans.delete();
@@ -1009,12 +1280,14 @@ module kampala_bdt_tb;
     reg_expect(REG_STATUS, 32'h1, "STATUS after a tree write while scoring");
     reg_write_word(REG_STATUS, 32'h1);
     set_run(1'b0);
+    reg_read_word(REG_HITS_SCORED, scored_before);
     busy_reads = 0;
     busy_errors = 0;
     for (int i = 0; i < 4; i++) begin
       reg_read_word(MAP_WINDOW + 16'(4 * 3 + i), data);
       reg_read_word(REG_STATUS, word);
-      // the engine may still finish its pass: a refused read returns 0 and flags the error
+      // the slice turns idle once the last event taken is read out, and from then on
+      // a read is performed
       if (word[0]) begin
         busy_errors++;
         if (data !== 32'h0) begin
@@ -1028,10 +1301,17 @@ module kampala_bdt_tb;
       end
     end
     $display("map reads after RUN cleared: %0d performed, %0d refused", busy_reads, busy_errors);
-    reg_expect(REG_STATUS, 32'h2, "STATUS with RUN cleared");
-    reg_read_word(REG_HITS_SCORED, scored_before);
+
+    // the hits taken before RUN was cleared are scored after it
+    if (int'(scored_before) >= board.accepted) begin
+      fail($sformatf("HITS_SCORED read %0d of %0d hits taken when RUN was cleared, so none was left to score",
+                     scored_before, board.accepted));
+    end
+    wait_status_idle(40_000, "RUN cleared with hits waiting");
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED once every event taken is read out");
+    reg_expect(REG_STATUS, 32'h2, "STATUS with RUN cleared and every event read out");
     wait_cycles(500);
-    reg_expect(REG_HITS_SCORED, scored_before, "HITS_SCORED with RUN cleared");
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED with RUN cleared and the slice idle");
     for (int k = 0; k < 24; k++) begin
       reg_expect(TREE_WINDOW + 16'(32 * 9 + k), saved_tree[32 * k +: 32], "tree 9 after refused writes");
     end
@@ -1319,8 +1599,6 @@ module kampala_bdt_tb;
     int hits;
     int vote_percent;
     int stop_at;
-    logic [31:0] scored_before;
-    logic [31:0] scored_after;
     int max_score;
     event_data previews [$];
     int scores [$];
@@ -1366,15 +1644,443 @@ module kampala_bdt_tb;
     stop_at = random_range(500, 3000);
     wait_cycles(stop_at);
     set_run(1'b0);
-    wait_cycles(200);
-    reg_read_word(REG_HITS_SCORED, scored_before);
+    wait_drained(60_000, "random");
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED with RUN cleared and every event read out");
+    reg_expect(REG_STATUS, 32'h2, "STATUS with RUN cleared and every event read out");
     wait_cycles(random_range(300, 2000));
-    reg_read_word(REG_HITS_SCORED, scored_after);
-    if (scored_after !== scored_before) begin
-      fail($sformatf("HITS_SCORED moved from %0d to %0d with RUN cleared", scored_before, scored_after));
-    end
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED after a pause with RUN cleared");
     set_run(1'b1);
     wait_idle(120_000);
+    check_counters();
+  endtask
+
+
+  // scores of an event's own hits, with its halo
+  function automatic number_queue event_scores(event_plan plan);
+    int scores [$];
+    model.hit_scores(board.preview(plan.words, plan.west, plan.east), scores);
+    return scores;
+  endfunction
+
+  function automatic void queue_range(event_plan plans [$], int first, int last);
+    event_plan part [$];
+    for (int e = first; e <= last; e++) begin
+      part.push_back(plans[e]);
+    end
+    queue_events(part);
+  endfunction
+
+  function automatic bit different_words(bit [31:0] first [$], bit [31:0] second [$]);
+    if (first.size() != second.size()) begin
+      return 1'b1;
+    end
+    foreach (first[i]) begin
+      if (first[i] != second[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_taken(int events, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (board.closed.size() < events && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (board.closed.size() < events) begin
+      fail($sformatf("%s: %0d of %0d events taken after %0d cycles", what, board.closed.size(), events, limit));
+    end
+  endtask
+
+  // one long stall of the output, from the readout of the event after a given number
+  // of end words, while the source offers more events than the slice can hold
+  task automatic stall_output(int ends, int cycles, longint limit);
+    longint start;
+    longint stall_end;
+    int held_most;
+    int stopped_at;
+    bit first_seen;
+    int first_event;
+    stall_after_ends = ends;
+    stall_cycles = cycles;
+    start = cycle;
+    while (stall_after_ends >= 0 && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (stall_after_ends >= 0) begin
+      fail($sformatf("the stall after %0d end words never started: %s", ends, board.progress()));
+      stall_after_ends = -1;
+      return;
+    end
+
+    stall_end = trig_hold_until;
+    held_most = 0;
+    stopped_at = 0;
+    first_seen = 1'b0;
+    first_event = ends % 64;
+    while (cycle < stall_end) begin
+      @(posedge clk_core);
+      if (board.held() > held_most) begin
+        held_most = board.held();
+      end
+      if (!first_seen && trig_valid === 1'b1) begin
+        first_seen = 1'b1;
+        if (trig_data[30:25] != first_event[5:0]) begin
+          fail($sformatf("first word offered in the stall is %h, expected one of event %0d", trig_data, first_event));
+        end
+      end
+    end
+    stopped_at = int'(last_hit_transfer - stall_start);
+    $display("stall after %0d end words: %0d events held at most, last hit word taken %0d cycles into the stall",
+             ends, held_most, stopped_at);
+    $display("FIGURE events_held_stall_%0d %0d", ends, held_most);
+    if (!first_seen) begin
+      fail($sformatf("no trigger word offered during the stall after %0d end words", ends));
+    end
+    if (!hit_valid || hit_queue.size() == 0) begin
+      fail("the source ran out of events during the stall, so the slice was never full");
+    end
+
+    // once full, the slice takes nothing until the output moves again
+    if (last_hit_transfer > stall_start + cycles / 2) begin
+      fail($sformatf("hit_* took a word %0d cycles into a stall of %0d", stopped_at, cycles));
+    end
+  endtask
+
+  task automatic test_stall();
+    event_plan plans [$];
+    event_plan candidate;
+    event_plan best;
+    int scores [$];
+    int lowest;
+    int best_lowest;
+    int highest;
+    int hits;
+    int empty_events;
+    int quiet_events;
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 2;
+    neighbor_total_low = 0;
+    neighbor_total_high = 4;
+    west.build_overhead = 4;
+    east.build_overhead = 4;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+
+    for (int e = 0; e < 10; e++) begin
+      plans.push_back(random_event(random_range(4, 24), -1, 10));
+    end
+
+    // event 10 is the best of a few draws, and the hit threshold lies just below
+    // its lowest score, so that every hit of it votes
+    best_lowest = -262144;
+    for (int draw = 0; draw < 16; draw++) begin
+      candidate = random_event(8, -1, 10);
+      scores = event_scores(candidate);
+      lowest = 262144;
+      foreach (scores[i]) begin
+        lowest = (scores[i] < lowest) ? scores[i] : lowest;
+      end
+      if (lowest > best_lowest) begin
+        best_lowest = lowest;
+        best = candidate;
+      end
+    end
+    plans.push_back(best);
+    model.hit_threshold = best_lowest - 1;
+    model.bin_threshold = 0;
+
+    // the flood: empty events behind the first stall, so that the slice can fill to its
+    // limit, and later also events whose hits all score at or below the threshold
+    empty_events = 0;
+    quiet_events = 0;
+    for (int e = 11; e < 100; e++) begin
+      candidate = null;
+      if (e >= 50 && chance(50)) begin
+        for (int draw = 0; draw < 20 && candidate == null; draw++) begin
+          hits = random_range(1, 3);
+          candidate = random_event(hits, -1, 10);
+          scores = event_scores(candidate);
+          highest = -262144;
+          foreach (scores[i]) begin
+            highest = (scores[i] > highest) ? scores[i] : highest;
+          end
+          if (highest > model.hit_threshold) begin
+            candidate = null;
+          end
+        end
+      end
+      if (candidate == null) begin
+        candidate = random_event(0, -1, 0);
+        empty_events++;
+      end else begin
+        quiet_events++;
+      end
+      plans.push_back(candidate);
+    end
+    $display("thresholds: hit %0d, bin %0d; flood of %0d empty events and %0d without votes",
+             model.hit_threshold, model.bin_threshold, empty_events, quiet_events);
+    program_thresholds();
+    set_run(1'b1);
+    stall_full_check = 1'b1;
+    queue_events(plans);
+
+    // the second stall holds events 60 to 63 and 0 onwards, across the wrap
+    stall_output(10, 4000, 40_000);
+    stall_output(60, 3000, 40_000);
+    stall_full_check = 1'b0;
+    wait_idle(60_000);
+
+    if (board.bins_sent.size() == plans.size()) begin
+      if (board.bins_sent[10] == 0) begin
+        fail("event 10 sent no bin word");
+      end
+      for (int e = 11; e < plans.size(); e++) begin
+        if (board.bins_sent[e] != 0) begin
+          fail($sformatf("flood event %0d sent %0d bin words", e, board.bins_sent[e]));
+        end
+      end
+      $display("event 10 sent %0d bin words", board.bins_sent[10]);
+    end
+    check_counters();
+  endtask
+
+  // hits on every wire of one group of a layer and around it on the layers on either side
+  function automatic event_plan focus_event(int layer, int group, int extra);
+    bit [31:0] words [$];
+    bit [31:0] others [$];
+    bit used [LAYERS][WIRES];
+    int other_layer;
+    int other_wire;
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+    event_plan plan;
+    for (int l = layer - 1; l <= layer + 1; l++) begin
+      for (int w = 4 * group - 2; w < 4 * group + 6; w++) begin
+        if (l == layer || chance(50)) begin
+          words.push_back(random_hit(l, w));
+          used[l][w] = 1'b1;
+        end
+      end
+    end
+    others = random_hits(extra, -1, 10);
+    foreach (others[i]) begin
+      other_layer = int'(others[i][HIT_LAYER +: 5]);
+      other_wire = int'(others[i][HIT_WIRE +: 5]);
+      if (!used[other_layer][other_wire]) begin
+        used[other_layer][other_wire] = 1'b1;
+        words.insert(random_below(words.size() + 1), others[i]);
+      end
+    end
+    west_plan = neighbor(1'b0);
+    east_plan = neighbor(1'b1);
+    plan = new(words, west_plan, east_plan);
+    return plan;
+  endfunction
+
+  task automatic test_stop();
+    event_plan plans [$];
+    event_plan late [$];
+    slice_model old_model;
+    bit [TREE_BITS-1:0] saved_tree;
+    bit [127:0] saved_row;
+    bit [31:0] old_words [$];
+    bit [31:0] new_words [$];
+    logic [31:0] data;
+    logic [31:0] scored_at_stop;
+    int changed_trees [4] = '{0, 21, 42, 63};
+    int row;
+    int layer;
+    int group;
+    int words_after;
+    int differing;
+    longint ack_cycle;
+    longint start;
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 4;
+    neighbor_total_low = 0;
+    neighbor_total_high = 40;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+
+    // events 0 to 2 keep the lanes busy long after the stop, event 4 is long enough
+    // to be cut by a write of RUN, and events 6 and 7 fill the stalled output
+    for (int e = 0; e < 3; e++) begin
+      plans.push_back(random_event(random_range(100, 130), -1, 10));
+    end
+    plans.push_back(random_event(20, -1, 10));
+    plans.push_back(random_event(300, -1, 10));
+    for (int e = 5; e < 8; e++) begin
+      plans.push_back(random_event(random_range(10, 30), -1, 10));
+    end
+    plans.push_back(random_event(30, -1, 20));
+    tune(plans, 50, 50);
+    program_thresholds();
+    set_run(1'b1);
+
+    // RUN cleared at an event boundary, with nothing offered until the write is
+    // acknowledged, and event 3 offered after it
+    queue_range(plans, 0, 2);
+    start = cycle;
+    while ((hit_queue.size() > 0 || hit_valid) && cycle - start < 20_000) begin
+      @(posedge clk_core);
+    end
+    set_run(1'b0);
+    reg_read_word(REG_HITS_SCORED, scored_at_stop);
+    queue_range(plans, 3, 5);
+    wait_cycles(300);
+    if (board.closed.size() != 3 || source_in_event || hit_valid !== 1'b1) begin
+      fail($sformatf("RUN cleared between events: %0d events taken, %0d words of the next", board.closed.size(),
+                     board.open_words));
+    end
+
+    // loads while the events taken are still scored are refused
+    saved_tree = model.tree[20];
+    for (int k = 8; k < 16; k++) begin
+      reg_write_word(TREE_WINDOW + 16'(32 * 20 + k), ~saved_tree[32 * k +: 32]);
+    end
+    row = 8 * layer_pool[0] + 2;
+    saved_row = model.map_row[row];
+    for (int k = 0; k < 4; k++) begin
+      reg_write_word(MAP_WINDOW + 16'(4 * row + k), ~saved_row[32 * k +: 32]);
+    end
+    if (!slice_busy()) begin
+      fail("the events taken were read out before the refused loads ended, so the case is not covered");
+    end
+    reg_expect(REG_STATUS, 32'h1, "STATUS after refused loads with events held");
+    wait_status_idle(40_000, "RUN cleared between events");
+    reg_expect(REG_STATUS, 32'h3, "STATUS once idle after refused loads");
+    if (int'(scored_at_stop) >= board.accepted) begin
+      fail($sformatf("HITS_SCORED read %0d of %0d hits taken when RUN was cleared, so none was left to score",
+                     scored_at_stop, board.accepted));
+    end
+    reg_expect(REG_HITS_ACCEPTED, 32'(board.accepted), "HITS_ACCEPTED after the stop");
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED after the stop");
+    reg_expect(REG_EVENTS_DONE, 32'd3, "EVENTS_DONE after the stop");
+    for (int k = 8; k < 16; k++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * 20 + k), saved_tree[32 * k +: 32], "tree 20 after refused writes");
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(MAP_WINDOW + 16'(4 * row + k), saved_row[32 * k +: 32], "map row after refused writes");
+    end
+    reg_write_word(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after clearing ACCESS_ERROR");
+
+    // RUN cleared inside event 4: the rest of it comes in at most every other cycle
+    set_run(1'b1);
+    start = cycle;
+    while (!(board.closed.size() == 4 && board.open_words >= 20) && cycle - start < 20_000) begin
+      @(posedge clk_core);
+    end
+    set_run(1'b0);
+    ack_cycle = cycle;
+    words_after = plans[4].words.size() - board.open_words;
+    if (!source_in_event || board.closed.size() != 4) begin
+      fail("event 4 ended before the write that clears RUN was acknowledged, so the case is not covered");
+    end
+    wait_taken(5, 5_000, "rest of event 4 with RUN cleared");
+    $display("event 4: %0d words taken in %0d cycles after RUN was cleared", words_after, cycle - ack_cycle);
+    if (cycle - ack_cycle < 2 * words_after - 1) begin
+      fail($sformatf("event 4 took %0d words in %0d cycles with RUN cleared", words_after, cycle - ack_cycle));
+    end
+    wait_cycles(200);
+    if (board.closed.size() != 5 || source_in_event || hit_valid !== 1'b1) begin
+      fail("event 5 was taken with RUN cleared");
+    end
+    wait_status_idle(60_000, "RUN cleared inside an event");
+    reg_expect(REG_HITS_SCORED, 32'(board.accepted), "HITS_SCORED after a stop inside an event");
+    reg_expect(REG_EVENTS_DONE, 32'd5, "EVENTS_DONE after a stop inside an event");
+
+    // RUN cleared with the output stalled: IDLE waits for the end words
+    trig_hold_until = cycle + 1_000_000;
+    queue_range(plans, 6, 7);
+    set_run(1'b1);
+    start = cycle;
+    while ((hit_queue.size() > 0 || hit_valid) && cycle - start < 20_000) begin
+      @(posedge clk_core);
+    end
+    set_run(1'b0);
+    repeat (4) begin
+      wait_cycles(500);
+      reg_read_word(REG_STATUS, data);
+      if (data[1] !== 1'b0 || board.held() != 3) begin
+        fail($sformatf("output stalled with RUN cleared: STATUS reads %h with %0d events held", data,
+                       board.held()));
+      end
+    end
+    trig_hold_until = 0;
+    wait_status_idle(20_000, "RUN cleared with the output stalled");
+
+    // the west neighbor withholds its end mark for event 8, which the slice takes in full
+    west.withheld_end = 8;
+    queue_range(plans, 8, 8);
+    set_run(1'b1);
+    wait_taken(9, 5_000, "event 8");
+    set_run(1'b0);
+    saved_tree = model.tree[40];
+    repeat (3) begin
+      wait_cycles(1000);
+      reg_read_word(REG_STATUS, data);
+      if (data[1] !== 1'b0 || board.held() != 1) begin
+        fail($sformatf("end mark withheld: STATUS reads %h with %0d events held", data, board.held()));
+      end
+    end
+    for (int k = 16; k < 24; k++) begin
+      reg_write_word(TREE_WINDOW + 16'(32 * 40 + k), ~saved_tree[32 * k +: 32]);
+    end
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a tree load with an end mark withheld");
+    if (west.ends_sent != 8 || board.end_words != 8) begin
+      fail($sformatf("end mark withheld: west sent %0d ends, %0d end words out", west.ends_sent, board.end_words));
+    end
+    west.withheld_end = -1;
+    wait_status_idle(20_000, "end mark sent late");
+    for (int k = 16; k < 24; k++) begin
+      reg_expect(TREE_WINDOW + 16'(32 * 40 + k), saved_tree[32 * k +: 32], "tree 40 after refused writes");
+    end
+    reg_write_word(REG_STATUS, 32'h1);
+
+    // new trees and a new map row while idle, then events in which every hit votes
+    // and every bin is sent, so that a score from the old set shows in the output
+    old_model = new();
+    old_model.tree = model.tree;
+    old_model.map_row = model.map_row;
+    layer = layer_pool[random_range(1, layer_pool.size() - 2)];
+    group = random_range(1, WIRES / 4 - 2);
+    row = 8 * layer + group;
+    foreach (changed_trees[i]) begin
+      model.random_tree(changed_trees[i], leaf_limit);
+      load_tree(changed_trees[i]);
+    end
+    model.random_map_row(row);
+    for (int k = 0; k < 4; k++) begin
+      reg_write_word(MAP_WINDOW + 16'(4 * row + k), model.map_row[row][32 * k +: 32]);
+    end
+    reg_expect(REG_STATUS, 32'h2, "STATUS after loads while idle");
+    reg_expect(TREE_WINDOW + 16'(32 * 42 + 5), model.tree[42][32 * 5 +: 32], "new tree 42");
+    reg_expect(MAP_WINDOW + 16'(4 * row + 1), model.map_row[row][63:32], "new map row");
+    for (int e = 0; e < 4; e++) begin
+      late.push_back(focus_event(layer, group, 20));
+    end
+    tune(late, 100, 100);
+    old_model.hit_threshold = model.hit_threshold;
+    old_model.bin_threshold = model.bin_threshold;
+    differing = 0;
+    foreach (late[e]) begin
+      old_words.delete();
+      new_words.delete();
+      old_model.trigger_words(board.preview(late[e].words, late[e].west, late[e].east), e, old_words);
+      model.trigger_words(board.preview(late[e].words, late[e].west, late[e].east), e, new_words);
+      differing += different_words(old_words, new_words);
+    end
+    if (differing != late.size()) begin
+      fail($sformatf("only %0d of %0d events after the loads tell the new trees from the old", differing,
+                     late.size()));
+    end
+    program_thresholds();
+    queue_events(late);
+    set_run(1'b1);
+    wait_idle(40_000);
     check_counters();
   endtask
 
@@ -1400,7 +2106,6 @@ module kampala_bdt_tb;
   endfunction
 
   task automatic run_tests();
-    int leaf_limit;
     int extra_rows [$];
     split_tests();
 
@@ -1429,7 +2134,7 @@ module kampala_bdt_tb;
       leaf_limit = 700;
     end
 
-    prepare_run(leaf_limit, extra_rows);
+    prepare_run(extra_rows);
     foreach (tests[i]) begin
       if (i > 0) begin
         reset_both();
@@ -1445,6 +2150,8 @@ module kampala_bdt_tb;
         "edges": test_edges();
         "neighbors": test_neighbors();
         "random": test_random();
+        "stall": test_stall();
+        "stop": test_stop();
         default: fail($sformatf("no test named %s", tests[i]));
       endcase
     end

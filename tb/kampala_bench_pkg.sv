@@ -164,6 +164,7 @@ package kampala_bench_pkg;
     longint release_due [$];
     longint last_release_due;
     int releases_sent;
+    int withheld_end;
 
     // what the block sends to the neighbor
     link_item expected [$];
@@ -195,6 +196,7 @@ package kampala_bench_pkg;
       ends_sent = 0;
       last_release_due = 0;
       releases_sent = 0;
+      withheld_end = -1;
       block_events_opened = 0;
       ends_received = 0;
       releases_received = 0;
@@ -313,7 +315,8 @@ package kampala_bench_pkg;
           data[31:0] = plans[send_event].hits[send_index];
           send_index++;
         end
-        if (send_index == plans[send_event].hits.size() && (!data[LINK_HIT] || merge)) begin
+        if (send_index == plans[send_event].hits.size() && (!data[LINK_HIT] || merge)
+            && send_event != withheld_end) begin
           data[LINK_END] = 1'b1;
           data[LINK_END_PARITY] = parity[0];
           sending = 1'b0;
@@ -352,6 +355,8 @@ package kampala_bench_pkg;
     int dropped;
     int end_words;
     int bin_words;
+    int open_words;
+    int bins_sent [$];
     longint end_cycle [$];
     int total_events;
     int total_accepted;
@@ -374,6 +379,8 @@ package kampala_bench_pkg;
       closed.delete();
       expected.delete();
       end_cycle.delete();
+      bins_sent.delete();
+      open_words = 0;
       finalized = 0;
       planned = 0;
       accepted = 0;
@@ -402,6 +409,7 @@ package kampala_bench_pkg;
       int number;
       int wire_number;
       number = closed.size();
+      open_words++;
       if (current.add_own(word)) begin
         accepted++;
         wire_number = int'(word[HIT_WIRE +: 5]);
@@ -419,6 +427,7 @@ package kampala_bench_pkg;
         east.expect_end(number);
         closed.push_back(current);
         current = new();
+        open_words = 0;
       end
     endfunction
 
@@ -451,9 +460,15 @@ package kampala_bench_pkg;
       if (word[31]) begin
         end_words++;
         end_cycle.push_back(cycle);
+        bins_sent.push_back(int'(word[9:0]));
       end else begin
         bin_words++;
       end
+    endfunction
+
+    // events between their event_end word on hit_* and their end word on trig_*
+    function int held();
+      return closed.size() - end_words;
     endfunction
 
     function bit idle();

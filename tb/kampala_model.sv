@@ -265,96 +265,103 @@ package kampala_model;
 
     // trees: features 0 and 1 are the hit's own charge and drift, the rest often read 0
     function void random_trees(int leaf_limit);
+      for (int t = 0; t < TREES; t++) begin
+        random_tree(t, leaf_limit);
+      end
+    endfunction
+
+    function void random_tree(int t, int leaf_limit);
       bit [TREE_BITS-1:0] word;
       int feature;
       int threshold;
       int leaf;
-      for (int t = 0; t < TREES; t++) begin
-        for (int k = 0; k < TREE_BITS / 32; k++) begin
-          word[32 * k +: 32] = random_word();
+      for (int k = 0; k < TREE_BITS / 32; k++) begin
+        word[32 * k +: 32] = random_word();
+      end
+      for (int n = 0; n < NODES; n++) begin
+        if (chance(40)) begin
+          feature = random_below(2);
+        end else begin
+          feature = random_below(FEATURES);
         end
-        for (int n = 0; n < NODES; n++) begin
-          if (chance(40)) begin
-            feature = random_below(2);
-          end else begin
-            feature = random_below(FEATURES);
-          end
-          // low thresholds tell a missing neighbor hit from a present one, and the
-          // others tell one stored value from another
-          if (feature < 2 || chance(50)) begin
-            threshold = random_below(256);
-          end else begin
-            threshold = random_below(48);
-          end
-          word[12 * n +: 12] = {threshold[7:0], feature[3:0]};
+        // low thresholds tell a missing neighbor hit from a present one, and the
+        // others tell one stored value from another
+        if (feature < 2 || chance(50)) begin
+          threshold = random_below(256);
+        end else begin
+          threshold = random_below(48);
         end
-        for (int j = 0; j < LEAVES; j++) begin
-          leaf = random_range(-leaf_limit, leaf_limit);
-          word[LEAF_BASE + 12 * j +: 12] = leaf[11:0];
-        end
-        tree[t] = word;
+        word[12 * n +: 12] = {threshold[7:0], feature[3:0]};
+      end
+      for (int j = 0; j < LEAVES; j++) begin
+        leaf = random_range(-leaf_limit, leaf_limit);
+        word[LEAF_BASE + 12 * j +: 12] = leaf[11:0];
+      end
+      tree[t] = word;
+    endfunction
+
+    function void random_map();
+      for (int r = 0; r < 256; r++) begin
+        random_map_row(r);
       end
     endfunction
 
     // descriptors lean toward the halo at the edge groups, and some select nothing
-    function void random_map();
+    function void random_map_row(int r);
       bit [7:0] descriptor;
       int wire_offset;
       bit toward_halo;
       int sweep [$];
       int pick;
-      for (int r = 0; r < 256; r++) begin
-        for (int k = 0; k < 4; k++) begin
-          map_row[r][32 * k +: 32] = random_word();
-        end
-        if (r >= LAYERS * 8) begin
-          continue;
-        end
+      for (int k = 0; k < 4; k++) begin
+        map_row[r][32 * k +: 32] = random_word();
+      end
+      if (r >= LAYERS * 8) begin
+        return;
+      end
 
-        // at an edge group, descriptors 2 to 13 reach each of the four halo wires on
-        // each of the three layers from the edge wire, in random order
-        sweep.delete();
-        if (r % 8 == 0 || r % 8 == 7) begin
-          for (int n = 0; n < 12; n++) begin
-            sweep.insert(random_below(sweep.size() + 1), n);
-          end
+      // at an edge group, descriptors 2 to 13 reach each of the four halo wires on
+      // each of the three layers from the edge wire, in random order
+      if (r % 8 == 0 || r % 8 == 7) begin
+        for (int n = 0; n < 12; n++) begin
+          sweep.insert(random_below(sweep.size() + 1), n);
         end
+      end
 
-        for (int i = 0; i < FEATURES; i++) begin
-          descriptor = map_row[r][8 * i +: 8];
-          if (i < 2) begin
-            descriptor[5:0] = 6'b0000_00;
-            descriptor[6] = i[0];
-          end else if (i - 2 < sweep.size()) begin
-            pick = sweep[i - 2];
-            case (pick % 3)
-              0: descriptor[1:0] = 2'b00;
-              1: descriptor[1:0] = 2'b01;
-              default: descriptor[1:0] = 2'b11;
-            endcase
-            wire_offset = (r % 8 == 0) ? -(pick / 3 + 1) : pick / 3 + 1;
-            descriptor[5:2] = wire_offset[3:0];
+      for (int i = 0; i < FEATURES; i++) begin
+        descriptor = map_row[r][8 * i +: 8];
+        if (i < 2) begin
+          descriptor[5:0] = 6'b0000_00;
+          descriptor[6] = i[0];
+        end else if (i - 2 < sweep.size()) begin
+          pick = sweep[i - 2];
+          case (pick % 3)
+            0: descriptor[1:0] = 2'b00;
+            1: descriptor[1:0] = 2'b01;
+            default: descriptor[1:0] = 2'b11;
+          endcase
+          wire_offset = (r % 8 == 0) ? -(pick / 3 + 1) : pick / 3 + 1;
+          descriptor[5:2] = wire_offset[3:0];
+        end else begin
+          case (random_below(20))
+            0: descriptor[1:0] = 2'b10;
+            1, 2, 3, 4, 5: descriptor[1:0] = 2'b01;
+            6, 7, 8, 9, 10: descriptor[1:0] = 2'b11;
+            default: descriptor[1:0] = 2'b00;
+          endcase
+          toward_halo = chance(50);
+          if (chance(8)) begin
+            wire_offset = random_range(5, 11);
+          end else if (r % 8 == 0 && toward_halo) begin
+            wire_offset = random_range(-4, 0);
+          end else if (r % 8 == 7 && toward_halo) begin
+            wire_offset = random_range(0, 4);
           end else begin
-            case (random_below(20))
-              0: descriptor[1:0] = 2'b10;
-              1, 2, 3, 4, 5: descriptor[1:0] = 2'b01;
-              6, 7, 8, 9, 10: descriptor[1:0] = 2'b11;
-              default: descriptor[1:0] = 2'b00;
-            endcase
-            toward_halo = chance(50);
-            if (chance(8)) begin
-              wire_offset = random_range(5, 11);
-            end else if (r % 8 == 0 && toward_halo) begin
-              wire_offset = random_range(-4, 0);
-            end else if (r % 8 == 7 && toward_halo) begin
-              wire_offset = random_range(0, 4);
-            end else begin
-              wire_offset = random_range(-4, 4);
-            end
-            descriptor[5:2] = wire_offset[3:0];
+            wire_offset = random_range(-4, 4);
           end
-          map_row[r][8 * i +: 8] = descriptor;
+          descriptor[5:2] = wire_offset[3:0];
         end
+        map_row[r][8 * i +: 8] = descriptor;
       end
     endfunction
 
