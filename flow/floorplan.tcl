@@ -81,8 +81,16 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 # tracks.
 set height_step 2.16
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$height_step * round(sqrt($core_target / $core_aspect) / $height_step)}]
-set core_width [expr {2 * $site_width * round($core_target / $core_height / $site_width / 2)}]
+set sized_height [expr {$height_step * round(sqrt($core_target / $core_aspect) / $height_step)}]
+set sized_width [expr {2 * $site_width * round($core_target / $sized_height / $site_width / 2)}]
+puts [format "core sized at %.0f%%: %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+  [expr {100 * $core_utilization}] $sized_width $sized_height $core_width_frozen $core_height_frozen]
+
+# The outline stays as frozen with the RTL, because the chip places the slices
+# by it. RTL changes since then move the utilization, which the floorplan check
+# holds to the target.
+set core_width $core_width_frozen
+set core_height $core_height_frozen
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin

@@ -2,6 +2,9 @@
 set core_utilization 0.52
 set core_aspect 1.5
 set core_margin 2.16
+# outline fixed at the RTL freeze, where the 52% sizing below gave it
+set core_width_frozen 221.076
+set core_height_frozen 149.040
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set tree_channel 12.96

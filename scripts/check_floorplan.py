@@ -13,6 +13,8 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
+# core outline fixed at the RTL freeze, in um
+FROZEN_CORE = (221.076, 149.040)
 GRID_TRACK_SHARE = 0.20
 TOP_LAYER = 7
 CORE_CHAINS = 16
@@ -215,6 +217,11 @@ def check_utilization(design, settings, results):
     aspect = width / height
     results.report("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and settings.get("core_aspect") == ASPECT,
                    f"width over height {aspect:.3f}, target {ASPECT}")
+    frozen = (settings.get("core_width_frozen"), settings.get("core_height_frozen"))
+    results.report("frozen outline", frozen == FROZEN_CORE
+                   and abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
+                   f"core {width:.3f} x {height:.3f} um, frozen {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um, "
+                   f"settings {frozen[0]} x {frozen[1]}")
 
 
 def check_macros(design, settings, results):
