@@ -126,8 +126,8 @@ Checks
        ``trig_valid``, the latest and the earliest clock-to-output of
        ``trig_valid`` both fall from SS to TT to FF
 
-The last run took a routed database that had passed the flow's own stage
-checks, before sign-off. The whole target took 80 to 95 s on four threads.
+The last run took the routed database of commit 340fb22, which passed the
+whole sign-off run. The whole target took 71 s on eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -145,5 +145,5 @@ checks, before sign-off. The whole target took 80 to 95 s on four threads.
    * - views FF
      - 451 ports, every net with a load annotated, 28 nets without load
    * - clock
-     - ``trig_valid`` latest 365.8, 260.6 and 202.1 ps, earliest 330.4,
-       239.1 and 187.9 ps at SS, TT and FF
+     - ``trig_valid`` latest 497.5, 346.2 and 261.6 ps, earliest 455.1,
+       321.5 and 245.6 ps at SS, TT and FF

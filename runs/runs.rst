@@ -118,3 +118,39 @@ something are beside this table.
      - 0
      - 0
      - 10,221
+   * - 12
+     - link pins paired, ``RUN`` stops the intake (second_review.rst); die widened by the floorplan's sizing
+     - GDS
+     - +57.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - 13
+     - sign-off on run 12 without bench, power and IR
+     - sign-off
+     - +65.9 sign-off
+     - 0
+     - +5.6 sign-off
+     - 0
+     - 0
+     - 10,191
+   * - 14
+     - outline frozen in the settings (second_review.rst)
+     - GDS
+     - +31.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,385
+   * - 15
+     - whole sign-off on run 14: SIGNOFF PASS (signoff_report.txt)
+     - sign-off
+     - +35.5 sign-off
+     - 0
+     - +7.1 sign-off
+     - 0
+     - 0
+     - 10,262
