@@ -82,23 +82,23 @@ links then see the 350 ps budget on both sides.
 
    * - clock
      - corner
-     - mean arrival at the registers (sign-off)
+     - mean arrival at the registers (sign-off, layout of 340fb22)
      - latest sink (own clock check)
    * - ``clk_core``
      - SS
-     - 211.0 ps
-     - 259.7 ps
+     - 227.4 ps
+     - 276.7 ps
    * - ``clk_core``
      - TT
-     - 155.3 ps
+     - 171.8 ps
      -
    * - ``clk_core``
      - FF
-     - 124.4 ps
-     - 154.8 ps
+     - 140.7 ps
+     - 170.3 ps
    * - ``clk_reg``
      - SS
-     - 61.2 ps
+     - 67.2 ps
      -
 
 The Liberty views carry the block's own tree in their arcs, so the chip must

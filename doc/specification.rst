@@ -449,7 +449,9 @@ function. The difference lies in two units that the plan sized by their flops
 alone: the halo store's read port, about 5,000 cells for a random read of 6,144
 flops, and the ring accumulator's search of its 512 written-word flops, about
 5,900 cells. With the larger cell area the core at 52% is 221.076 x 149.040 um
-(1.48:1), and the die 225.396 x 153.360 um.
+(1.48:1), and the die 225.396 x 153.360 um. This outline was fixed at the RTL
+freeze, and the floorplan takes it from the settings, so a later RTL change
+moves only the utilization (52.11% after the change of ``RUN`` and ``IDLE``).
 
 Regions
 ~~~~~~~
