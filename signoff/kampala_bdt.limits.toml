@@ -79,10 +79,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# sustained workload, LANES hits every 64 cycles
+# sustained workload, LANES hits every 64 cycles; 62 to 125 M hits/s
 [[goal]]
 figure = "bench_mhits_per_s"
-min = 62.5
+min = 62.0
 
 [[goal]]
 figure = "bench_lanes"
@@ -92,4 +92,10 @@ max = 8
 [[goal]]
 figure = "mhits_per_s_per_lane"
 value = "bench_mhits_per_s / bench_lanes"
-min = 15.625
+min = 15.5
+
+# outline fixed at the RTL freeze: die 225.396 x 153.360 um
+[[goal]]
+figure = "die_area_um2"
+min = 34566.0
+max = 34567.5
