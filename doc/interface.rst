@@ -294,7 +294,7 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
      - ``HITS_SCORED``
      - RO
      - 0
-     - hits whose 64 trees are summed, wraps
+     - hits whose 64 trees are summed, wraps. The hits of a pass are counted together when the pass ends
    * - 0x0007
      - ``EVENTS_DONE``
      - RO
@@ -322,7 +322,7 @@ The memories have no write mask. A tree word is stored as three rows of 256 bits
 
 ``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it, and it rises before the acknowledge of that write. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
 
-``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. Every event is therefore scored with one set of trees and one neighbor map.
+``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. Every event is therefore scored with one set of trees and one neighbor map.
 
 An event taken by this slice is scored only once both neighbors have sent their ``end`` for it. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
 
@@ -330,6 +330,8 @@ Register port
 ~~~~~~~~~~~~~
 
 The port is four-phase on ``clk_reg``. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and it holds them while ``reg_req`` is high. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_rdata`` is 0 after a write.
+
+The block registers ``reg_req`` at the pins and passes the request to ``clk_core`` at the second rising edge of ``clk_reg`` at which ``reg_req`` is high. It reaches the core through a two-flop synchronizer, so the access is performed in the ``clk_core`` cycle after the third rising edge of ``clk_core`` that follows that ``clk_reg`` edge, or after the fourth where the synchronizer resolves a cycle late. A register read returns the value that the register holds in that cycle, and a register write takes effect at the edge that ends it. Outside resets, the cycle in which an access is performed is therefore known to within one ``clk_core`` cycle from the edges of the two clocks.
 
 Resets
 ------

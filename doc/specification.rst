@@ -260,14 +260,20 @@ output register, when every event is empty and the output stalls.
    * - output queue and output register
      - 5
 
-The sum, 18 + 3 ``LANES``, is an upper bound, since the stages do not all fill
-at once. It is 30 at four lanes and 42 at eight, below the 64 event numbers, so an event number never meets a live event of the same number
+The sum, 18 + 3 ``LANES``, is 30 at four lanes and 42 at eight, below the 64 event numbers, so an event number never meets a live event of the same number
 and the E-2 comparison is exact. ``core_registers`` counts the events held
 (incremented by an ``event_end`` word at the pins, decremented by an end word
 on ``trig_*``) for the ``IDLE`` status, and an assertion holds the count to
-this sum. Behind a stalled output and a flood of events without votes, the
-bench's ``+test=stall`` reached 23 events at four lanes in the sign-off bench run
-``backpressure+burst+stall+random``.
+this sum. The sum is reached when every stage fills at once. For that the
+neighbors must return their credits faster than the lanes take events (one
+every 64 / ``LANES`` cycles), so that the builder fills every pass, and the event that waits for E-2 at the head of the vote queue must be the
+first of its pass, or the queue holds fewer than ``LANES`` entries. The
+bench run ``held+idle`` floods the slice with empty events behind a stalled
+output and starts the stall at ``LANES`` successive end words, so that one of
+the stalls meets a pass boundary at the head of the queue. At four lanes the
+four stalls held 28, 27, 30 and 29 events, with ``hit_ready`` at 0 while 30
+were held. The run ``+test=stall``, whose neighbors release each event after a
+build time of their own, reached 23.
 
 Throughput
 ~~~~~~~~~~
@@ -278,6 +284,12 @@ pass ends, so a pass follows the last one without a gap while 8 x ``LANES`` + 6
 is at most 64. That holds up to seven lanes. At eight lanes each pass waits
 about six cycles at its boundary, which gives 8 hits in about 70 cycles (about
 114 M hits/s) instead of 8 in 64.
+
+The workload of the testbench measures the sustained rate between two pass ends
+at least 200 passes apart in the steady state. It finds them by polling
+``HITS_SCORED``, which moves only when a pass ends, and prints the rate with the
+error of the method. Each end is known to within one read of the register port
+(about 100 cycles), which is about 0.2 M hits/s over 500 passes.
 
 Memory loads
 ------------

@@ -145,9 +145,9 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 
 [power]
 workload = "test=workload"
-# the traffic part of the run, after the trees and map are loaded
-from_ns = "traffic_from_ns"
-to_ns = "traffic_to_ns"
+# the window of the sustained rate, whole passes in the steady state
+from_ns = "rate_from_ns"
+to_ns = "rate_to_ns"
 # the south and north ends of every M7 strap, where the chip grid continues,
 # as the power grid stage lists them in reports/supply_feeds.txt
 sources.VDD = [

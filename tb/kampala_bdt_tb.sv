@@ -81,6 +81,7 @@ module kampala_bdt_tb;
   scoreboard board;
 
   // stimulus controls
+  bit load_memories = 1'b1;
   bit [31:0] hit_queue [$];
   bit offered;
   bit [31:0] offered_word;
@@ -683,7 +684,9 @@ module kampala_bdt_tb;
     held_limit = 18 + 3 * lanes;
     model.random_trees(leaf_limit);
     model.random_map();
-    load_trees();
+    if (load_memories) begin
+      load_trees();
+    end
     foreach (layer_pool[i]) begin
       for (int group = 0; group < WIRES / 4; group++) begin
         rows[8 * layer_pool[i] + group] = 1'b1;
@@ -829,17 +832,15 @@ module kampala_bdt_tb;
 
   task automatic test_workload();
     event_plan plans [$];
-    longint span;
-    int scored;
-    real rate;
-    real ideal;
+    int warm_up;
+    int tail;
     neighbor_edge_low = 2;
     neighbor_edge_high = 6;
     neighbor_total_low = 50;
     neighbor_total_high = 90;
     hit_gap_percent = 3;
     trig_ready_percent = 90;
-    for (int e = 0; e < 10; e++) begin
+    for (int e = 0; e < 24; e++) begin
       plans.push_back(random_event(random_range(90, 110), -1, 10));
     end
     tune(plans, 45, 40);
@@ -847,29 +848,115 @@ module kampala_bdt_tb;
     set_run(1'b1);
     $display("FIGURE traffic_from_ns %0d", longint'($realtime));
     queue_events(plans);
-    wait_idle(60_000);
-    $display("FIGURE traffic_to_ns %0d", longint'($realtime));
-    check_counters();
 
-    // rate over whole events of the steady state, from the end word of event 2 to the last
-    if (board.end_cycle.size() == plans.size()) begin
-      span = board.end_cycle[plans.size() - 1] - board.end_cycle[2];
-      scored = 0;
-      for (int e = 3; e < plans.size(); e++) begin
-        scored += board.closed[e].accepted;
+    poll_done = 1'b0;
+    fork
+      poll_scored();
+    join_none
+    wait_idle(120_000);
+    poll_done = 1'b1;
+    wait (!polling);
+    $display("FIGURE traffic_to_ns %0d", longint'($realtime));
+
+    // the steady state leaves out the first two events, while the lanes first fill,
+    // and the last two, while they drain
+    warm_up = 0;
+    tail = 0;
+    if (board.closed.size() == plans.size()) begin
+      for (int e = 0; e < 2; e++) begin
+        warm_up += board.closed[e].accepted;
+        tail += board.closed[plans.size() - 1 - e].accepted;
       end
-      rate = real'(scored) * 1000.0 / (real'(span) * period_ns);
-      ideal = real'(lanes) * 1000.0 / (64.0 * period_ns);
-      $display("FIGURE mhits_per_s %0.2f", rate);
-      $display("%0d hits in %0d cycles, %0.1f%% of the %0.2f M hits/s of %0d lanes", scored, span,
-               100.0 * rate / ideal, ideal, lanes);
-      if (rate < 0.9 * ideal) begin
-        fail($sformatf("sustained rate %0.2f M hits/s is below 90%% of %0.2f", rate, ideal));
-      end
-    end else begin
-      fail("no rate: not every event ended");
     end
+    sustained_rate(warm_up, board.accepted - tail);
+    check_counters();
   endtask
+
+  // HITS_SCORED polled through the traffic
+
+  bit poll_done;
+  bit polling;
+  longint poll_cycle [$];
+  int poll_value [$];
+
+  // poll_cycle holds the last clk_core edge before the request passes to the core at
+  // the second clk_reg edge, so the value read is the one after edge poll_cycle + 3, or
+  // after poll_cycle + 4 where the synchronizer resolves a cycle late
+  task automatic poll_scored();
+    logic [31:0] data;
+    polling = 1'b1;
+    poll_cycle.delete();
+    poll_value.delete();
+    while (!poll_done) begin
+      reg_request(1'b0, REG_HITS_SCORED, '0);
+      @(posedge clk_reg);
+      @(posedge clk_reg);
+      poll_cycle.push_back(cycle);
+      reg_complete(1'b0, REG_HITS_SCORED, data);
+      poll_value.push_back(int'(data));
+    end
+    polling = 1'b0;
+  endtask
+
+  // HITS_SCORED moves only at a pass end. A change between reads i-1 and i puts the last
+  // pass end up to read i after edge poll_cycle[i-1] + 3 and no later than edge
+  // poll_cycle[i] + 4, and the hits counted between two such pass ends are exactly the
+  // difference of the two later reads
+  function automatic void sustained_rate(int low, int high);
+    int first;
+    int last;
+    int count;
+    longint span_low;
+    longint span_high;
+    real span;
+    real rate;
+    real error;
+    real ideal;
+    real fill;
+    first = -1;
+    last = -1;
+    for (int i = 1; i < poll_value.size(); i++) begin
+      if (poll_value[i] != poll_value[i - 1] && poll_value[i - 1] >= low && poll_value[i] <= high) begin
+        if (first < 0) begin
+          first = i;
+        end
+        last = i;
+      end
+    end
+    if (first < 0 || last <= first) begin
+      fail($sformatf("no rate: %0d reads of HITS_SCORED show no two pass ends between %0d and %0d hits",
+                     poll_value.size(), low, high));
+      return;
+    end
+
+    count = poll_value[last] - poll_value[first];
+    span_low = poll_cycle[last - 1] - poll_cycle[first];
+    span_high = poll_cycle[last] - poll_cycle[first - 1];
+    span = real'(span_low + span_high) / 2.0;
+    rate = real'(count) * 1000.0 / (span * period_ns);
+    error = real'(count) * 1000.0 / (real'(span_low) * period_ns) - rate;
+    ideal = real'(lanes) * 1000.0 / (64.0 * period_ns);
+    fill = real'(count) * 64.0 / (real'(lanes) * span);
+    $display("%0d hits between two pass ends %0d to %0d cycles apart, %0d reads of HITS_SCORED in %0d cycles",
+             count, span_low, span_high, poll_value.size(), poll_cycle[poll_cycle.size() - 1] - poll_cycle[0]);
+    $display("FIGURE mhits_per_s %0.2f", rate);
+    $display("FIGURE mhits_per_s_error %0.2f", error);
+    $display("FIGURE pass_fill %0.4f", fill);
+    $display("FIGURE rate_from_ns %0d", longint'((real'(poll_cycle[first - 1] + poll_cycle[first]) / 2.0 + 3.5) * period_ns));
+    $display("FIGURE rate_to_ns %0d", longint'((real'(poll_cycle[last - 1] + poll_cycle[last]) / 2.0 + 3.5) * period_ns));
+    $display("rate %0.2f +- %0.2f M hits/s, %0.1f%% of the %0.2f M hits/s of %0d lanes", rate, error,
+             100.0 * rate / ideal, ideal, lanes);
+    if (span < 200.0 * 64.0) begin
+      fail($sformatf("rate window of %0.0f cycles is shorter than 200 passes", span));
+    end
+    if (rate > ideal + error) begin
+      fail($sformatf("sustained rate %0.2f +- %0.2f M hits/s is above the %0.2f of %0d lanes", rate, error,
+                     ideal, lanes));
+    end
+    if (rate < 0.9 * ideal) begin
+      fail($sformatf("sustained rate %0.2f M hits/s is below 90%% of %0.2f", rate, ideal));
+    end
+  endfunction
 
   task automatic test_reset();
     event_plan plan;
@@ -2084,6 +2171,140 @@ module kampala_bdt_tb;
     check_counters();
   endtask
 
+  // events held at the bound: floods of empty events behind a stalled output, each
+  // stalled at the next end word, so that one of LANES rounds has a full pass at the
+  // head of the vote queue when the queue stops
+  task automatic test_held();
+    event_plan plans [$];
+    int ended;
+    int most;
+    int round_most;
+    int bound_cycles;
+    longint start;
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 0;
+    neighbor_total_low = 0;
+    neighbor_total_high = 0;
+    west.gap_percent = 0;
+    east.gap_percent = 0;
+    west.build_overhead = 0;
+    east.build_overhead = 0;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+    set_run(1'b1);
+    most = 0;
+    for (int round = 0; round < lanes; round++) begin
+      plans.delete();
+      for (int e = 0; e < 2 * held_limit; e++) begin
+        plans.push_back(random_event(0, -1, 0));
+      end
+      ended = board.end_words;
+      queue_events(plans);
+      stall_cycles = 1500;
+      stall_after_ends = ended + 8 + round;
+      start = cycle;
+      while (stall_after_ends >= 0 && cycle - start < 5_000) begin
+        @(posedge clk_core);
+      end
+      if (stall_after_ends >= 0) begin
+        fail($sformatf("held round %0d: the stall never started: %s", round, board.progress()));
+        stall_after_ends = -1;
+      end
+
+      stall_full_check = 1'b1;
+      round_most = 0;
+      bound_cycles = 0;
+      while (cycle < trig_hold_until) begin
+        @(posedge clk_core);
+        if (board.held() > round_most) begin
+          round_most = board.held();
+        end
+        if (board.held() == held_limit && hit_ready === 1'b0) begin
+          bound_cycles++;
+        end
+      end
+      stall_full_check = 1'b0;
+      if (hit_queue.size() == 0) begin
+        fail($sformatf("held round %0d: the source ran out of events during the stall", round));
+      end
+      $display("held round %0d: stall after %0d end words, %0d events held at most, %0d cycles at %0d with hit_ready 0",
+               round, ended + 8 + round, round_most, bound_cycles, held_limit);
+      most = (round_most > most) ? round_most : most;
+      wait_idle(20_000);
+    end
+    $display("events held at most %0d, bound %0d", most, held_limit);
+    if (most != held_limit) begin
+      fail($sformatf("a stalled output held at most %0d events, the specified bound is %0d", most, held_limit));
+    end
+    check_counters();
+  endtask
+
+  // IDLE against the transfer of the last end word (edge Q). A STATUS read that passes
+  // to the core after edge k takes its value after edge k + 3, or k + 4, so it must read
+  // IDLE = 0 while k + 4 < Q and IDLE = 1 once k + 3 >= Q + 3
+  task automatic test_idle();
+    int offsets [6] = '{-2, -1, 0, 1, 2, 3};
+    event_plan plans [$];
+    logic [31:0] data;
+    realtime level_time;
+    longint level_cycle;
+    longint quiet_cycle;
+    longint start;
+    neighbor_edge_low = 0;
+    neighbor_edge_high = 0;
+    neighbor_total_low = 0;
+    neighbor_total_high = 0;
+    hit_gap_percent = 0;
+    trig_ready_percent = 100;
+    foreach (offsets[i]) begin
+      // one empty event, held at the output with RUN cleared behind it
+      trig_hold_until = cycle + 1_000_000;
+      plans.delete();
+      plans.push_back(random_event(0, -1, 0));
+      set_run(1'b1);
+      queue_events(plans);
+      wait_taken(board.planned, 2_000, "idle test event");
+      set_run(1'b0);
+      start = cycle;
+      while (!(trig_valid === 1'b1 && board.held() == 1 && !source_in_event) && cycle - start < 2_000) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(20);
+      if (board.held() != 1 || trig_valid !== 1'b1) begin
+        fail($sformatf("idle test: %0d events held, trig_valid %b before the timed read", board.held(), trig_valid));
+      end
+
+      // the request passes to the core at the second clk_reg edge after it is raised,
+      // and the end word is released to leave at edge Q
+      reg_request(1'b0, REG_STATUS, '0);
+      @(posedge clk_reg);
+      level_time = $realtime + 10.0;
+      level_cycle = longint'($floor(level_time / period_ns + 0.5));
+      quiet_cycle = level_cycle + 3 - offsets[i];
+      trig_hold_until = quiet_cycle - 1;
+      @(posedge clk_reg);
+      if (cycle != level_cycle) begin
+        fail($sformatf("idle test: request passed at cycle %0d, expected %0d", cycle, level_cycle));
+      end
+      reg_complete(1'b0, REG_STATUS, data);
+      if (board.end_cycle.size() == 0 || board.end_cycle[board.end_cycle.size() - 1] != quiet_cycle) begin
+        fail($sformatf("idle test: last end word left at cycle %0d, planned %0d",
+                       board.end_cycle.size() > 0 ? board.end_cycle[board.end_cycle.size() - 1] : -1,
+                       quiet_cycle));
+      end
+      $display("STATUS read sampled %0d to %0d cycles after the last end word left: %h", offsets[i],
+               offsets[i] + 1, data);
+      if (offsets[i] + 1 < 0 && data[1] !== 1'b0) begin
+        fail($sformatf("STATUS reads %h before the last end word left, IDLE must be 0", data));
+      end
+      if (offsets[i] >= 3 && data[1] !== 1'b1) begin
+        fail($sformatf("STATUS reads %h from the third cycle after the slice went quiet, IDLE must be 1", data));
+      end
+      trig_hold_until = 0;
+    end
+    check_counters();
+  endtask
+
   // a run names its tests joined by '+', and they share one load of the memories
   function automatic void split_tests();
     int start;
@@ -2115,6 +2336,17 @@ module kampala_bdt_tb;
       use_layers(0, LAYERS);
     end else begin
       use_layers(random_below(LAYERS - 11), 12);
+    end
+
+    // the held and idle tests send empty events only, which read no tree and no map
+    load_memories = 1'b0;
+    foreach (tests[i]) begin
+      if (tests[i] != "held" && tests[i] != "idle") begin
+        load_memories = 1'b1;
+      end
+    end
+    if (!load_memories) begin
+      use_layers(0, 0);
     end
 
     // the register test reads back rows with one address bit set, and rows 3, 17 and 40
@@ -2152,6 +2384,8 @@ module kampala_bdt_tb;
         "random": test_random();
         "stall": test_stall();
         "stop": test_stop();
+        "held": test_held();
+        "idle": test_idle();
         default: fail($sformatf("no test named %s", tests[i]));
       endcase
     end
