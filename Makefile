@@ -181,9 +181,12 @@ early: $(RESULTS)/6_detail.odb
 	$(SIGNOFF) --early $(RESULTS)/6_detail.def
 
 # the whole sign-off on the final layout, then every own check; all of them
-# run before the verdict
+# run before the verdict (SIGNOFF_FLAGS=--release for a release, --record to
+# write the figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff: $(RESULTS)/final.gds
-	@failed=0; $(SIGNOFF) || failed=1; \
+	@failed=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in checks layers check-reset; do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(RESULTS)/final.v || failed=1; \
 	test $$failed = 0
