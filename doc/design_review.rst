@@ -8,12 +8,14 @@ come from that review. Row P1 is a counterexample of the protocol models, and
 row P2 came from the queue timing worked out for them. Rows R10 to R12 come from
 a second reading of the plan against the requirements, made after the first
 layout, and were worked through on the design as built. Both are described in
-the Kampala-BDT specification (Protocol models and Throughput).
+the Kampala-BDT specification (Protocol models and Throughput). Rows R13 to R15
+come from a review of the change that rows R10 to R12 made, by a reviewer who
+had no part in it, given the requirements, the specification and the change,
+who worked its cases through the RTL in a directed simulation of their own.
 
 Tests are named by their ``+test=`` word. Every test runs alone under its own
-name, and the sign-off bench runs them in four runs that share one memory load:
-``workload``, ``registers+reset``, ``backpressure+burst+random`` and
-``edges+neighbors+random``.
+name, and the sign-off bench runs them in runs that share one memory load, as
+listed in the bench section of the project's ``design.json``.
 
 The review also recomputed, and found consistent, the macro area and the core
 size, the pin counts of every edge, the 18-bit score, the five-cycle tree
@@ -99,3 +101,18 @@ and the credit start-up between slices.
      - medium
      - ``RUN`` = 0 stops only the intake, at the next event boundary, and every event taken is scored and read out. ``IDLE`` (``STATUS`` bit 1) needs ``RUN`` at 0, the intake between events and no event held, and only then are tree and map accesses performed. The integration notes make software stop all slices after the same event.
      - ``+test=stop``
+   * - R13
+     - One event of 40 hits is taken and ``RUN`` is cleared, so ``STATUS`` reads 0 (events held). ``HIT_THRESHOLD`` is written to 32 and reaches the core in cycle 630 with no ``ACCESS_ERROR``. Passes 1 to 6 use threshold 0 and passes 7 to 11 use 32, so the bins read 1120 and 832, where one threshold gives 1536 and 1024, or 768 and 512. A ``BIN_THRESHOLD`` write while 128 bins wait at a stalled output lets 14 bin words out and then an end word. The interface stated neither outcome.
+     - medium
+     - A write to either threshold is refused like a memory access unless ``IDLE`` is 1: not performed, ``ACCESS_ERROR`` set, acknowledged. Reads stay free. Every event is judged with one pair of thresholds.
+     - ``+test=stop`` (threshold writes while events are held)
+   * - R14
+     - ``RUN`` takes effect in the core about 37 cycles before ``reg_ack``, and register writes to separate slices lie at least about 40 cycles apart, so with the hit source running neighbors can stop after events N and N+1. The slice that took N+1 never becomes idle, and setting ``RUN`` again lets every slice take more events, where the same race recurs.
+     - low
+     - None in the design. The integration notes state that a reload needs every slice's hit source held after the same event, and that a core reset of all slices is the only way out otherwise.
+     - none (procedure)
+   * - R15
+     - The review table named bench runs that no longer exist, so R10 and R12 looked untested, and the specification said that an access is refused while running, where it is refused whenever the slice is not idle.
+     - low
+     - Both texts corrected.
+     - none (text)

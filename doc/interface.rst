@@ -322,7 +322,7 @@ The memories have no write mask. A tree word is stored as three rows of 256 bits
 
 ``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it, and it rises before the acknowledge of that write. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
 
-``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. Every event is therefore scored with one set of trees and one neighbor map.
+``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. A write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD`` while ``IDLE`` is 0 is refused in the same way and leaves the register unchanged, while reads of both are performed at any time. Every event is therefore scored with one set of trees, one neighbor map and one pair of thresholds.
 
 An event taken by this slice is scored only once both neighbors have sent their ``end`` for it. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
 
@@ -369,8 +369,8 @@ Shared resources
      - Dropped and counted. The first stays.
    * - hit of the next event of the same parity while the builder still reads that parity
      - The intake waits until the builder has released the buffer and both credits are back.
-   * - tree or map access while ``IDLE`` is 0
-     - Not performed, ``ACCESS_ERROR`` set, acknowledged.
+   * - tree or map access, or threshold write, while ``IDLE`` is 0
+     - Not performed, ``ACCESS_ERROR`` set, acknowledged. The hit threshold is otherwise read at every pass start and the bin threshold at every readout word.
    * - votes of event E and readout of E-2 on one bin memory
      - The votes wait until the readout of E-2 has ended. The votes of E+1 go to the other bin memory and do not wait.
    * - ``RUN`` cleared inside an event

@@ -296,17 +296,21 @@ Memory loads
 
 ``RUN`` stops the intake at the next event boundary and nothing else, so every
 event taken is scored and read out. The register port reaches the tree memory
-and the neighbor map only while the slice is idle, that is while ``RUN`` is 0,
-the intake stands between events and the count of events held is 0. An event
-is therefore scored with one set of trees and one neighbor map. The intake's
+and the neighbor map, and writes the two thresholds, only while the slice is
+idle, that is while ``RUN`` is 0, the intake stands between events and the
+count of events held is 0. Any other such access is refused with
+``ACCESS_ERROR``, also with ``RUN`` at 0 while events are held. An event is
+therefore scored with one set of trees, one neighbor map and one pair of
+thresholds, although the engine reads the hit threshold at every pass start and
+the ring accumulator reads the bin threshold at every readout word. The intake's
 pins are registered, so it cannot see in time whether the word taken at an edge
 ends its event. With ``RUN`` at 0 inside an event it therefore raises
 ``hit_ready`` only in a cycle after one in which it was 0. Each 256-bit tree row and each
 128-bit map row is assembled from 32-bit writes in a clock-gated staging
 register (256 bits in ``tree_memory``, 128 bits in ``neighbor_map``) and stored
 by the write of its last word, so the macros need no write mask. A read performs
-a macro read and returns the addressed 32 bits. An access while running is not
-performed and is acknowledged, as the interface states, so the port never hangs.
+a macro read and returns the addressed 32 bits. A refused access is
+acknowledged like any other, as the interface states, so the port never hangs.
 
 Clocks, resets and modes
 ------------------------

@@ -52,7 +52,8 @@ module core_registers
   logic select_map;
   logic memory_allowed;
   logic memory_start;
-  logic memory_refused;
+  logic select_threshold;
+  logic access_refused;
   logic memory_wait;
   logic memory_done;
   logic [31:0] register_read_data;
@@ -84,9 +85,13 @@ module core_registers
   // address decode
   assign select_tree = access_address[15:11] == TREE_WINDOW[15:11] && access_address[4:3] != 2'b11;
   assign select_map = access_address[15:10] == MAP_WINDOW[15:10];
+  assign select_threshold = access_address == REG_HIT_THRESHOLD || access_address == REG_BIN_THRESHOLD;
   assign memory_allowed = idle;
   assign memory_start = access_valid & (select_tree | select_map) & memory_allowed;
-  assign memory_refused = access_valid & (select_tree | select_map) & ~memory_allowed;
+
+  // thresholds are read at every pass start and readout word, so a write is
+  // refused like a memory access unless the slice is idle; reads are free
+  assign access_refused = access_valid & ~idle & ((select_tree | select_map) | (access_write & select_threshold));
 
   // memory requests
   assign tree_cfg_write = access_write;
@@ -168,15 +173,15 @@ module core_registers
         run <= access_write_data[0];
       end
 
-      if (access_write && access_address == REG_HIT_THRESHOLD) begin
+      if (access_write && access_address == REG_HIT_THRESHOLD && idle) begin
         hit_threshold <= access_write_data[17:0];
       end
 
-      if (access_write && access_address == REG_BIN_THRESHOLD) begin
+      if (access_write && access_address == REG_BIN_THRESHOLD && idle) begin
         bin_threshold <= access_write_data[15:0];
       end
 
-      if (memory_refused) begin
+      if (access_refused) begin
         access_error <= 1'b1;
       end else if (access_write && access_address == REG_STATUS && access_write_data[0]) begin
         access_error <= 1'b0;
