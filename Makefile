@@ -157,9 +157,37 @@ layers-case:
 sim:
 	@mkdir -p $(LOGS)
 	@failed=""; for test in $(TESTS); do \
-	  if $(call simulate,$$test); then echo "$$test: $$(tail -1 $(LOGS)/sim_$$test.log)"; \
+	  if $(call simulate,$$test) && grep -q '^BENCH PASS$$' $(LOGS)/sim_$$test.log; then \
+	    echo "$$test: $$(tail -1 $(LOGS)/sim_$$test.log)"; \
 	  else echo "$$test: failed, see $(LOGS)/sim_$$test.log"; failed="$$failed $$test"; fi; \
 	done; test -z "$$failed"
+
+# Each RTL patch of tests/cases is applied to a copy of the sources, and the
+# test named with it must fail with the message given.
+BENCH_CASES := $(RESULTS)/bench_cases
+
+.PHONY: bench-bad
+bench-bad:
+	@failed=0; \
+	bench_case() { \
+	  folder=$(BENCH_CASES)/$${1%.patch}; \
+	  rm -rf $$folder; mkdir -p $$folder/logs; cp -r rtl tb $$folder/; \
+	  if ! patch -s -p1 -d $$folder < tests/cases/$$1; then echo "$$1: does not apply"; return 1; fi; \
+	  if $(MAKE) --no-print-directory sim TESTS=$$2 LOGS=$$folder/logs \
+	       RTL_FILES="$(addprefix $$folder/,$(RTL_FILES))" BENCH_FILES="$(addprefix $$folder/,$(BENCH_FILES))" \
+	       > $$folder/sim.log 2>&1; then \
+	    echo "$$1: $$2 passed, a failure was expected"; return 1; \
+	  elif grep -q -- "$$3" $$folder/logs/sim_$$2.log; then \
+	    echo "$$1: $$2 failed: $$(grep -m1 -- "$$3" $$folder/logs/sim_$$2.log)"; \
+	  else \
+	    echo "$$1: $$2 failed, but not with \"$$3\""; tail -3 $$folder/logs/sim_$$2.log; return 1; \
+	  fi; \
+	}; \
+	bench_case scored_twice.patch workload "M hits/s is above the" || failed=1; \
+	bench_case short_intake_fifo.patch held "a stalled output held at most" || failed=1; \
+	bench_case late_idle.patch idle "from the third cycle after the slice went quiet, IDLE must be 1" || failed=1; \
+	bench_case threshold_write_busy.patch stop "after a threshold write with events held" || failed=1; \
+	test $$failed = 0
 
 # protocol models, outside CI; a model that runs past five minutes fails
 MODELS := $(wildcard model/*.m)

@@ -88,30 +88,62 @@ within the specified three.
    STATUS read sampled 1 to 2 cycles after the last end word left: 00000002
    STATUS read sampled 3 to 4 cycles after the last end word left: 00000002
 
+Thresholds and IDLE
+-------------------
+
+The block now refuses a write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD`` while
+``IDLE`` is 0, as the Kampala-BDT interface states in Registers. The tests
+programmed the thresholds with ``RUN`` at 1 after earlier traffic, so the writes
+were refused and ``edges+neighbors+random`` failed at the first event after the
+second programming (event 67). The bench now clears ``RUN``, waits for ``IDLE``,
+writes both thresholds, reads them back and sets ``RUN`` again. Its model keeps
+the pair that the block holds: a write is taken into the model only where the
+slice was idle from the request to the acknowledge, and a core reset clears the
+pair.
+
+The stop test writes a new pair while three events are held behind a stalled
+output with ``RUN`` at 0. The new pair would change the output of all three
+events. The writes must set ``ACCESS_ERROR`` and leave both registers unchanged,
+and every trigger word of the held events is checked against the old pair. Once
+``IDLE`` reads 1 the same writes are performed. A threshold write with ``RUN`` at
+1 and no event held is refused as well.
+
+.. code-block:: text
+
+   threshold writes refused with 3 events held, 3 of which the new pair would change
+   RUN cleared with the output stalled: IDLE after 5 reads of STATUS, last end word at cycle 324417
+
 Checks on bad inputs
 --------------------
 
-Each new check was seen to fail once on an RTL patch kept in ``tests/cases``.
-The three patches were applied together to a copy of the sources, built with the
-bench in Verilator and run as ``workload`` and ``held+idle``. Each check failed
-on its own patch, and the workload also failed its ``HITS_SCORED`` count.
+Each check above was seen to fail on an RTL patch kept in ``tests/cases``.
+``make bench-bad`` applies each patch to a copy of the sources under the build
+folder, runs the test named with it in the simulator, and passes only if that
+test fails with the message given in the rule. ``make sim`` now also fails a
+test whose log lacks ``BENCH PASS``, because the simulator exits 0 on a bench
+that reports failed checks.
 
 .. list-table::
    :header-rows: 1
 
    * - patch
      - change
-     - bench result
+     - test and first message
    * - ``scored_twice.patch``
      - ``HITS_SCORED`` counts every hit twice
-     - workload fails: 125.28 +- 0.79 M hits/s above the 62.50 of 4 lanes
+     - workload: sustained rate 125.28 +- 0.79 M hits/s is above the 62.50 of 4 lanes
    * - ``short_intake_fifo.patch``
      - ``hit_ready`` leaves one FIFO entry unused
-     - held fails: at most 29 events held, bound 30
+     - held: a stalled output held at most 29 events, the specified bound is 30
    * - ``late_idle.patch``
      - ``IDLE`` three cycles later
-     - idle fails: ``STATUS`` reads 0 in the cycle after the third edge after Q
+     - idle: ``STATUS`` reads 00000000 from the third cycle after the slice went quiet
+   * - ``threshold_write_busy.patch``
+     - threshold writes performed while ``IDLE`` is 0
+     - stop: ``STATUS`` reads 00000000 after a threshold write with events held
 
-The patches are not run by ``make``. In sign-off the bench took 108 s with its
-build, and its five runs about 34 s together, 0.5 s of them for ``held+idle``,
-which loads no trees and no map because empty events read neither.
+With ``threshold_write_busy.patch`` the read-backs show the new pair and the
+first held event leaves with other trigger words than the old pair gives. In
+sign-off the bench took 129 s with its build, and its five runs 37.6 s together
+(``registers+reset+stop`` 11.5 s, ``edges+neighbors+random`` 9.5 s, workload
+8.5 s, ``backpressure+burst+stall+random`` 7.7 s, ``held+idle`` 0.4 s).

@@ -112,6 +112,10 @@ module kampala_bdt_tb;
   // ACCESS_ERROR as the bench expects it: 0, 1, or -1 where it cannot tell
   int access_error = 0;
 
+  // thresholds for the next programming, while the model keeps those the block holds
+  int hit_threshold_wanted;
+  int bin_threshold_wanted;
+
   // the host's view of an access at its request
   event request_raised;
   event access_acknowledged;
@@ -283,7 +287,9 @@ module kampala_bdt_tb;
       end
       run_value = 1'b0;
       run_first_after_reset = 1'b1;
-      access_error = (reg_req === 1'b1 && memory_address(reg_addr)) ? -1 : 0;
+      access_error = (reg_req === 1'b1 && (memory_address(reg_addr) || threshold_address(reg_addr))) ? -1 : 0;
+      model.hit_threshold = 0;
+      model.bin_threshold = 0;
     end
 
     if (core_in_reset || core_sync_first || !run_known || run_value || slice_busy()) begin
@@ -391,6 +397,10 @@ module kampala_bdt_tb;
 
   function automatic bit memory_address(bit [15:0] address);
     return address >= TREE_WINDOW && address < MAP_WINDOW + 16'h0400;
+  endfunction
+
+  function automatic bit threshold_address(bit [15:0] address);
+    return address == REG_HIT_THRESHOLD || address == REG_BIN_THRESHOLD;
   endfunction
 
   // tree words 24 to 31 and the gap between the windows are not mapped
@@ -517,6 +527,22 @@ module kampala_bdt_tb;
       end
     end
 
+    // a threshold write is refused unless the slice is idle, and the model follows
+    // the register only where the bench can tell
+    if (write && threshold_address(address)) begin
+      if (busy) begin
+        access_error = 1;
+      end else if (quiet) begin
+        if (address == REG_HIT_THRESHOLD) begin
+          model.hit_threshold = int'($signed(reg_wdata[17:0]));
+        end else begin
+          model.bin_threshold = int'(reg_wdata[15:0]);
+        end
+      end else if (access_error != 1) begin
+        access_error = -1;
+      end
+    end
+
     if (address == REG_STATUS && write && reg_wdata[0]) begin
       access_error = 0;
     end
@@ -639,12 +665,37 @@ module kampala_bdt_tb;
     end
   endtask
 
+  // The block takes threshold writes only while idle, so RUN is cleared and the
+  // events taken are read out first, and RUN is set again after the writes.
   task automatic program_thresholds();
-    bit [31:0] value;
-    value = 32'(model.hit_threshold);
-    reg_write_word(REG_HIT_THRESHOLD, {14'b0, value[17:0]});
-    value = 32'(model.bin_threshold);
-    reg_write_word(REG_BIN_THRESHOLD, {16'b0, value[15:0]});
+    logic [31:0] data;
+    bit resume;
+    resume = !run_known || run_value;
+    if (resume) begin
+      set_run(1'b0);
+    end
+    if (!settled_idle()) begin
+      wait_status_idle(60_000, "thresholds");
+    end
+
+    reg_write_word(REG_HIT_THRESHOLD, {14'b0, 18'(hit_threshold_wanted)});
+    reg_write_word(REG_BIN_THRESHOLD, {16'b0, 16'(bin_threshold_wanted)});
+
+    // read-back, which the model then follows
+    reg_read_word(REG_HIT_THRESHOLD, data);
+    if (data !== {14'b0, 18'(hit_threshold_wanted)}) begin
+      fail($sformatf("HIT_THRESHOLD reads %h after a write of %0d while idle", data, hit_threshold_wanted));
+    end
+    model.hit_threshold = int'($signed(data[17:0]));
+    reg_read_word(REG_BIN_THRESHOLD, data);
+    if (data !== {16'b0, 16'(bin_threshold_wanted)}) begin
+      fail($sformatf("BIN_THRESHOLD reads %h after a write of %0d while idle", data, bin_threshold_wanted));
+    end
+    model.bin_threshold = int'(data[15:0]);
+
+    if (resume) begin
+      set_run(1'b1);
+    end
   endtask
 
   task automatic set_run(bit run);
@@ -738,11 +789,19 @@ module kampala_bdt_tb;
 
   function automatic void tune(event_plan plans [$], int vote_percent, int send_percent);
     event_data previews [$];
+    int held_hit;
+    int held_bin;
     foreach (plans[e]) begin
       previews.push_back(board.preview(plans[e].words, plans[e].west, plans[e].east));
     end
+    held_hit = model.hit_threshold;
+    held_bin = model.bin_threshold;
     model.tune(previews, vote_percent, send_percent);
-    $display("thresholds: hit %0d, bin %0d", model.hit_threshold, model.bin_threshold);
+    hit_threshold_wanted = model.hit_threshold;
+    bin_threshold_wanted = model.bin_threshold;
+    model.hit_threshold = held_hit;
+    model.bin_threshold = held_bin;
+    $display("thresholds: hit %0d, bin %0d", hit_threshold_wanted, bin_threshold_wanted);
   endfunction
 
   function automatic void queue_events(event_plan plans [$]);
@@ -1719,9 +1778,9 @@ module kampala_bdt_tb;
       end
       model.sorted_scores(previews, scores);
       max_score = scores.size() > 0 ? scores[scores.size() - 1] : 0;
-      model.hit_threshold = (max_score - 70000 < -131072) ? -131072 : max_score - 70000;
-      model.bin_threshold = 65534 - random_below(2);
-      $display("thresholds for saturation: hit %0d, bin %0d", model.hit_threshold, model.bin_threshold);
+      hit_threshold_wanted = (max_score - 70000 < -131072) ? -131072 : max_score - 70000;
+      bin_threshold_wanted = 65534 - random_below(2);
+      $display("thresholds for saturation: hit %0d, bin %0d", hit_threshold_wanted, bin_threshold_wanted);
     end
     program_thresholds();
     set_run(1'b1);
@@ -1875,8 +1934,8 @@ module kampala_bdt_tb;
       end
     end
     plans.push_back(best);
-    model.hit_threshold = best_lowest - 1;
-    model.bin_threshold = 0;
+    hit_threshold_wanted = best_lowest - 1;
+    bin_threshold_wanted = 0;
 
     // the flood: empty events behind the first stall, so that the slice can fill to its
     // limit, and later also events whose hits all score at or below the threshold
@@ -1893,7 +1952,7 @@ module kampala_bdt_tb;
           foreach (scores[i]) begin
             highest = (scores[i] > highest) ? scores[i] : highest;
           end
-          if (highest > model.hit_threshold) begin
+          if (highest > hit_threshold_wanted) begin
             candidate = null;
           end
         end
@@ -1907,7 +1966,7 @@ module kampala_bdt_tb;
       plans.push_back(candidate);
     end
     $display("thresholds: hit %0d, bin %0d; flood of %0d empty events and %0d without votes",
-             model.hit_threshold, model.bin_threshold, empty_events, quiet_events);
+             hit_threshold_wanted, bin_threshold_wanted, empty_events, quiet_events);
     program_thresholds();
     set_run(1'b1);
     stall_full_check = 1'b1;
@@ -1977,6 +2036,11 @@ module kampala_bdt_tb;
     logic [31:0] data;
     logic [31:0] scored_at_stop;
     int changed_trees [4] = '{0, 21, 42, 63};
+    slice_model trial;
+    int old_hit;
+    int old_bin;
+    int new_hit;
+    int new_bin;
     int row;
     int layer;
     int group;
@@ -2096,8 +2160,64 @@ module kampala_bdt_tb;
                        board.held()));
       end
     end
+
+    // Thresholds written with these events held are refused, so the events still leave
+    // as judged with the old pair. The new pair must change at least one of them.
+    old_hit = model.hit_threshold;
+    old_bin = model.bin_threshold;
+    new_hit = (old_hit - 4096 < -131072) ? -131072 : old_hit - 4096;
+    new_bin = 0;
+    trial = new();
+    trial.tree = model.tree;
+    trial.map_row = model.map_row;
+    trial.hit_threshold = new_hit;
+    trial.bin_threshold = new_bin;
+    differing = 0;
+    for (int e = 5; e < 8; e++) begin
+      old_words.delete();
+      new_words.delete();
+      model.trigger_words(board.preview(plans[e].words, plans[e].west, plans[e].east), e, old_words);
+      trial.trigger_words(board.preview(plans[e].words, plans[e].west, plans[e].east), e, new_words);
+      differing += different_words(old_words, new_words);
+    end
+    if (differing == 0) begin
+      fail("the held events leave alike with either pair of thresholds, so the case is not covered");
+    end
+    reg_write_word(REG_HIT_THRESHOLD, {14'b0, 18'(new_hit)});
+    reg_write_word(REG_BIN_THRESHOLD, {16'b0, 16'(new_bin)});
+    reg_read_word(REG_STATUS, data);
+    if (data !== 32'h1) begin
+      fail($sformatf("STATUS reads %h after a threshold write with events held, expected 00000001", data));
+    end
+    reg_expect(REG_HIT_THRESHOLD, {14'b0, 18'(old_hit)}, "HIT_THRESHOLD after a threshold write with events held");
+    reg_expect(REG_BIN_THRESHOLD, {16'b0, 16'(old_bin)}, "BIN_THRESHOLD after a threshold write with events held");
+    if (board.held() != 3 || trig_valid !== 1'b1) begin
+      fail($sformatf("threshold writes with events held: %0d events held after them, 3 planned", board.held()));
+    end
+    $display("threshold writes refused with %0d events held, %0d of which the new pair would change", board.held(),
+             differing);
     trig_hold_until = 0;
     wait_status_idle(20_000, "RUN cleared with the output stalled");
+
+    // once idle the same writes are performed
+    reg_write_word(REG_HIT_THRESHOLD, {14'b0, 18'(new_hit)});
+    reg_write_word(REG_BIN_THRESHOLD, {16'b0, 16'(new_bin)});
+    reg_expect(REG_HIT_THRESHOLD, {14'b0, 18'(new_hit)}, "HIT_THRESHOLD after a write while idle");
+    reg_expect(REG_BIN_THRESHOLD, {16'b0, 16'(new_bin)}, "BIN_THRESHOLD after a write while idle");
+    reg_expect(REG_STATUS, 32'h3, "STATUS after threshold writes while idle");
+    reg_write_word(REG_STATUS, 32'h1);
+
+    // RUN alone keeps IDLE at 0, so a threshold write with RUN set and no event is refused
+    set_run(1'b1);
+    reg_write_word(REG_HIT_THRESHOLD, {14'b0, 18'(old_hit)});
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a threshold write with RUN set");
+    reg_expect(REG_HIT_THRESHOLD, {14'b0, 18'(new_hit)}, "HIT_THRESHOLD after a threshold write with RUN set");
+    if (board.closed.size() != 8) begin
+      fail($sformatf("threshold write with RUN set: %0d events taken, 8 planned", board.closed.size()));
+    end
+    set_run(1'b0);
+    reg_write_word(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after clearing ACCESS_ERROR");
 
     // the west neighbor withholds its end mark for event 8, which the slice takes in full
     west.withheld_end = 8;
@@ -2150,6 +2270,7 @@ module kampala_bdt_tb;
       late.push_back(focus_event(layer, group, 20));
     end
     tune(late, 100, 100);
+    program_thresholds();
     old_model.hit_threshold = model.hit_threshold;
     old_model.bin_threshold = model.bin_threshold;
     differing = 0;
@@ -2164,7 +2285,6 @@ module kampala_bdt_tb;
       fail($sformatf("only %0d of %0d events after the loads tell the new trees from the old", differing,
                      late.size()));
     end
-    program_thresholds();
     queue_events(late);
     set_run(1'b1);
     wait_idle(40_000);
