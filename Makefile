@@ -252,6 +252,14 @@ checks-bad: $(RESULTS)/6_detail.odb
 	elif grep -q "^FAIL grid tracks" $(CASES)/dense_grid.log; then \
 	  echo "dense_grid.py: $$(grep '^FAIL grid tracks' $(CASES)/dense_grid.log)"; \
 	else echo "dense_grid.py: floorplan check failed, but not on the grid"; exit 1; fi
+	@mkdir -p $(CASES)/far_port_register
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/far_port_register/2_floorplan.def
+	@$(PYTHON) tests/cases/far_port_register.py $(RESULTS)/6_detail.def $(CASES)/far_port_register/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --results $(CASES)/far_port_register > $(CASES)/far_port_register.log; then \
+	  echo "far_port_register.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL port registers" $(CASES)/far_port_register.log; then \
+	  echo "far_port_register.py: $$(grep '^FAIL port registers' $(CASES)/far_port_register.log)"; \
+	else echo "far_port_register.py: floorplan check failed, but not on the port registers"; exit 1; fi
 	@CASE_OUTPUT=$(CASES)/long_clock_root CLOCK_DEF=$(CLOCK_DEF) \
 	  $(call run_layout_script,tests/cases/long_clock_root.tcl,$(CASES)/long_clock_root_build.log) \
 	  || { tail -20 $(CASES)/long_clock_root_build.log; exit 1; }

@@ -646,6 +646,118 @@ SLVT share, the layer check, the scan chains, and the floorplan and pin-side
 targets. The sustained workload of the testbench prints the measured rate and
 lane count.
 
+Port register distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times the slices against each other through their timing views, so a
+port path must fit its budget wherever its register is placed within the
+allowed distance of the pin. Counted from the mean clock arrival, the path
+consists of the register's offset from that mean, its clock-to-output or setup
+time, the cells at the pin and the wire between register and pin. Sign-off
+holds every port register within 30 ps of the mean. At SS an
+``SDFHx1_ASAP7_75t_R`` takes about 105 ps from clock to ``QN`` and needs up to
+45 ps of setup. An output leaves through an inverter or buffer at the pin (about
+60 ps into 4 fF and 70 ps into 10 fF), and an input passes its port buffer (32
+ps) and, because its minimum delay is 0 ps, about three hold buffers (110 ps at
+SS). Where repair sees slack to spare, the wire from a register to its pin is
+driven by an x1 cell. That drive alone costs 0.6 ps per um on M4 or M5 (3.1
+ps/fF into 0.19 fF/um), and with the wire resistance and the slower edge it
+passes on, such a wire costs about 2 ps per um at SS. The link budget is the 350
+ps that the neighbor assumes, not the 620 ps of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 11 11 11 11 11 11
+
+   * - interface
+     - path
+     - budget (ps)
+     - offset (ps)
+     - register (ps)
+     - pin cells (ps)
+     - wire (ps)
+     - distance (um)
+   * - links
+     - output
+     - 350
+     - 30
+     - 105
+     - 60
+     - 155
+     - 77
+   * - links
+     - input
+     - 350
+     - 30
+     - 45
+     - 142
+     - 133
+     - 66
+   * - hit input
+     - input
+     - 470
+     - 30
+     - 45
+     - 142
+     - 253
+     - 126
+   * - hit input
+     - ``hit_ready``
+     - 470
+     - 30
+     - 105
+     - 70
+     - 265
+     - 132
+   * - trigger output
+     - output
+     - 520
+     - 30
+     - 105
+     - 70
+     - 315
+     - 157
+
+Every port register of an interface must therefore lie within 65 um (links),
+125 um (hit input) or 155 um (trigger output) of its pin, measured from the pin
+to the centre of the register along x and y. The register port has 4 ns of
+budget, which no placement within the block can use up, and it has no such
+limit. The floorplan check holds the placed design to these figures.
+
+The floorplan places the port registers by query. Every register that an input
+port drives, or that drives an output port, directly or through one buffer or
+inverter, joins a region next to the pins of its interface. The region is a
+strip 10.8 um deep along the core edge that reaches 5.4 um past the outermost
+pins at each end, less the macros and their halos. For the trigger output this
+leaves the mouth of the bin-memory channel under the trigger pins, and for the
+hit input the part of the bank channel under the hit pins. The regions steer
+global placement only and are removed before legalization, like the tree word
+channels, so the clock and repair buffers are placed freely. After detailed
+placement the registers lie at most 24.9 um (links), 13.7 um (hit input) and
+14.2 um (trigger output) from their pins, which leaves 40, 111 and 141 um to the
+limits.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The memories have a typical view alone, so every slack on a path that starts or
+ends at one is an estimate. The constraints derate the memories by 10% where the
+cells get 5%, but the cells slow by a factor of about 1.43 from TT to SS. A bin
+memory read of 218 ps that slowed as much would take 312 ps at SS, 72 ps more
+than the 240 ps that is timed. Timing repair therefore keeps a setup margin of
+75 ps. Without it, the 20 worst setup paths at SS lay between +35 and +70 ps and
+the four worst started at bin memory 1, so the margin reaches a few dozen
+endpoints, and on the layout it cost no cell area.
+
+Hold at the memory inputs rests on the 50 ps hold time that the view gives for
+every corner, and the write data of the tree memories had the least hold slack
+at FF. The memory inputs are therefore repaired to a hold margin of 20 ps.
+Sign-off's extraction reads up to 5 ps less hold at these pins than the flow's,
+and the rest covers a hold time up to 15 ps (30%) longer than the view's. The
+other endpoints keep a hold margin of 10 ps, because about 8,300 of them lie
+under 20 ps at FF, and a global margin of 20 ps would pad most of them with hold
+buffers.
+
 Protocol models
 ---------------
 

@@ -299,4 +299,181 @@ set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] \
   -region [format "top:%.2f-%.2f" $core_lx $register_zone_x]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# port registers
+# The registers that an input port feeds and those that drive an output
+# port, directly or through one buffer or inverter, are held in a strip along
+# the core edge next to their own pins, so that the timing views of the block
+# do not depend on where global placement would have put them. The strips
+# leave out the macros and their halos, and like the tree word channels they
+# only steer global placement.
+proc is_repeater {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc is_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc port_registers_of {bterm} {
+  set found {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return $found
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[is_repeater $inst] && [$iterm isInputSignal]} {
+        foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+          if {[is_register [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
+            lappend found [$load getInst]
+          }
+        }
+      }
+    }
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {[is_repeater $inst]} {
+      foreach driver [[[$inst getFirstInput] getNet] getITerms] {
+        if {[$driver isOutputSignal] && [is_register [$driver getInst]]} {
+          lappend found [$driver getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Cuts a box around every macro and its halo, and keeps the pieces that can
+# hold a row of registers.
+proc free_boxes {box} {
+  global macro_halo_x macro_halo_y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [list $box]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set mlx [expr {[$macro xMin] - round($macro_halo_x * $dbu)}]
+    set mly [expr {[$macro yMin] - round($macro_halo_y * $dbu)}]
+    set mux [expr {[$macro xMax] + round($macro_halo_x * $dbu)}]
+    set muy [expr {[$macro yMax] + round($macro_halo_y * $dbu)}]
+    set pieces {}
+    foreach piece $boxes {
+      lassign $piece lx ly ux uy
+      if {$mlx >= $ux || $mux <= $lx || $mly >= $uy || $muy <= $ly} {
+        lappend pieces $piece
+        continue
+      }
+      lappend pieces [list $lx $ly $mlx $uy] [list $mux $ly $ux $uy]
+      lappend pieces [list [expr {max($lx, $mlx)}] $ly [expr {min($ux, $mux)}] $mly]
+      lappend pieces [list [expr {max($lx, $mlx)}] $muy [expr {min($ux, $mux)}] $uy]
+    }
+    set boxes {}
+    foreach piece $pieces {
+      lassign $piece lx ly ux uy
+      if {$ux - $lx >= 2 * $dbu && $uy - $ly >= 2 * $dbu} {
+        lappend boxes $piece
+      }
+    }
+  }
+  return $boxes
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set depth [expr {round($port_region_depth * $dbu)}]
+set spread [expr {round($port_region_spread * $dbu)}]
+foreach {interface patterns} $port_interfaces {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend pins $bterm
+        break
+      }
+    }
+  }
+
+  # strip along the edge of the pins
+  set lx 1e12
+  set ly 1e12
+  set ux -1e12
+  set uy -1e12
+  foreach bterm $pins {
+    set pin [$bterm getBBox]
+    set lx [expr {min($lx, [$pin xMin])}]
+    set ly [expr {min($ly, [$pin yMin])}]
+    set ux [expr {max($ux, [$pin xMax])}]
+    set uy [expr {max($uy, [$pin yMax])}]
+  }
+  if {$lx <= [$die xMin]} {
+    set strip [list [$core xMin] [expr {$ly - $spread}] [expr {[$core xMin] + $depth}] [expr {$uy + $spread}]]
+  } elseif {$ux >= [$die xMax]} {
+    set strip [list [expr {[$core xMax] - $depth}] [expr {$ly - $spread}] [$core xMax] [expr {$uy + $spread}]]
+  } elseif {$ly <= [$die yMin]} {
+    set strip [list [expr {$lx - $spread}] [$core yMin] [expr {$ux + $spread}] [expr {[$core yMin] + $depth}]]
+  } else {
+    set strip [list [expr {$lx - $spread}] [expr {[$core yMax] - $depth}] [expr {$ux + $spread}] [$core yMax]]
+  }
+  lassign $strip lx ly ux uy
+  set strip [list [expr {max($lx, [$core xMin])}] [expr {max($ly, [$core yMin])}] \
+                  [expr {min($ux, [$core xMax])}] [expr {min($uy, [$core yMax])}]]
+  set boxes [free_boxes $strip]
+  if {[llength $boxes] == 0} {
+    error "no room for the $interface registers next to their pins"
+  }
+
+  # Each register goes to the piece nearest its own pin.
+  set regions {}
+  foreach box $boxes {
+    lassign $box blx bly bux buy
+    set region [odb::dbRegion_create $block "ports_${interface}_[llength $regions]"]
+    odb::dbBox_create $region $blx $bly $bux $buy
+    $region setRegionType INCLUSIVE
+    lappend regions $region
+  }
+  set placed 0
+  foreach bterm $pins {
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    set best_distance 1e12
+    foreach box $boxes region $regions {
+      lassign $box blx bly bux buy
+      set distance [expr {max($blx - $x, 0, $x - $bux) + max($bly - $y, 0, $y - $buy)}]
+      if {$distance < $best_distance} {
+        set best $region
+        set best_distance $distance
+      }
+    }
+    foreach register [port_registers_of $bterm] {
+      if {[$register getRegion] eq "NULL"} {
+        $best addInst $register
+        incr placed
+      }
+    }
+  }
+  set area 0.0
+  foreach box $boxes {
+    lassign $box blx bly bux buy
+    set area [expr {$area + double($bux - $blx) * ($buy - $bly) / $dbu / $dbu}]
+  }
+  puts [format "port registers of %s: %d in %d strip%s of %.0f um2 next to %d pins" \
+    $interface $placed [llength $boxes] [expr {[llength $boxes] > 1 ? "s" : ""}] $area [llength $pins]]
+}
+
 write_stage 2_floorplan

@@ -13,6 +13,10 @@ set bank_channel 12.96
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# port registers, in strips along the edge of their pins
+set port_interfaces {west_link {west_*} east_link {east_*} hit {hit_*} trigger {trig_*} register_port {reg_*}}
+set port_region_depth 10.8
+set port_region_spread 5.4
 
 # power grid
 set rail_width 0.018
@@ -54,8 +58,13 @@ set port_buffer BUFx4_ASAP7_75t_L
 # timing repair
 # the cells that common.tcl bars, less SLVT, which setup repair may use
 set cells_barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
-set setup_margin 10
+# The memories have a typical view alone, so setup repair keeps a margin for
+# a memory read that is as slow at SS as the cells. Their inputs get a hold
+# margin of their own, because a global hold margin that large would pad
+# thousands of register ends.
+set setup_margin 75
 set hold_margin 10
+set memory_hold_margin 20
 
 # global route
 # The macros block M1 to M4, so M6 is the only horizontal layer across the

@@ -11,13 +11,35 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # repaired at the slow corner and hold at the fast one, each keeping the
 # other.
 proc repair_corners {setup_margin hold_margin} {
-  global cells_barred hold_repair_options
+  global cells_barred hold_repair_options memory_hold_margin
   unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   set_dont_use $cells_barred
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+  # The memory inputs get their larger hold margin as extra hold uncertainty
+  # at the memory clock pins, on top of the constraints' 10 ps, and it is
+  # taken off again after the repair.
+  set memory_clocks [memory_clock_pins]
+  set_clock_uncertainty -hold [expr {10 + $memory_hold_margin - $hold_margin}] $memory_clocks
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  unset_clock_uncertainty -hold $memory_clocks
+}
+
+proc memory_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $pins
 }
 
 # extracted parasitics

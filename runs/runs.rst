@@ -154,3 +154,21 @@ something are beside this table.
      - 0
      - 0
      - 10,262
+   * - 16
+     - port registers in strips at their pins (port_registers.rst), setup margin 75 ps, memory hold margin 20 ps (margin.rst)
+     - GDS
+     - +98.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,354
+   * - 17
+     - sign-off on run 16: slack, clocks, electrical and placement
+     - sign-off
+     - +109.9 sign-off
+     - 0
+     - +8.5 sign-off
+     -
+     -
+     - 10,231

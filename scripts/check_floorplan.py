@@ -28,6 +28,14 @@ PIN_EDGES = [
     (r"trig_|reg_|clk_reg$|rst_reg_n$", "top"),
 ]
 
+# farthest a port register may sit from its pin, in um (Manhattan), as the
+# specification derives it for each interface at SS
+PORT_REACH = [
+    ("links", r"(west|east)_", 65.0),
+    ("hit input", r"hit_", 125.0),
+    ("trigger output", r"trig_", 155.0),
+]
+
 TREE, RING, BANK, MAP = "fakeram7_64x256", "fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128"
 
 # min width, wide spacing and track pitch of the strap layers, in um
@@ -417,6 +425,85 @@ def check_link_pins(design, results):
                    if not problems else f"{len(problems)} fault{'s' * (len(problems) > 1)}: " + "; ".join(problems[:6]))
 
 
+def port_registers(design, masters, port):
+    """Registers that the port feeds or that drive it, through buffers and inverters, and
+    for an output, whether its driver is a register, a tie cell or other logic."""
+    net = design.net_of.get(("PIN", port))
+    found, seen = [], set()
+    if net is None:
+        return found, "unconnected"
+    if design.pins[port]["direction"] == "INPUT":
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design.nets.get(current, []):
+                if inst == "PIN":
+                    continue
+                if masters[inst].startswith("SDFH") and pin == "D":
+                    found.append(inst)
+                elif pin == "A" and buffer_like(masters[inst]):
+                    output = design.net_of.get((inst, "Y"))
+                    if output:
+                        stack.append(output)
+        return found, "input"
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = [(inst, pin) for inst, pin in design.nets.get(net, [])
+                  if inst != "PIN" and pin in ("Y", "QN", "H", "L")]
+        if not driver:
+            return found, "undriven"
+        inst, pin = driver[0]
+        if masters[inst].startswith("SDFH"):
+            return [inst], "register"
+        if masters[inst].startswith("TIE"):
+            return found, "tie"
+        if not buffer_like(masters[inst]):
+            return found, "logic " + inst
+        net = design.net_of.get((inst, "A"))
+    return found, "undriven"
+
+
+def check_port_registers(design, results):
+    pins = {name: pin for name, pin in design.pins.items() if not pin["special"] and pin["location"]}
+    masters = {name: c["master"] for name, c in design.components.items()}
+    problems = []
+    for interface, pattern, reach in PORT_REACH:
+        distances = []
+        for name, pin in sorted(pins.items(), key=lambda item: natural_key(item[0])):
+            if not re.match(pattern, name):
+                continue
+            registers, kind = port_registers(design, masters, name)
+            if kind.startswith("logic") or kind == "undriven":
+                problems.append(f"{name} is driven by {kind}, not by a register")
+            x0, y0, x1, y1 = pin_box(pin) if pin["shape"] else (*pin["location"], *pin["location"])
+            px, py = (x0 + x1) / 2, (y0 + y1) / 2
+            for register in registers:
+                if design.components[register]["location"] is None:
+                    problems.append(f"{register} unplaced")
+                    continue
+                bx0, by0, bx1, by1 = design.box(register)
+                distance = abs((bx0 + bx1) / 2 - px) + abs((by0 + by1) / 2 - py)
+                distances.append((distance, name, register))
+        if not distances:
+            problems.append(f"no register found at the {interface} pins")
+            continue
+        distances.sort()
+        far = [item for item in distances if item[0] > reach]
+        results.figure(f"{interface}: {len(distances)} port registers, {distances[len(distances) // 2][0]:.1f} um "
+                       f"from their pins at the median, {distances[-1][0]:.1f} um at most "
+                       f"({distances[-1][1]}), limit {reach:.0f} um")
+        for distance, name, register in far[::-1][:4]:
+            problems.append(f"{register} {distance:.1f} um from {name}, limit {reach:.0f} um")
+        if len(far) > 4:
+            problems.append(f"{len(far) - 4} more {interface} registers beyond {reach:.0f} um")
+    results.report("port registers", not problems,
+                   "every register of the links, the hit input and the trigger output within its "
+                   "interface's distance of its pin" if not problems else "; ".join(problems[:8]))
+
+
 def check_layers(design, settings, results):
     problems = []
     for key in ("signal_layers", "clock_layers"):
@@ -612,6 +699,7 @@ def main():
         check_keepouts(design, settings, results)
         check_pins(design, results)
         check_link_pins(design, results)
+        check_port_registers(design, results)
         check_layers(design, settings, results)
         check_grid(design, results)
         if stitched == placed:
