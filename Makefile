@@ -83,7 +83,8 @@ $(STAMPS)/synth.hash: tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(TECH_LEF) FORCE
 	$(stamp)
 
 # layout stages: NAME, result, inputs beside its script and the common ones
-FLOW_COMMON := flow/common.tcl $(wildcard flow/settings.tcl flow/checks.tcl) $(SDC_FILE) $(TECH_LEF)
+FLOW_COMMON := flow/common.tcl $(wildcard flow/settings.tcl flow/checks.tcl) $(SDC_FILE) $(TECH_LEF) $(LAYOUT_HOOK)
+FLOW_TIMING := flow/timing.tcl
 
 define stage
 $(1): $(2)
