@@ -122,9 +122,18 @@ $(STAMPS)/gds.hash: scripts/merge_gds.py $(RESULTS)/final.odb $(CELL_GDS) FORCE
 	$(stamp)
 
 # pictures
+# The stage pictures show the routing for review. The one in the documents
+# is drawn from the final design without signal routing, at the width at
+# which the README shows it.
 PICTURES := 2_floorplan 3_pdn 6_detail final
 
-picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png)
+picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) doc/layout.png
+
+doc/layout.png: $(RESULTS)/final.odb flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(RESULTS)/final.def --tech-lef $(TECH_LEF) \
+	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --width 800 -o $@ > $(LOGS)/picture_layout.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
+	@tail -1 $(LOGS)/picture_layout.log
 
 $(REPORTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	@mkdir -p $(REPORTS)
@@ -215,24 +224,35 @@ check-clock:
 	done; test $$failed = 0
 
 # Each bad input must fail its check. The stage cases act on the placed
-# design, so the flow must have reached detailed placement.
+# design, so the flow must have reached detailed placement. The finish cases
+# act on the final design with its clock tree built, where the input ports
+# without a load are listed as unconstrained and set apart. A port that is
+# read, or an output, must still fail there.
 STAGE_CASES := unmatched_constraint.sdc unconstrained_output.sdc overlapping_macro.tcl \
                floating_supply.tcl cut_macro_grid.tcl
+FINISH_CASES := unconstrained_output.sdc unconstrained_link_input.sdc
 CASES := $(RESULTS)/cases
 
-checks-bad: $(RESULTS)/6_detail.odb
+# database, clock tree setting, cases, log prefix
+define check_stage_cases
+@CASE=none CASE_DATABASE=$(1) CASE_PLACEMENT=legal $(2) \
+  $(call run_layout_script,scripts/check_stage_case.tcl,$(CASES)/$(4)clean.log) \
+  || { tail -20 $(CASES)/$(4)clean.log; echo "stage checks fail on the design itself"; exit 1; }
+@echo "$(1): $$(grep -h '^stage checks' $(CASES)/$(4)clean.log)"
+@failed=0; for case in $(3); do \
+  if CASE=tests/cases/$$case CASE_DATABASE=$(1) CASE_PLACEMENT=legal $(2) \
+       $(call run_layout_script,scripts/check_stage_case.tcl,$(CASES)/$(4)$$case.log); then \
+    echo "$(1) $$case: stage checks passed, a failure was expected"; failed=1; \
+  else \
+    echo "$(1) $$case: $$(grep -h 'stage checks failed' $(CASES)/$(4)$$case.log | sed 's/.*stage checks/stage checks/')"; \
+  fi; \
+done; test $$failed = 0
+endef
+
+checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)
-	@CASE=none CASE_DATABASE=6_detail.odb CASE_PLACEMENT=legal \
-	  $(call run_layout_script,scripts/check_stage_case.tcl,$(CASES)/clean.log) \
-	  || { tail -20 $(CASES)/clean.log; echo "stage checks fail on the design itself"; exit 1; }
-	@failed=0; for case in $(STAGE_CASES); do \
-	  if CASE=tests/cases/$$case CASE_DATABASE=6_detail.odb CASE_PLACEMENT=legal \
-	       $(call run_layout_script,scripts/check_stage_case.tcl,$(CASES)/$$case.log); then \
-	    echo "$$case: stage checks passed, a failure was expected"; failed=1; \
-	  else \
-	    echo "$$case: $$(grep -h 'stage checks failed' $(CASES)/$$case.log | sed 's/.*stage checks/stage checks/')"; \
-	  fi; \
-	done; test $$failed = 0
+	$(call check_stage_cases,6_detail.odb,,$(STAGE_CASES),)
+	$(call check_stage_cases,final.odb,CASE_CLOCK_TREE=1,$(FINISH_CASES),final_)
 	@if $(PYTHON) scripts/check_vt.py tests/cases/slvt_heavy.v > $(CASES)/slvt_heavy.log; then \
 	  echo "slvt_heavy.v: SLVT check passed, a failure was expected"; exit 1; \
 	else echo "slvt_heavy.v: $$(grep slvt_share_pct $(CASES)/slvt_heavy.log), SLVT check failed"; fi

@@ -70,13 +70,16 @@ set_output_delay {*}$register_clock -max 500 [get_ports {scan_out[16]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[16]}]
 
 # resets
-# both resets are asynchronous and enter through two-flop synchronizers. the
-# zero input delay only gives the timer a start, and the path to the first
-# stage is bounded to one core period. synthesis merges the scan mode bypass
-# of reset_sync into the reset logic, so the timer also sees a path from each
-# pin to the registers of its domain, and the same bound holds it
+# each reset pin drives only the first of the three stages of its own
+# reset_sync, and the logic of the domain takes its reset from the later
+# stages. the zero input delay gives the timer a start for that one path
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$register_clock 0 [get_ports rst_reg_n]
+
+# the pins are asynchronous to both clocks and the second stage absorbs a
+# metastable first stage, so the path to the first stage has no hold check.
+# it is bounded to one core period instead of being cut, to keep the pin's
+# wire and buffers short
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 

@@ -20,13 +20,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # scan controls
 # shift mode runs with scan enable and scan mode high, which opens every clock
-# gate and hands the resets straight from their pins. the flow's timer passes
-# no edge through a clock gate whose test enable is held high, so the
-# registers behind the gates are timed in shift by sign-off alone
+# gate. the flow's timer passes no edge through a clock gate whose test enable
+# is held high, so the registers behind the gates are timed in shift by
+# sign-off alone
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
-# shift runs with both resets released, and the reset values are loaded only
-# by capture, which no mode times, so the reset pins are held inactive here
+# resets
+# both reset pins are held released while the chains shift. a pin's only load
+# is the data input of the first stage of its reset_sync, which the scan flop
+# ignores while scan enable is high, and the three stages shift like any
+# other flop on the chains
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
 # drivers and loads

@@ -42,14 +42,81 @@ proc check_constraints {} {
   return 1
 }
 
-# check_setup returns 1 when it finds nothing
-proc check_endpoints {} {
-  if {[check_setup -verbose]} {
-    puts "check endpoints: passed, every endpoint constrained, every register clocked, every port with a delay"
-    return 1
+# input ports whose net reaches no load pin in the netlist
+proc unread_inputs {} {
+  set unread {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads 0
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] in {INPUT INOUT}} {
+          incr loads
+        }
+      }
+    }
+    if {$loads == 0} {
+      lappend unread [$bterm getName]
+    }
   }
-  puts "check endpoints: failed, see the warnings of check_setup above"
-  return 0
+  return $unread
+}
+
+# Once the clock tree is built, the input delays count from a register clock
+# pin, and check_setup then lists the link-input bits that the design never
+# reads as unconstrained endpoints. Ports found to have no load are set apart
+# from that list, and any other entry still fails the check.
+proc check_endpoints {} {
+  set clean [with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}]
+  set unread [unread_inputs]
+  set listed {}
+  set expected 0
+  set unparsed {}
+  foreach line [split [string trim $report] "\n"] {
+    if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+      incr expected $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      lappend listed $name
+    } elseif {[string trim $line] ne ""} {
+      lappend unparsed $line
+    }
+  }
+
+  set faults {}
+  set apart 0
+  foreach name $listed {
+    if {$name in $unread} {
+      incr apart
+    } else {
+      lappend faults "unconstrained endpoint $name"
+    }
+  }
+  foreach line $unparsed {
+    lappend faults "unparsed line of check_setup: $line"
+  }
+  if {[llength $listed] != $expected || (!$clean && [llength $listed] == 0)} {
+    lappend faults "check_setup counted $expected unconstrained endpoints and listed [llength $listed]"
+  }
+
+  # the remaining checks on their own, with their warnings printed as they come
+  if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
+          -generated_clocks -clock_gating]} {
+    lappend faults "check_setup warnings above"
+  }
+
+  foreach fault [lrange $faults 0 19] {
+    puts "  $fault"
+  }
+  if {[llength $faults] > 0} {
+    puts "check endpoints: failed, [llength $faults] faults"
+    return 0
+  }
+  puts "check endpoints: passed, every endpoint constrained, every register clocked, every port with a delay\
+    ([llength $unread] input ports without a load, $apart of them listed by check_setup and set apart)"
+  return 1
 }
 
 proc check_macros {} {

@@ -17,6 +17,9 @@ drt::check_drc -output_file $::env(RESULTS)/reports/final_drc.rpt
 read_parasitics final
 report_stage final
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage legal
+
 # outputs
 write_db $::env(RESULTS)/final.odb
 write_def $::env(RESULTS)/final.def

@@ -23,9 +23,3 @@ save_image -width 1200 \
 save_image -resolution 0.1 \
   -display_option {Nets/Signal false} \
   $::env(RESULTS)/reports/${stage}_grid.png
-
-# a small overview for the documents, cells drawn as their rows' fill
-save_image -width 600 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(RESULTS)/reports/${stage}_small.png
