@@ -193,4 +193,7 @@ estimate_parasitics -placement
 report_stage 7_cts
 report_cts -out_file $::env(RESULTS)/reports/7_cts_tree.txt
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage legal
+
 write_stage 7_cts

@@ -42,4 +42,7 @@ check_placement
 check_antennas -report_file $::env(RESULTS)/reports/10_eco_antenna.txt
 report_stage 10_eco
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage legal
+
 write_stage 10_eco

@@ -28,4 +28,7 @@ estimate_parasitics -global_routing
 report_stage 8_groute
 report_wire_length -summary -global_route
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage legal
+
 write_stage 8_groute

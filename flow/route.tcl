@@ -14,4 +14,7 @@ report_wire_length -summary -detailed_route
 read_parasitics 9_route
 report_stage 9_route
 
+source [file join [file dirname [info script]] checks.tcl]
+check_stage legal
+
 write_stage 9_route
