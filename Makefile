@@ -162,17 +162,8 @@ sim:
 	done; test -z "$$failed"
 
 # protocol models, outside CI; a model that runs past five minutes fails
-MODELS := $(wildcard model/*.m)
-
-model: $(foreach model,$(MODELS),$(RESULTS)/model/$(basename $(notdir $(model))).log)
-
-$(RESULTS)/model/%.log: model/%.m
-	@mkdir -p $(@D)
-	rumur --threads $(THREADS) --output $(RESULTS)/model/$*.c $<
-	cc -O2 -mcx16 -o $(RESULTS)/model/$* $(RESULTS)/model/$*.c -lpthread
-	timeout 300 $(RESULTS)/model/$* > $@.running 2>&1 || { tail -20 $@.running; exit 1; }
-	mv $@.running $@
-	@tail -3 $@
+model:
+	$(MAKE) -C model BUILD=$(abspath $(RESULTS))/model THREADS=$(THREADS)
 
 # sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS) -D kit=$(KIT) -D results=$(RESULTS)

@@ -672,18 +672,30 @@ to go on scoring from every state.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-One rule firing is one ``clk_core`` cycle of the slice, with every register
-computed from the state before the edge. It holds the intake and both hit-map
-buffers, the builder, the shadow and active lane slots, the tree sequencer, the
-sums between the last tree of a pass and the queue, the vote queue, the
-read-modify-write port, both bin memories with their written-word flags, the
-readout and a two-word output queue. The source, the neighbors' end marks, the
-vote of every hit and ``trig_ready`` are chosen freely in every cycle. The model
-checks that no hit-map buffer is written while the builder holds it, that no
-vote is written into a memory that another event holds, that no sums are
-restarted before the queue takes them, that every bin and end word leaves in
-event order with the value of exactly that event's votes, and that the slice
-never stops.
+One firing of the clock rule is one ``clk_core`` cycle of the slice, with every
+register computed from the state before the edge. It holds ``RUN``,
+``hit_ready`` and the intake, both hit-map buffers, the builder, the shadow and
+active lane slots, the tree sequencer, the sums between the last tree of a pass
+and the queue, the vote queue, the read-modify-write port, both bin memories
+with their written-word flags, the readout, a two-word output queue, the count
+of events held and ``IDLE``. The source, the neighbors' end marks, the vote of
+every hit, ``trig_ready``, ``RUN`` and tree or map accesses are chosen freely in
+every cycle. The model checks the following:
+
+* No hit-map buffer is written while the builder holds it.
+* No vote is written into a memory that another event holds, and no sums are
+  restarted before the queue takes them.
+* Every bin and end word leaves in event order with the value of exactly that
+  event's votes, so no event taken is lost.
+* No event starts at the intake in a cycle after one in which ``RUN`` was 0.
+* ``IDLE`` is never 1 while an event is open at the intake or held in any stage.
+* ``IDLE`` is 1 at the latest three cycles after ``RUN`` is 0, ``hit_ready`` is
+  0, the intake is between events and every end word has left, which is the
+  bound of the Kampala-BDT interface.
+* A tree or map load, which uses its macro two cycles after ``IDLE`` was seen,
+  never meets a builder read or a tree read.
+* From every state, with ``RUN`` toggling, the slice can still stop and drain
+  until ``IDLE`` is 1, so no event taken is left unscored.
 
 Results
 ~~~~~~~
@@ -700,22 +712,42 @@ Results
    * - links
      - 3 slices, 2 parities, event numbers modulo 4, one edge hit each way for every event
      - 263,292
-     - 27 s
+     - 34 s
      - no error, every slice keeps scoring
    * - pipeline
-     - 2 lanes, 4 trees a pass, sums 1 cycle after the last tree, 2 bin words, up to 2 hits an event, 4 events between intake and output
-     - 3,888,780
-     - 78 s
-     - no error, no deadlock
+     - 2 lanes, 4 trees a pass, sums 1 cycle after the last tree, 2 bin words, up to 2 hits an event, 3 events between intake and output, ``RUN`` free in every cycle
+     - 1,197,080
+     - 118 s
+     - no error, the slice can always stop and drain
 
-Both ran with four threads. To confirm that the checks bite, the rules were
+Both ran with two threads. To confirm that the checks bite, the rules were
 removed one at a time in copies of the models. The link model then failed on the
 intake's own release, on the credits, on the end-mark and halo clearing at
 release and on the wait for the neighbors' end marks. The pipeline model failed
-on the E-2 wait, on a pass start that ignores the queue and on end marks kept
-past a release. Removing the readout's check of the event number, or letting an
-end mark pass a pending write, changed nothing, because the queue order already
-ensures both.
+on the E-2 wait and on end marks kept past a release. Removing the readout's
+check of the event number, or letting an end mark pass a pending write, changed
+nothing, because the queue order already ensures both.
+
+The checks of ``RUN`` and ``IDLE`` were confirmed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change in the copy
+     - result
+   * - ``hit_ready`` follows the boundary at once, so it may rise in the cycle after an ``event_end`` word with ``RUN`` at 0
+     - an event starts after ``RUN`` was cleared, in 4 cycles
+   * - ``IDLE`` without the count of events held
+     - ``IDLE`` is 1 with an event held, in 3 cycles
+   * - ``IDLE`` from ``RUN`` and the count alone
+     - ``IDLE`` is 1 with an event open at the intake, in 3 cycles
+   * - tree and map accesses performed without ``IDLE``
+     - a map load meets a builder read, in 5 cycles
+   * - ``IDLE`` required in the same cycle as the conditions
+     - fails, because the count of events held drops a cycle after the end word
+   * - a vote waits for a free bin memory even when its own event holds it
+     - the slice can no longer drain
 
 Decisions and counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,20 +788,49 @@ The other decisions were these:
 * A bin memory is closed only after the write of the event's last vote.
 * The builder releases its buffers when it hands over the event's last item, not
   when it reads the last hit.
+* The model takes a word at the pins and writes it into the hit map in the same
+  cycle. ``hit_ready`` is still computed from the boundary before that word, as
+  the registered pins force in the design, so the rule that raises it only
+  after a cycle at 0 is what keeps the intake from starting an event with
+  ``RUN`` at 0.
+* A word that the intake takes at an edge is counted in the events held at
+  once, so ``IDLE`` needs no term for a word on its way from the pins.
+* ``RUN`` may change in any cycle, also while a tree or map load is under way,
+  although the register port performs one access at a time. The check of the
+  load is therefore stricter than the design needs.
+* With ``RUN`` free in every cycle, a state in which only ``RUN`` and
+  ``hit_ready`` can change is not a deadlock to the checker. Deadlock is
+  therefore checked as a property that must be reachable from every state, a
+  drained slice with ``IDLE`` at 1.
+* In the model ``IDLE`` rises one cycle after the last end word has left, well
+  inside the bound of three cycles.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The link model has no reset and starts all slices in the same step, sends one
 edge hit each way for every event, and leaves out the slice pipeline and
-``RUN``. The pipeline model leaves the credits and the halo buffers to the link
-model, offers a word only when the intake can take it instead of modelling the
-FIFO, gives every hit one vote instead of four, sends every written bin instead
-of comparing with the bin threshold, and leaves out saturation, ``RUN``,
-register access and reset. The trigger output is a queue of two words. The model
-reads a hit's window in one cycle instead of three and shortens the pass and the
-pipeline, keeping the latency from the last tree to the sums shorter than a pass
-as in the design. The source may open a new event only while fewer than four
-events are between the intake and the output. With five, the model found no
-error either, but it took 565 s for 25,629,092 states, past the five minutes
-that ``make model`` allows, so it was cut to four.
+``RUN``. A slice that stops one event before its neighbor, and so never becomes
+idle, is therefore not modelled, and the Kampala-BDT integration notes rule it
+out by stopping all slices after the same event.
+
+The pipeline model leaves the credits and the halo buffers to the link model,
+offers a word only when the intake can take it instead of modelling the pin
+register, the FIFO and the decode stage, gives every hit one vote instead of
+four, sends every written bin instead of comparing with the bin threshold, and
+leaves out saturation, reset and every register access except tree and map
+loads. The trigger output is a queue of two words. The model reads a hit's
+window in one cycle instead of three and shortens the pass and the pipeline,
+keeping the latency from the last tree to the sums shorter than a pass as in the
+design.
+
+The source may open a new event only while fewer than three events are between
+the intake and the output. Without ``RUN`` the model ran with four, and found no
+error in 3,888,780 states, and with five it took 565 s for 25,629,092 states.
+``RUN`` and ``hit_ready`` multiply the states by more than three, and at four
+events the model had not finished after 321 s and 12,010,000 states, so it was
+cut to three. The first counterexample under Decisions and counterexamples
+needs four events. With a pass start that ignores the queue, the model at three
+events finds no error, so that case rests on the bench run
+``+test=backpressure`` and on the run at four events without ``RUN``. The model does not check the bound of 18 + 3 ``LANES`` events
+held, which is derived under Ring accumulator and readout.

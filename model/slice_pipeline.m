@@ -1,8 +1,8 @@
--- The slice pipeline, one rule firing per clk_core cycle: intake, hit map,
+-- The slice pipeline, one clock rule firing per clk_core cycle: intake, hit map,
 -- builder, shadow and active lanes, the vote queue, the two bin memories and the
 -- readout. Every register is computed from the state before the edge (old).
--- The source, the neighbors' end marks, the votes and trig_ready are free to
--- choose in every cycle.
+-- The source, the neighbors' end marks, the votes, trig_ready, RUN and the
+-- memory accesses of the register port are free to choose in every cycle.
 
 const
   LANES: 2;
@@ -12,10 +12,12 @@ const
   HITS: 2;
   BINS: 2;
   OUTPUT_DEPTH: 2;
-  EVENTS_IN_FLIGHT: 4;
+  EVENTS_IN_FLIGHT: 3;
   TAGS: EVENTS_IN_FLIGHT + 2;
   -- one digit of BINS + 1 for each of the two lanes
   VOTE_CODES: (BINS + 1) * (BINS + 1);
+  IDLE_DELAY: 3;
+  ACCESS_DELAY: 2;
 
 type
   tag_t: 0..TAGS-1;
@@ -26,6 +28,7 @@ type
   tree_t: 0..TREES-1;
   word_t: 0..2;
   vote_code_t: 0..VOTE_CODES-1;
+  access_delay_t: 1..ACCESS_DELAY;
 
   -- shadow and active lane slots, an end token has hit = false
   item_t: record
@@ -64,6 +67,8 @@ type
   end;
 
   state_t: record
+    run_before: boolean;
+    hit_ready: boolean;
     writing: boolean;
     intake_tag: tag_t;
     released: array[parity_t] of boolean;
@@ -104,6 +109,12 @@ type
     check_tag: tag_t;
     check_bin: 0..BINS;
     check_count: 0..BINS;
+
+    drain_votes: vote_code_t;
+    event_done: boolean;
+    quiet_cycles: 0..IDLE_DELAY;
+    access_request: boolean;
+    access_wait: access_delay_t;
   end;
 
 var
@@ -185,6 +196,8 @@ begin
   p := s.intake_tag % 2;
   if word = 0 then
     return true;
+  elsif !s.hit_ready then
+    return false;
   elsif !s.writing & !(s.released[p] & s.intake_tag < s.check_tag + EVENTS_IN_FLIGHT) then
     return false;
   elsif word = 1 then
@@ -207,20 +220,56 @@ begin
   return c % (BINS + 1);
 end;
 
+function sums_final(): boolean;
+begin
+  return s.draining & s.drain_cycles = 0 & s.queue_count = 0;
+end;
+
 function votes_possible(code: vote_code_t): boolean;
 begin
-  if code = 0 then
-    return true;
-  endif;
-  if !(s.draining & s.drain_cycles = 0 & s.queue_count = 0) then
-    return false;
-  endif;
   for l: lane_t do
     if vote_choice(code, l) > 0 & !(s.drain[l].full & s.drain[l].hit) then
       return false;
     endif;
   endfor;
   return true;
+end;
+
+-- events from the event_end word at the intake to the end word on trig_*, as
+-- core_registers counts them, whose decrement lags the transfer by a cycle
+function events_held(): 0..TAGS;
+begin
+  if s.event_done then
+    return s.intake_tag - s.check_tag + 1;
+  else
+    return s.intake_tag - s.check_tag;
+  endif;
+end;
+
+-- The word at the pins is written in the cycle that takes it, so the intake's
+-- push term is covered by the count of events held.
+function idle_status(run: boolean): boolean;
+begin
+  return !run & !s.writing & !s.hit_ready & events_held() = 0;
+end;
+
+function slice_empty(): boolean;
+begin
+  for p: parity_t do
+    if !s.released[p] | s.written[p] | s.macro[p].state != MACRO_FREE then
+      return false;
+    endif;
+  endfor;
+  return !s.writing
+         & s.builder = BUILDER_IDLE
+         & shadow_count(s.shadow) = 0
+         & shadow_count(s.active) = 0
+         & !s.running
+         & !s.draining
+         & s.queue_count = 0
+         & !s.voting
+         & !s.reading
+         & s.output_count = 0;
 end;
 
 procedure push_entry(t: tag_t; votes: boolean; b: bin_t; last: boolean);
@@ -309,6 +358,8 @@ end;
 startstate
 begin
   undefine s;
+  s.run_before := false;
+  s.hit_ready := false;
   s.writing := false;
   s.intake_tag := 0;
   for p: parity_t do
@@ -341,19 +392,45 @@ begin
   s.check_tag := 0;
   s.check_bin := 0;
   s.check_count := 0;
+  s.event_done := false;
+  s.quiet_cycles := 0;
+  s.access_request := false;
+end;
+
+-- The votes of a finished pass and a memory access are chosen by rules of
+-- their own ahead of the clock edge, which keeps the clock rule's choices few.
+ruleset votes: vote_code_t do
+rule "votes of the finished pass"
+  sums_final() & isundefined(s.drain_votes) & votes_possible(votes)
+==>
+begin
+  s.drain_votes := votes;
+end;
+end;
+
+-- Only an access that can find the slice idle is offered, since a refused one
+-- changes nothing.
+rule "tree or map access"
+  !s.access_request & isundefined(s.access_wait) & idle_status(false)
+==>
+begin
+  s.access_request := true;
 end;
 
 -- word: 0 none, 1 hit, 2 event end (marker word)
 -- neighbor: 0 nothing, 1 both end marks of parity 0, 2 of parity 1
+-- run: the RUN bit in this cycle
 -- Choices that change nothing in a state are ruled out.
-ruleset word: word_t; trig_ready: boolean; neighbor: 0..2; votes: vote_code_t do
+ruleset word: word_t; trig_ready: boolean; neighbor: 0..2; run: boolean do
 rule "clock"
   (!trig_ready | s.output_count > 0)
   & (neighbor = 0 | s.neighbor_may_end[neighbor - 1])
   & word_taken(word)
-  & votes_possible(votes)
+  & !(sums_final() & isundefined(s.drain_votes))
 ==>
 var old: state_t;
+var idle: boolean;
+var quiet: boolean;
 var p: parity_t;
 var m: parity_t;
 var dispatch_valid: boolean;
@@ -366,6 +443,40 @@ var w: trigger_word_t;
 var v: 0..BINS;
 begin
   old := s;
+  idle := idle_status(run);
+
+  -- status
+  if idle then
+    assert slice_empty() "IDLE while an event is open or held";
+  endif;
+  quiet := !run & !old.writing & !old.hit_ready & old.intake_tag = old.check_tag;
+  if quiet then
+    if old.quiet_cycles = IDLE_DELAY then
+      assert idle "IDLE still 0 three cycles after the slice stopped and drained";
+    else
+      s.quiet_cycles := old.quiet_cycles + 1;
+    endif;
+  else
+    s.quiet_cycles := 0;
+  endif;
+
+  -- memory access, refused unless IDLE, and the macro is used ACCESS_DELAY
+  -- cycles after the check
+  if old.access_request then
+    s.access_request := false;
+    if idle then
+      s.access_wait := ACCESS_DELAY;
+    endif;
+  elsif !isundefined(old.access_wait) then
+    if old.access_wait = 1 then
+      assert old.builder != BUILDER_READ "map load meets a builder read";
+      assert !old.running "tree load meets a tree read";
+      undefine s.access_wait;
+    else
+      s.access_wait := old.access_wait - 1;
+    endif;
+  endif;
+
   dispatch_valid := old.builder = BUILDER_OFFER;
   dispatch_ready := shadow_count(old.shadow) < LANES;
 
@@ -376,9 +487,16 @@ begin
     s.neighbor_may_end[neighbor - 1] := false;
   endif;
 
+  -- A word is taken at the pins only while hit_ready is 1. The boundary that
+  -- hit_ready sees is one cycle late, because the pins are registered, so with
+  -- RUN at 0 it rises only after a cycle at 0.
+  s.run_before := run;
+  s.hit_ready := run | (!old.hit_ready & old.writing);
+
   -- intake, an event starts only when the builder has released its buffers
   p := old.intake_tag % 2;
   if word > 0 & !old.writing then
+    assert old.run_before "event started after RUN was cleared";
     s.writing := true;
     s.released[p] := false;
     s.map_count[p] := 0;
@@ -538,7 +656,7 @@ begin
           if item.full then
             v := 0;
             if item.hit then
-              v := vote_choice(votes, l);
+              v := vote_choice(old.drain_votes, l);
             endif;
             if v > 0 then
               s.expected[item.tag][v - 1] := s.expected[item.tag][v - 1] + 1;
@@ -551,12 +669,15 @@ begin
       endfor;
       s.draining := false;
       undefine s.drain_cycles;
+      undefine s.drain_votes;
       clear_pass(s.drain);
     endif;
   endif;
 
   -- trigger output
+  s.event_done := false;
   if trig_ready then
+    s.event_done := old.output[0].is_end;
     check_output(old.output[0]);
     pop_output();
   endif;
@@ -608,3 +729,6 @@ begin
   endif;
 end;
 end;
+
+liveness "the slice can stop and drain with RUN toggling"
+  !s.run_before & !s.writing & !s.hit_ready & events_held() = 0;
