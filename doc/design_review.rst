@@ -90,7 +90,7 @@ and the credit start-up between slices.
      - ``trig_ready`` is low during the readout of event 10, and events 11 onward are empty or have no hit over the hit threshold. They bring no votes, so in the plan neither the vote queue nor the pass boundary holds them back, the builder releases their buffers and the intake keeps taking events. Each owes an end word behind event 10, so any finite count of them overflows, end words are lost, and with six-bit event numbers event 74 is taken for event 10.
      - high
      - None needed in the design: an event without votes is dispatched as an end token, takes a lane slot and waits in the vote queue under the E-2 rule, so a stalled output fills the stages and ``hit_ready`` falls. The bound, 18 + 3 ``LANES`` events (30 at four lanes), is now stated in the specification and the interface, counted in ``core_registers`` and held by an assertion.
-     - ``+test=stall``, and the events-held check in every run
+     - ``+test=held`` (the bound reached), ``+test=stall``, and the events-held check in every run
    * - R11
      - All slices use one layout and abut, so ``east_out_data[i]`` of one slice must meet ``west_in_data[i]`` of the next at the same height, layer and shape. The plan placed the west pins above the neighbor map and gave the east pins no position or bit order, so placed pins meet the wrong bits or none. There is no channel and no layer above M7 to mend it at assembly, and every check of the block passes.
      - high
@@ -100,7 +100,7 @@ and the credit start-up between slices.
      - Software clears ``RUN`` in neighbors A and B to load trees. A has taken all of event 10 and B has not started it. Event 10 waits in A for B's end mark while A's tree pipeline is empty. If idle means an empty pipeline, the load goes ahead and event 10 is scored with the new trees. If it means no event taken, every load is refused while B stands. The plan did not say what ``RUN`` stops.
      - medium
      - ``RUN`` = 0 stops only the intake, at the next event boundary, and every event taken is scored and read out. ``IDLE`` (``STATUS`` bit 1) needs ``RUN`` at 0, the intake between events and no event held, and only then are tree and map accesses performed. The integration notes make software stop all slices after the same event.
-     - ``+test=stop``
+     - ``+test=stop``, ``+test=idle``, and the pipeline model with ``RUN`` free in every cycle
    * - R13
      - One event of 40 hits is taken and ``RUN`` is cleared, so ``STATUS`` reads 0 (events held). ``HIT_THRESHOLD`` is written to 32 and reaches the core in cycle 630 with no ``ACCESS_ERROR``. Passes 1 to 6 use threshold 0 and passes 7 to 11 use 32, so the bins read 1120 and 832, where one threshold gives 1536 and 1024, or 768 and 512. A ``BIN_THRESHOLD`` write while 128 bins wait at a stalled output lets 14 bin words out and then an end word. The interface stated neither outcome.
      - medium
