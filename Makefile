@@ -44,7 +44,7 @@ export DESIGN THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEF
 include tools/tools.mk
 
 .PHONY: all kit synth floorplan pdn place scan detail cts groute route eco finish final picture \
-        equiv equiv-synth equiv-detail layers layers-case model sim ci signoff early clean FORCE
+        equiv equiv-synth equiv-detail layers layers-case model model-bad sim ci signoff early clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -164,6 +164,44 @@ sim:
 # protocol models, outside CI; a model that runs past five minutes fails
 model:
 	$(MAKE) -C model BUILD=$(abspath $(RESULTS))/model THREADS=$(THREADS)
+
+# Each broken copy of the pipeline model must fail with its own message. The
+# copies run on one thread, which keeps the search order and so the first
+# counterexample the same in every run.
+MODEL_CASES := ready_after_end idle_without_count idle_without_intake load_without_idle \
+               idle_same_cycle no_e2_wait end_marks_kept vote_waits_own_memory
+MODEL_CASE_DIR := $(abspath $(RESULTS))/model/cases
+
+MODEL_MESSAGE_ready_after_end := event started after RUN was cleared
+MODEL_MESSAGE_idle_without_count := IDLE while an event is open or held
+MODEL_MESSAGE_idle_without_intake := IDLE while an event is open or held
+MODEL_MESSAGE_load_without_idle := map load meets a builder read
+MODEL_MESSAGE_idle_same_cycle := IDLE still 0 three cycles after the slice stopped and drained
+MODEL_MESSAGE_no_e2_wait := vote written into a bin memory that another event holds
+MODEL_MESSAGE_end_marks_kept := end marks of a parity before its buffer was released
+MODEL_MESSAGE_vote_waits_own_memory := liveness property "the slice can stop and drain with RUN toggling" violated
+
+define model_case
+dir=$(MODEL_CASE_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; \
+cp model/slice_pipeline.m $$dir/; \
+if ! patch -s --fuzz=0 --no-backup-if-mismatch $$dir/slice_pipeline.m tests/cases/model_$(1).patch; then \
+  echo "model_$(1).patch: does not apply to the model"; failed=1; \
+elif $(MAKE) --no-print-directory -C $$dir -f $(abspath model/Makefile) BUILD=$$dir THREADS=1 \
+       $$dir/slice_pipeline.log > $$dir/make.log 2>&1; then \
+  echo "model_$(1).patch: no error found, an error was expected"; failed=1; \
+elif grep -q 'error(s) found' $$dir/slice_pipeline.log.run \
+     && grep -q -F '$(2)' $$dir/slice_pipeline.log.run; then \
+  echo "model_$(1).patch: $$(grep -h -F '$(2)' $$dir/slice_pipeline.log.run | head -1 | sed 's/^[[:space:]]*//'), \
+$$(grep -h 'states, .* rules fired' $$dir/slice_pipeline.log.run | sed 's/^[[:space:]]*//')"; \
+else \
+  echo "model_$(1).patch: failed without the expected error, see $$dir/make.log"; failed=1; \
+fi;
+endef
+
+model-bad:
+	@failed=0; \
+	$(foreach case,$(MODEL_CASES),$(call model_case,$(case),$(MODEL_MESSAGE_$(case)))) \
+	test $$failed = 0
 
 # sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS) -D kit=$(KIT) -D results=$(RESULTS)

@@ -293,8 +293,9 @@ ends its event. With ``RUN`` at 0 inside an event it therefore raises
 128-bit map row is assembled from 32-bit writes in a clock-gated staging
 register (256 bits in ``tree_memory``, 128 bits in ``neighbor_map``) and stored
 by the write of its last word, so the macros need no write mask. A read performs
-a macro read and returns the addressed 32 bits. An access while running is not
-performed and is acknowledged, as the interface states, so the port never hangs.
+a macro read and returns the addressed 32 bits. An access while the slice is not
+idle is not performed and is acknowledged, as the interface states, so the port
+never hangs.
 
 Clocks, resets and modes
 ------------------------
@@ -748,6 +749,10 @@ The checks of ``RUN`` and ``IDLE`` were confirmed in the same way.
      - fails, because the count of events held drops a cycle after the end word
    * - a vote waits for a free bin memory even when its own event holds it
      - the slice can no longer drain
+
+``make model-bad`` applies each of these changes, and those of the E-2 wait and
+the end marks, to a copy of the pipeline model and passes only if every copy
+fails with its own message.
 
 Decisions and counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

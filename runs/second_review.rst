@@ -65,5 +65,7 @@ The worst setup path of the sign-off run now goes from the read data of bin
 memory 1 to the output queue's count (+35.5 ps, an estimate, since the memories
 have typical-only views), and the worst hold path into the write data of a tree
 memory (+7.1 ps at FF). The paired pins also move the link registers' wires, and the worst link path at placement lost up to
-58 ps but kept more than 250 ps of slack. Not rerun here: the protocol models,
-which leave out ``RUN``.
+58 ps but kept more than 250 ps of slack. The pipeline model now holds ``RUN``
+and ``IDLE``, with ``RUN`` free in every cycle, and was rerun. It found no error
+in 1,197,080 states in 118 s on two threads, and the slice could always stop and
+drain.
