@@ -877,6 +877,10 @@ The checks of ``RUN`` and ``IDLE`` were confirmed in the same way.
    * - a vote waits for a free bin memory even when its own event holds it
      - the slice can no longer drain
 
+``make model-bad`` applies each of these changes, and those of the E-2 wait and
+the end marks, to a copy of the pipeline model and passes only if every copy
+fails with its own message.
+
 Decisions and counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
