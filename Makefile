@@ -327,12 +327,14 @@ FORCE:
 # Each timing view is written in a session with only its own corner loaded,
 # so that no view can take the delays of another. The corners are listed
 # from slow to fast, the order in which the clock check compares them.
-.PHONY: handoff
+.PHONY: handoff handoff-bad handoff-doc
 
 HANDOFF := $(RESULTS)/handoff
 HANDOFF_WORK := $(RESULTS)/handoff_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SPEF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_REPORT_CORNERS := SS FF
 LIBERTY_TYPICAL := $(strip $(call corner_libraries,TT))
 handoff_liberty_SS := $(LIBERTY_SLOW)
 handoff_liberty_TT := $(LIBERTY_TYPICAL)
@@ -342,14 +344,27 @@ handoff_liberty_FF := $(LIBERTY_FAST)
 # of the hand-off
 handoff_spef = $(if $(filter $(1),$(HANDOFF_SPEF_CORNERS)),$(HANDOFF),$(HANDOFF_WORK))/$(DESIGN)_$(1).spef
 
+# plain constraints for each mode and corner, timing reports at SS and FF
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),$(HANDOFF)/timing_$(mode)_$(corner).rpt))
+
+# static drop, from a sign-off run's ir output
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
                    $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef)) \
-                 $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
-HANDOFF_CHECKS := abstract clock $(addprefix views_,$(HANDOFF_CORNERS))
+                 $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF)/$(pair).sdc) $(HANDOFF_REPORTS) \
+                 $(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png \
+                 $(HANDOFF)/derive_stack.py $(HANDOFF)/stack.diff $(HANDOFF)/layer_check.txt
+HANDOFF_CHECKS := abstract clock $(addprefix views_,$(HANDOFF_CORNERS)) $(addprefix constraints_,$(HANDOFF_PAIRS)) \
+                  ir stack
 HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
 
 handoff: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_WORK)/$(check).passed)
 	@grep -h "^check " $(foreach check,$(HANDOFF_CHECKS),$(LOGS)/handoff_check_$(check).log)
+	@grep -h "^layer check" $(HANDOFF)/layer_check.txt
 
 # copies
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
@@ -360,9 +375,17 @@ $(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/final.v $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+$(HANDOFF)/derive_stack.py: flow/kit/derive_stack.py
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/stack.diff: $(TECH_LEF)
+	@mkdir -p $(@D)
+	cp $(KIT)/stack.diff $@
+
+# the layer check on the handed-off GDS, its output kept as the record
+$(HANDOFF)/layer_check.txt: $(HANDOFF)/$(DESIGN).gds scripts/check_layers.py
+	$(KLAYOUT_PYTHON) scripts/check_layers.py $< > $@ || { cat $@; rm -f $@; exit 1; }
 
 # abstract
 $(HANDOFF)/$(DESIGN).lef: $(RESULTS)/final.odb flow/handoff_abstract.tcl
@@ -385,6 +408,44 @@ $(HANDOFF)/$(DESIGN)_$(1).lib $(call handoff_spef,$(1)) &: $(RESULTS)/final.odb 
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# plain constraints
+# The mode's constraints are read with at_mean_arrival on the handed-off
+# netlist and parasitics, in OpenROAD as sign-off reads them, and written out
+# with the port delays as numbers.
+# The check then reads the plain file in a session of its own and compares
+# every port's slacks. At SS and FF the same session writes the timing report.
+define handoff_constraints
+$(HANDOFF)/$(1)_$(2).sdc $(HANDOFF_WORK)/ports_$(1)_$(2).txt $(HANDOFF_WORK)/arrival_$(1)_$(2).txt &: \
+    $(HANDOFF)/$(DESIGN).v $(call handoff_spef,$(2)) constraints/$(1).sdc flow/handoff_constraints.tcl flow/handoff_ports.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
+	$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(handoff_liberty_$(2))" \
+	  HANDOFF_SPEF=$(call handoff_spef,$(2)) $(HANDOFF_TIMER) flow/handoff_constraints.tcl \
+	  > $(LOGS)/handoff_constraints_$(1)_$(2).log 2>&1 || { tail -20 $(LOGS)/handoff_constraints_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_WORK)/constraints_$(1)_$(2).passed $(filter $(HANDOFF)/timing_$(1)_$(2).rpt,$(HANDOFF_REPORTS)) &: \
+    $(HANDOFF)/$(1)_$(2).sdc $(HANDOFF_WORK)/ports_$(1)_$(2).txt flow/handoff_timing.tcl flow/handoff_report.tcl flow/handoff_ports.tcl \
+    scripts/check_handoff_report.py
+	$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY="$(handoff_liberty_$(2))" \
+	  HANDOFF_SPEF=$(call handoff_spef,$(2)) HANDOFF_SDC=$(HANDOFF)/$(1)_$(2).sdc \
+	  $(if $(filter $(2),$(HANDOFF_REPORT_CORNERS)),HANDOFF_REPORT=$(HANDOFF)/timing_$(1)_$(2).rpt) \
+	  $(HANDOFF_TIMER) flow/handoff_timing.tcl > $(LOGS)/handoff_check_constraints_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LOGS)/handoff_check_constraints_$(1)_$(2).log; exit 1; }
+	$(if $(filter $(2),$(HANDOFF_REPORT_CORNERS)),$(PYTHON) scripts/check_handoff_report.py timing \
+	  $(HANDOFF)/timing_$(1)_$(2).rpt >> $(LOGS)/handoff_check_constraints_$(1)_$(2).log \
+	  || { tail -5 $(LOGS)/handoff_check_constraints_$(1)_$(2).log; exit 1; })
+	touch $(HANDOFF_WORK)/constraints_$(1)_$(2).passed
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
+
+# static drop
+$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(RESULTS)/final.def $(REPORTS)/supply_feeds.txt signoff/$(DESIGN).toml \
+    scripts/handoff_ir.py $(wildcard $(SIGNOFF_OUT)/report.json)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	$(PYTHON) scripts/handoff_ir.py --signoff $(SIGNOFF_OUT) --config signoff/$(DESIGN).toml --def $(RESULTS)/final.def \
+	  --feeds $(REPORTS)/supply_feeds.txt --report $(HANDOFF)/ir_drop.rpt --picture $(HANDOFF)/ir_drop.png \
+	  > $(LOGS)/handoff_ir.log 2>&1 || { tail -20 $(LOGS)/handoff_ir.log; exit 1; }
 
 # checks
 # The abstract is read by the place-and-route tool and the timing views and
@@ -411,3 +472,51 @@ $(HANDOFF_WORK)/clock.passed: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(D
 	  $(HANDOFF_STA) flow/handoff_check_clock.tcl > $(LOGS)/handoff_check_clock.log 2>&1 \
 	  || { tail -20 $(LOGS)/handoff_check_clock.log; exit 1; }
 	touch $@
+
+$(HANDOFF_WORK)/ir.passed: $(HANDOFF)/ir_drop.rpt scripts/check_handoff_report.py
+	@mkdir -p $(@D) $(LOGS)
+	$(PYTHON) scripts/check_handoff_report.py ir $< > $(LOGS)/handoff_check_ir.log \
+	  || { cat $(LOGS)/handoff_check_ir.log; exit 1; }
+	touch $@
+
+$(HANDOFF_WORK)/stack.passed: $(HANDOFF)/stack.diff scripts/check_handoff_stack.py
+	@mkdir -p $(@D) $(LOGS)
+	$(PYTHON) scripts/check_handoff_stack.py $< > $(LOGS)/handoff_check_stack.log \
+	  || { cat $(LOGS)/handoff_check_stack.log; exit 1; }
+	touch $@
+
+# figures of the layout in the documents, from the last hand-off
+handoff-doc: handoff
+	$(PYTHON) scripts/handoff_tables.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --logs $(LOGS) \
+	  --scan $(REPORTS)/scan_chains.rpt --doc doc
+
+# Each bad input must fail its check, for the reason that it was made for.
+# The constraint cases are made from the plain SS file of the last hand-off.
+HANDOFF_CASES := $(RESULTS)/cases/handoff
+
+handoff-bad: $(HANDOFF)/func_SS.sdc $(HANDOFF_WORK)/ports_func_SS.txt $(HANDOFF)/ir_drop.png
+	@mkdir -p $(HANDOFF_CASES)
+	@failed=0; \
+	$(PYTHON) tests/cases/handoff_unconstrained_port.py $(HANDOFF)/func_SS.sdc $(HANDOFF_CASES)/unconstrained_port.sdc; \
+	if $(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_LIBERTY="$(handoff_liberty_SS)" \
+	     HANDOFF_SPEF=$(call handoff_spef,SS) HANDOFF_SDC=$(HANDOFF_CASES)/unconstrained_port.sdc \
+	     $(HANDOFF_TIMER) flow/handoff_timing.tcl > $(HANDOFF_CASES)/unconstrained_port.log 2>&1; then \
+	  echo "handoff_unconstrained_port.py: constraint check passed, a failure was expected"; failed=1; \
+	elif grep -q "port trig_ready is not timed" $(HANDOFF_CASES)/unconstrained_port.log; then \
+	  echo "handoff_unconstrained_port.py: $$(grep -h '^Error.*check constraints' $(HANDOFF_CASES)/unconstrained_port.log | sed 's/.*check constraints/check constraints/'), trig_ready not timed"; \
+	else echo "handoff_unconstrained_port.py: constraint check failed, but not on trig_ready"; failed=1; fi; \
+	cp tests/cases/handoff_timing_no_hold.rpt tests/cases/handoff_ir_no_window.rpt $(HANDOFF)/ir_drop.png $(HANDOFF_CASES)/; \
+	for case in "timing handoff_timing_no_hold.rpt hold paths" "ir handoff_ir_no_window.rpt workload"; do \
+	  set -- $$case; kind=$$1; file=$$2; shift 2; section="$$*"; \
+	  if $(PYTHON) scripts/check_handoff_report.py $$kind $(HANDOFF_CASES)/$$file > $(HANDOFF_CASES)/$$file.log; then \
+	    echo "$$file: report check passed, a failure was expected"; failed=1; \
+	  elif grep -q "section '$$section' is missing" $(HANDOFF_CASES)/$$file.log; then \
+	    echo "$$file: $$(tail -1 $(HANDOFF_CASES)/$$file.log), section '$$section' missing"; \
+	  else echo "$$file: report check failed, but not on the $$section section"; failed=1; fi; \
+	done; \
+	if $(PYTHON) scripts/check_handoff_stack.py tests/cases/stack_added_line.diff > $(HANDOFF_CASES)/stack_added_line.log; then \
+	  echo "stack_added_line.diff: stack diff check passed, a failure was expected"; failed=1; \
+	elif grep -q ": adds " $(HANDOFF_CASES)/stack_added_line.log; then \
+	  echo "stack_added_line.diff: $$(grep -h ': adds ' $(HANDOFF_CASES)/stack_added_line.log | sed 's/^ *//'), $$(tail -1 $(HANDOFF_CASES)/stack_added_line.log)"; \
+	else echo "stack_added_line.diff: stack diff check failed, but not on the added line"; failed=1; fi; \
+	test $$failed = 0

@@ -2,107 +2,89 @@ Kampala-BDT integration notes
 =============================
 
 The chip holds eight copies of the slice in a row, abutted west to east. Each
-slice's west link faces its western neighbor's east link, the hit input comes
-from the south, and the trigger output and register port leave to the north.
-The views that integration reads are listed in the Kampala-BDT hand-off views
-document.
+slice's west link faces the east link of its western neighbor, the hit input
+comes from the south, and the trigger output and register port leave to the
+north. The views that integration reads, and how each is made and checked, are
+listed in the Kampala-BDT hand-off views.
 
-Outline and pins
-----------------
+The figures in the tables below come from the hand-off build and are written by
+``make handoff-doc`` into ``integration_figures.inc``, which is committed with
+its generator (``scripts/handoff_tables.py``).
+
+.. include:: integration_figures.inc
+   :start-line: 0
+   :end-before: .. pins-begin
+
+Outline and abutment
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - die
-     - 225.396 x 153.360 um
-   * - routing and supply layers
-     - M1 to M7, nothing on V7 or above
-   * - west edge
-     - ``west_*`` link pins, M4, from 88.380 to 106.956 um
-   * - east edge
-     - ``east_*`` link pins, M4, at the heights of the west pins
-   * - south edge
-     - ``hit_*``, ``clk_core``, ``rst_core_n``, ``scan_*``
-   * - north edge
-     - ``trig_*``, ``reg_*``, ``clk_reg``, ``rst_reg_n``
+   * - outline
+     - rectangle of |die|, fixed at RTL freeze
+   * - layers
+     - M1 to M7 for signals and supplies, no shape on V7, M8, V8 or M9
+   * - abutment
+     - west to east with no channel, the east edge of one slice on the west
+       edge of the next, all copies in R0
+   * - routing over the block
+     - none, every layer from M1 to M7 is obstructed over the whole outline
+
+The slices abut with no channel, so each east link pin touches the west link
+pin of the slice to its east and the pair joins without a chip wire. Every copy
+is placed in R0, because a mirrored copy would turn its links the wrong way.
+
+Pins
+----
+
+Every signal pin is a rectangle at the die edge. The table gives the range of
+the pin centres along the edge, measured from the south-west corner.
+
+.. include:: integration_figures.inc
+   :start-after: .. pins-begin
+   :end-before: .. pins-end
+
+The link pins pair across the abutment. Pin i of a west bus lies level with pin
+i of the matching east bus, on the same layer, at the height of bit 0 plus i
+times the pitch.
+
+.. include:: integration_figures.inc
+   :start-after: .. pairs-begin
+   :end-before: .. pairs-end
 
 Every port is registered at the pin, with a buffer between the pin and its
 register, and no port reaches another in the same cycle.
 
-Link abutment
--------------
-
-The slices abut with no channel, and each east link pin touches the west link
-pin of the slice to its east. Both pins of a pair lie at the same height, on
-M4, and are 0.084 x 0.024 um rectangles at the die edge, centred on an M4
-track. Pin i of a bus lies at the height of bit 0 plus i times the pitch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - west pin
-     - east pin
-     - layer
-     - y of bit 0
-     - pitch
-   * - ``west_in_data[i]``
-     - ``east_out_data[i]``
-     - M4
-     - 88.380 um
-     - 0.288 um
-   * - ``west_out_data[i]``
-     - ``east_in_data[i]``
-     - M4
-     - 88.524 um
-     - 0.288 um
-   * - ``west_in_valid``
-     - ``east_out_valid``
-     - M4
-     - 106.812 um
-     -
-   * - ``west_out_valid``
-     - ``east_in_valid``
-     - M4
-     - 106.956 um
-     -
-
 Clocks
 ------
 
-``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz) are asynchronous. The block's
-port budgets count from the mean arrival of its clock at the port registers,
-so the chip must deliver ``clk_core`` to all eight slices with the same
-insertion, at most 350 ps including the block's own tree, and the neighbor
-links then see the 350 ps budget on both sides.
+``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz) are asynchronous. Every port
+budget of the block counts from the mean clock arrival at its registers. The
+table gives that mean and the block's own tree in functional mode, with a
+``BUFx4_ASAP7_75t_L`` driving the clock pin as in the block's constraints. The
+reference register is the one that lies nearest the mean at every corner, and
+the plain constraints of the hand-off count each port delay from its early
+arrival (``-min``) or late arrival (``-max``).
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.inc
+   :start-after: .. clock-begin
+   :end-before: .. clock-end
 
-   * - clock
-     - corner
-     - mean arrival at the registers (sign-off, layout of 340fb22)
-     - latest sink (own clock check)
-   * - ``clk_core``
-     - SS
-     - 227.4 ps
-     - 276.7 ps
-   * - ``clk_core``
-     - TT
-     - 171.8 ps
-     -
-   * - ``clk_core``
-     - FF
-     - 140.7 ps
-     - 170.3 ps
-   * - ``clk_reg``
-     - SS
-     - 67.2 ps
-     -
+The eight copies are identical, so balancing them means delivering ``clk_core``
+to their eight clock pins with equal arrival. The chip counts each slice as a
+sink with 350 ps of insertion, the cap of the specification, and pads its own
+tree by the difference between 350 ps and the insertion in the table. The link
+budgets assume that both neighbors clock their port registers at the same mean
+arrival, and the Timing section of the Kampala-BDT specification leaves 270 ps
+for the skew between two neighbors' clock pins. ``clk_reg`` has no budget
+across slices.
 
-The Liberty views carry the block's own tree in their arcs, so the chip must
-time them with a propagated clock at the block's clock pin.
+The Liberty views carry the block's own tree in their clock-to-output arcs, so
+the chip must time them with propagated clocks at the block's clock pins. With
+an ideal clock the timer takes the insertion off those arcs again.
 
 Port budgets
 ------------
@@ -115,37 +97,68 @@ Port budgets
      - driver and load
    * - ``west_*``, ``east_*``
      - 350 ps
-     - BUFx4, 4 fF
+     - ``BUFx4_ASAP7_75t_L``, 4 fF
    * - ``hit_*``
      - 500 ps
-     - BUFx4, 10 fF
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
    * - ``trig_*``
      - 450 ps
-     - BUFx4, 10 fF
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
    * - ``reg_*``
      - 4 ns on ``clk_reg``
-     - BUFx4, 10 fF
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - ``scan_in``, ``scan_out``
+     - 500 ps on the clock of the chain
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
 
-Minimum delays are 0 ps. In shift mode both clocks run at 100 MHz.
+Minimum delays are 0 ps. In shift mode both clocks run at 100 MHz and the
+functional ports keep their functional budgets.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS alternating across the
-width, each running from the south to the north edge. The chip grid must join
-every strap at both ends. The block was analyzed with ideal supplies at those
-points, and its own static drop at the sustained workload's activity is
-2.13% (VDD) and 1.97% (VSS) of the supply at 59.0 mW, an estimate on the memories' typical views. The chip's grid drop adds to it, so the chip has the
-rest of the 3% budget for its own share.
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS`` alternating
+across the width, each running from the south to the north edge. The chip grid
+must join every strap at both ends, which are the block's feed points. The
+block's drop was analyzed with ideal supplies at those points, at the typical
+corner, with the sustained workload's activity and 1.5 mW added for each SRAM
+macro. The total power at the workload is |power|.
+
+.. include:: integration_figures.inc
+   :start-after: .. power-begin
+   :end-before: .. power-end
+
+The drops of the block and of the chip grid up to the strap ends add, and the
+specification allows 3% of the supply per rail for both together. The chip's
+grid must therefore keep its own drop at each strap end within the part of the
+budget that the table leaves.
 
 Resets
 ------
 
-The eight slices share one ``rst_core_n``. Each slice synchronizes it on its
-own, so two neighbors can leave reset one cycle apart, and no link word leaves
-a slice in the first two cycles after its reset ends. A reset of one slice
-alone is not supported, because its neighbors would keep credits and halo
-contents of the old events. ``rst_reg_n`` may be applied alone.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect when applied alone
+   * - ``rst_core_n``
+     - Every core register, counter, FIFO, credit and event number returns to
+       its reset value, and words held in the slice are lost. The memories keep
+       their contents. ``hit_ready``, ``trig_valid`` and both link valids are 0,
+       and link words that arrive are dropped. ``reg_ack`` stays low and a
+       pending request is performed once after the reset.
+   * - ``rst_reg_n``
+     - The register side returns to idle with ``reg_ack`` low. The core and all
+       traffic go on.
+
+Both resets are asynchronous and active low, and each acts three edges of its
+own clock after it is asserted. The eight slices share one ``rst_core_n``. Each
+slice synchronizes it on its own, so neighbors can leave reset one cycle apart,
+and no link word leaves a slice in the first two cycles after its reset ends. A
+core reset of one slice alone is not supported, because its neighbors would
+keep the credits and halo contents of the old events. ``rst_reg_n`` may be
+applied to any slice alone. The outcomes at the pins, including the first cycle
+after each reset, are given in the Resets section of the Kampala-BDT interface.
 
 Starting, stopping and loading
 ------------------------------
@@ -172,12 +185,49 @@ neighbor never becomes idle. Such a slice can be told by ``IDLE`` staying 0
 with its trigger output drained. Setting ``RUN`` again in all slices lets the
 event finish, and a core reset of all slices clears it.
 
+The register map, the access rules and the order of accesses that meet on one
+register are given in the Registers section of the Kampala-BDT interface.
+
 Scan
 ----
 
-There are 16 chains on ``clk_core`` (898 or 899 flops each) and one on
-``clk_reg`` (93 flops), from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
-stores its data inverted (the library's scan flop has only QN), so a chain of
-odd length inverts what it shifts. ``scan_en`` and ``scan_mode`` are 1 in
-shift mode, where both clocks run at 100 MHz. ``scan_en`` is buffered inside
-the block. Chain lengths and ends are in ``build/kampala_bdt/reports/scan_chains.rpt``.
+.. include:: integration_figures.inc
+   :start-after: .. scan-begin
+   :end-before: .. scan-end
+
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks,
+|scan_flops| scan flops in all. ``scan_en`` and ``scan_mode`` are 1 in shift
+mode and 0 in functional mode, and both clocks run at 100 MHz in shift.
+``scan_en`` selects the scan input of every flop and opens every clock gate,
+and is buffered inside the block. ``scan_mode`` is read nowhere in the block
+and is kept as a strap for the chip's test controller. Every scan flop stores
+its data inverted (the library's scan flop has only QN), so a chain of odd
+length inverts what it shifts.
+
+Estimates
+---------
+
+These figures rest on models that a chip-level run must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - why it is an estimate
+     - chip-level run that redoes it
+   * - macro paths in the timing reports and Liberty views
+     - the SRAM timing views are typical only, so they are derated by 10% and
+       not scaled by corner
+     - flat timing with the memories' corner views, if they become available
+   * - power and static drop
+     - the SRAM power is Liberty's typical figure plus the 1.5 mW allowance of
+       the specification, and the supplies are ideal at the strap ends
+     - chip drop analysis with the bumps and the chip grid, and the block's
+       current map
+   * - clock arrivals and skew between slices
+     - the block's tree is timed from its own pin with a ``BUFx4_ASAP7_75t_L``
+       driver
+     - chip clock tree timing with the real driver at each clock pin
+   * - link paths across the abutment
+     - each slice is closed against the 350 ps budget alone
+     - flat timing of two abutted slices, with both SPEF files
