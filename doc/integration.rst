@@ -169,21 +169,26 @@ starts when ``CONTROL`` is written with ``RUN`` = 1. Memory contents survive
 both resets, so a reset alone needs only the thresholds and ``RUN`` again.
 
 A slice finishes an event only after both neighbors have sent their end marks
-for it, and it loads memories only while ``IDLE`` is 1. A reload of trees or
-maps while hits flow is therefore done for all eight slices together:
+for it, and it loads memories and takes threshold writes only while ``IDLE`` is
+1. A reload of trees, maps or thresholds while hits flow is therefore done for
+all eight slices together:
 
-#. Hold the hit source between two events, for every slice.
+#. Hold the hit source of every slice after the same event.
 #. Write ``CONTROL`` = 0 in every slice.
 #. Read ``STATUS`` in every slice until ``IDLE`` is 1. The trigger output must
    keep taking words meanwhile.
-#. Load the memories and clear ``ACCESS_ERROR`` if it is set.
+#. Load the memories and write the thresholds, and clear ``ACCESS_ERROR`` if
+   it is set.
 #. Write ``CONTROL`` = 1 in every slice and release the hit source.
 
-If the source cannot be held, ``RUN`` cleared while it runs stops each slice at
-its own next event boundary, and a slice that took one event more than a
-neighbor never becomes idle. Such a slice can be told by ``IDLE`` staying 0
-with its trigger output drained. Setting ``RUN`` again in all slices lets the
-event finish, and a core reset of all slices clears it.
+The source must be held, because ``RUN`` cannot stop the slices after one
+event. ``RUN`` takes effect in a slice about 40 ``clk_core`` cycles after its
+write starts, and writes to separate slices lie at least that far apart, so
+with the source running one slice can take an event more than its neighbor.
+That slice never becomes idle, which shows as ``IDLE`` staying 0 with its
+trigger output drained. Setting ``RUN`` again lets every slice take further
+events, where the same race recurs, so only a core reset of all slices clears
+it, and the events held are then lost.
 
 The register map, the access rules and the order of accesses that meet on one
 register are given in the Registers section of the Kampala-BDT interface.
