@@ -37,7 +37,7 @@ LIBERTY_FAST := $(strip $(call corner_libraries,FF))
 BENCH_TOP := kampala_bdt_tb
 BENCH_FILES := tb/kampala_model.sv tb/kampala_bench_pkg.sv tb/kampala_bdt_tb.sv
 SIM_FILES = $(RTL_FILES) $(wildcard tb/cells/*.sv tb/macros/*.sv) $(BENCH_FILES)
-TESTS := workload reset registers backpressure burst edges neighbors stop stall
+TESTS := workload reset registers backpressure burst edges neighbors stop stall crossing
 
 export DESIGN THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEFS LIBERTY_SLOW LIBERTY_FAST RTL_FILES
 

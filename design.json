@@ -61,7 +61,8 @@
       "+test=workload",
       "+test=registers+reset+stop",
       "+test=backpressure+burst+stall+random +seed=3",
-      "+test=edges+neighbors+random +seed=1"
+      "+test=edges+neighbors+random +seed=1",
+      "+test=crossing +seed=5"
     ],
     "timescale": "1ns/1ps",
     "seconds": 60

@@ -2084,6 +2084,108 @@ module kampala_bdt_tb;
     check_counters();
   endtask
 
+  // a map commit cut by a one-cycle register reset at every clk_reg offset, with the next
+  // request raised while the register side is still in reset
+  task automatic test_crossing();
+    logic [31:0] data;
+    bit [127:0] row;
+    bit [127:0] stored;
+    bit [127:0] earlier;
+    bit [15:0] commit;
+    bit acked;
+    int row_number;
+    int performed;
+    int dropped;
+    int unseen;
+
+    reg_write_word(REG_BIN_THRESHOLD, 32'h1234);
+    performed = 0;
+    dropped = 0;
+    unseen = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      row_number = 216 + offset;
+      for (int k = 0; k < 4; k++) begin
+        reg_read_word(MAP_WINDOW + 16'(4 * row_number + k), data);
+        earlier[32 * k +: 32] = data;
+        row[32 * k +: 32] = random_word();
+      end
+      for (int k = 0; k < 3; k++) begin
+        reg_write_word(MAP_WINDOW + 16'(4 * row_number + k), row[32 * k +: 32]);
+      end
+
+      commit = MAP_WINDOW + 16'(4 * row_number + 3);
+      acked = 1'b0;
+      fork
+        begin
+          reg_request(1'b1, commit, row[127:96]);
+          forever begin
+            @(posedge clk_reg);
+            if (!rst_reg_n) begin
+              @(negedge clk_reg);
+              reg_req = 1'b0;
+              do begin
+                @(posedge clk_reg);
+              end while (!reg_in_reset);
+              reg_request(1'b0, REG_BIN_THRESHOLD, '0);
+              break;
+            end
+            if (reg_ack === 1'b1) begin
+              acked = 1'b1;
+              @(negedge clk_reg);
+              reg_req = 1'b0;
+            end else if (acked) begin
+              break;
+            end
+          end
+        end
+        begin
+          @(posedge clk_reg);
+          repeat (offset) begin
+            @(negedge clk_reg);
+          end
+          @(negedge clk_reg);
+          rst_reg_n = 1'b0;
+          @(negedge clk_reg);
+          rst_reg_n = 1'b1;
+        end
+      join
+
+      // the read is taken after the reset and performed on its own
+      if (reg_req !== 1'b1) begin
+        wait_register_reset_end();
+        reg_request(1'b0, REG_BIN_THRESHOLD, '0);
+      end
+      reg_complete(1'b0, REG_BIN_THRESHOLD, data);
+      if (data !== 32'h1234) begin
+        fail($sformatf("register reset %0d cycles into a map commit: the next read returns %h, expected 1234",
+                       offset, data));
+      end
+
+      // the commit is performed once, or not at all if the reset came before the core took it
+      for (int k = 0; k < 4; k++) begin
+        reg_read_word(MAP_WINDOW + 16'(4 * row_number + k), data);
+        stored[32 * k +: 32] = data;
+      end
+      if (stored === row) begin
+        performed++;
+        if (!acked) begin
+          unseen++;
+        end
+      end else if (!acked && stored === earlier) begin
+        dropped++;
+      end else begin
+        fail($sformatf("register reset %0d cycles into a map commit: row %0d reads %h (%s)", offset, row_number,
+                       stored, acked ? "acknowledged" : "not acknowledged"));
+      end
+      model.map_row[row_number] = stored;
+    end
+    $display("map commits cut by a register reset: %0d performed, %0d of them unacknowledged, %0d dropped",
+             performed, unseen, dropped);
+    if (unseen == 0) begin
+      fail("no register reset met a map commit before its acknowledge");
+    end
+  endtask
+
   // a run names its tests joined by '+', and they share one load of the memories
   function automatic void split_tests();
     int start;
@@ -2152,6 +2254,7 @@ module kampala_bdt_tb;
         "random": test_random();
         "stall": test_stall();
         "stop": test_stop();
+        "crossing": test_crossing();
         default: fail($sformatf("no test named %s", tests[i]));
       endcase
     end

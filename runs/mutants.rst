@@ -1,0 +1,184 @@
+Surviving mutants
+=================
+
+The mutants check of sign-off caught 29 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic, above its bars of 26 and 14.
+Each of the three survivors was worked through against the RTL to see what it
+changes at a port or at a macro pin, and then a test was tried.
+
+.. code-block:: text
+
+   18,all,survived,,rtl/sram_256x32.sv:10: u_ring_accumulator.g_bank[0].u_sram.write stuck at 1 at pin we_in of u_ring_accumulator.g_bank[0].u_sram.u_macro
+   91,control,survived,,"rtl/neighbor_map.sv:37: '~read_enable' stuck at 1 in 'pending & ~read_enable', in the logic of u_neighbor_map.perform"
+   106,control,survived,,"rtl/register_port.sv:142: u_register_port.access_busy stuck at 0 in 'access_busy & ~request_seen', in the logic of u_register_port.withdrawn"
+
+None of the three reaches a port at the specified clocks, so all three still
+survive. The bars are met with them.
+
+Bin memory 0 written on every access
+------------------------------------
+
+With its write pin stuck at 1, bin memory 0 writes ``merged_word`` on every
+access. In the read of a vote the macro still returns the old word, and the
+write of the next cycle stores the correct sum over the stray one. In a readout
+read the stray sum lands in the word being read, whose written-word mark is
+cleared in the same step. An unmarked word reads as zero for the next vote into
+it, and the E-2 rule keeps every vote out of a memory while its readout runs.
+The mutant therefore changes the macro's write pin and the contents of words
+that no output reads, and nothing else.
+
+A monitor at the macro pins was tried. It was bound into ``fakeram7_256x32``
+and counted the reads and writes of both bin memories, to be compared with the
+reference model: one read and one write for each vote, and one readout read for
+each written word. The design check refused the bench, because the bench may not
+reach inside the design, and a ``bind`` counts as doing so:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/kampala_memory_monitor.sv:32 bind fakeram7_256x32
+
+Built outside the bench, with the mutated RTL of the mutants check, the monitor
+passed on the unmutated design and caught the mutant:
+
+.. code-block:: text
+
+   unmutated   bin memory accesses: 376 and 224 writes, 692 and 416 reads, for 376 and 224 votes into 316 and 192 words
+   mutant 18   bin memory accesses: 1068 and 224 writes, 0 and 416 reads, for 376 and 224 votes into 316 and 192 words
+
+The monitor and its test were taken out of the bench again. Sign-off's bench
+rules leave no other place to observe the macro pins, so the mutant survives.
+
+Neighbor-map guard
+------------------
+
+With ``~read_enable`` stuck at 1, a pending configuration request would be
+performed in a cycle where the builder reads, at the builder's address. The
+register decode performs a tree or map access only while ``IDLE`` is 1, so
+``RUN`` is 0, the intake stands between events and no event is held. The
+builder reads the map only for hits of a held event, so ``read_enable`` is 0
+whenever a request is pending, and the guard never acts. No port and no macro
+pin changes. The mutant is equivalent in the whole design, but the proof of
+sign-off takes the neighbor map alone, with its inputs free, and there it is
+not. The closest existing test is the registers test, which reads the map while
+the events taken before ``RUN`` was cleared are still being scored. Those reads
+are refused until ``IDLE`` rises and performed after it.
+
+Register-port withdrawn flag
+----------------------------
+
+``withdrawn`` is set when the request level falls while the core still performs
+an access, and that access then ends without an acknowledge. With
+``access_busy`` stuck at 0 the flag is never set. If a new request rises before
+the old access ends, the old ``access_done`` then acknowledges the new request
+with the old read data, and the new access is never performed. The request
+level has to fall and rise again within one core access for this. A register
+reset keeps the level low for at least one ``clk_reg`` cycle (10 ns), and the
+longest core access, a tree or map read, takes six ``clk_core`` cycles (6 ns).
+At 1.0 GHz the path cannot be reached.
+
+A new test, ``crossing``, cuts a map commit (word 3 of a free row) with a
+one-cycle register reset at 16 ``clk_reg`` offsets. The next request, a read of
+``BIN_THRESHOLD``, is raised while the register side is still in reset. The test
+checks the read data and that the commit is performed once, or not at all
+without an acknowledge. At 1.0 GHz it passes with and without the mutant:
+
+.. code-block:: text
+
+   map commits cut by a register reset: 16 performed, 6 of them unacknowledged, 0 dropped
+   BENCH PASS
+
+To see where the path becomes reachable, a copy of the test switched
+``clk_core`` to a longer period after the memories were loaded (seed 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` period
+     - unmutated (failing offsets)
+     - mutant 106 (failing offsets)
+   * - 1, 3, 4, 5, 6, 7 and 8 ns
+     - pass
+     - pass
+   * - 8.5 ns
+     - pass
+     - 0, 3
+   * - 9 ns
+     - 3
+     - 3
+   * - 9.5 ns
+     - pass
+     - 0, 4
+   * - 10 ns
+     - 4
+     - 0, 4
+   * - 11 ns
+     - pass
+     - 0, 1, 4
+   * - 12 ns
+     - 5
+     - 0, 1, 5
+   * - 20 ns
+     - 10 to 13
+     - 3 to 7, 10 to 13
+
+From about 9 ns on, the unmutated port fails as well. An access that finishes
+just before the reset acts raises ``ack_level``, which stays high until the core
+sees the request fall. At these periods that takes more than two ``clk_reg``
+samples, so the register side takes the stale acknowledge for that of the next
+request, which then returns 0. The mutant is caught only where the port already
+fails, and so no test at a clock ratio that the port supports catches it. The
+slow-clock copy is not part of the bench.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - survivors
+   * - before, default draw
+     - 29 of 30
+     - 18 of 20
+     - 18, 91, 106
+   * - with ``crossing``, default draw
+     - 29 of 30
+     - 18 of 20
+     - 18, 91, 106
+   * - with ``crossing``, ``--seed 7``
+     - 29 of 30
+     - 20 of 20
+     - 27
+
+Both runs passed the check. With the new run in place, the mutants of the
+default draw are the same, and ``crossing`` passes with each of the three
+survivors switched on (``+signoff_mutant=18``, ``91`` and ``106``). In the
+draw of seed 7 one mutant survives:
+
+.. code-block:: text
+
+   27,all,survived,,rtl/core_registers.sv:105: u_core_registers.access_done stuck at 1
+
+It belongs to the same crossing as mutant 106. The core then acknowledges an
+access in the cycle after ``access_valid``, up to five ``clk_core`` cycles early,
+before a memory read has returned its data. The register side takes the
+acknowledge only after two ``clk_reg`` samples and loads ``reg_rdata`` then, by
+which time the read has finished, so at 1.0 GHz no port changes. A core reset
+in that gap clears ``ack_level`` before a second sample can see it, and the
+request is performed again after the reset as before. No test was tried for it.
+
+The five bench runs take 38.0 s together (6.6, 5.4, 8.6, 9.9 and 7.5 s, run two
+at a time). The ``crossing`` run adds 5.4 s, most of it the shared load of the
+trees and map. ``make sim TESTS=crossing`` passes as well.
+
+Open
+----
+
+The interface gives ``clk_core`` as 1.0 GHz and ``clk_reg`` as 100 MHz, but
+states no lowest ratio between them. The slow-clock copy shows that the
+register port's reset outcomes hold only while ``clk_core`` is well above
+``clk_reg`` (periods up to 8 ns pass here, 9 ns fails). The gatesim check passed
+with the new run (10 of 10 items, every run from all four starts on both
+netlists). Coverage was not run.
