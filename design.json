@@ -62,7 +62,7 @@
       "+test=registers+reset+stop",
       "+test=backpressure+burst+stall+random +seed=3",
       "+test=edges+neighbors+random +seed=1",
-      "+test=held+idle"
+      "+test=held+idle+crossing +seed=5"
     ],
     "timescale": "1ns/1ps",
     "seconds": 60

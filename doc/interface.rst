@@ -333,6 +333,8 @@ The port is four-phase on ``clk_reg``. The host sets ``reg_write``, ``reg_addr``
 
 The block registers ``reg_req`` at the pins and passes the request to ``clk_core`` at the second rising edge of ``clk_reg`` at which ``reg_req`` is high. It reaches the core through a two-flop synchronizer, so the access is performed in the ``clk_core`` cycle after the third rising edge of ``clk_core`` that follows that ``clk_reg`` edge, or after the fourth where the synchronizer resolves a cycle late. A register read returns the value that the register holds in that cycle, and a register write takes effect at the edge that ends it. Outside resets, the cycle in which an access is performed is therefore known to within one ``clk_core`` cycle from the edges of the two clocks.
 
+The crossing assumes that ``clk_core`` is much faster than ``clk_reg``. The outcomes stated here, those across a reset of either domain included, hold for a ``clk_core`` period of at most 8 ns at 100 MHz on ``clk_reg``. With a slower core clock an acknowledge left over from an access cut by a register-domain reset can be taken for the next request's, which then reads 0.
+
 Resets
 ------
 
