@@ -172,3 +172,30 @@ something are beside this table.
      -
      -
      - 10,231
+   * - 18
+     - threshold writes refused unless idle (R13), stage check at every stage, reset constraints as built, with runs 16 and 17 (closure.rst)
+     - GDS
+     - +101.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,269
+   * - 19
+     - whole sign-off on run 18: all passed but record (closure.rst)
+     - sign-off
+     - +102.6 sign-off
+     - 0
+     - +5.1 sign-off
+     - 0
+     - 0
+     - 10,269
+   * - 20
+     - whole sign-off on run 18 with ``--record``: SIGNOFF PASS (signoff_report.txt); drc on four more draws (drc_seeds.rst)
+     - sign-off
+     - +102.6 sign-off
+     - 0
+     - +5.1 sign-off
+     - 0
+     - 0
+     - 10,269

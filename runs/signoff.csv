@@ -1,23 +1,27 @@
 name,figure,value
-kampala_bdt,bench_cycles,257723
+kampala_bdt,bench_cycles,280673
 kampala_bdt,bench_events_held_max,3
 kampala_bdt,bench_events_held_stall_10,23
 kampala_bdt,bench_events_held_stall_60,21
 kampala_bdt,bench_lanes,4
-kampala_bdt,bench_mhits_per_s,62.78
-kampala_bdt,bench_traffic_from_ns,240473
-kampala_bdt,bench_traffic_to_ns,256922
-kampala_bdt,cell_area_um2,10262.3
+kampala_bdt,bench_mhits_per_s,62.57
+kampala_bdt,bench_mhits_per_s_error,0.2
+kampala_bdt,bench_pass_fill,1.0011
+kampala_bdt,bench_rate_from_ns,244147
+kampala_bdt,bench_rate_to_ns,276047
+kampala_bdt,bench_traffic_from_ns,240673
+kampala_bdt,bench_traffic_to_ns,279873
+kampala_bdt,cell_area_um2,10268.8
 kampala_bdt,core_area_um2,32949.2
 kampala_bdt,die_area_um2,34566.7
 kampala_bdt,excepted_endpoints,340
 kampala_bdt,exceptions,13
-kampala_bdt,hold_slack_ns,0.007059
+kampala_bdt,hold_slack_ns,0.005144
 kampala_bdt,max_delays_ns,1
-kampala_bdt,mhits_per_s_per_lane,15.695
+kampala_bdt,mhits_per_s_per_lane,15.6425
 kampala_bdt,period_ns,1
-kampala_bdt,power_mw,59.2236
-kampala_bdt,setup_slack_ns,0.035547
-kampala_bdt,synth_cells,50918
+kampala_bdt,power_mw,59.3859
+kampala_bdt,setup_slack_ns,0.102603
+kampala_bdt,synth_cells,50611
 kampala_bdt,timed_endpoints,61524
-kampala_bdt,wire_length_um,540054
+kampala_bdt,wire_length_um,543070

@@ -1,0 +1,62 @@
+DRC beyond the sampled windows
+==============================
+
+Sign-off's drc runs the flow's KLayout deck on a draw of 74 of the die's 368
+windows (23 by 16 windows of about 9.8 by 9.6 um), and ``--seed`` draws others.
+On the final layout (run 18, the layout of the recorded sign-off run 20) the
+check was run four more times, each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/kampala_bdt.toml --only drc --seed N -j 3 \
+     -D kit=build/kit -D results=build/kampala_bdt --out DIR      (N = 11, 12, 13, 14)
+
+Every draw passed with no marker outside the rules that stock blocks also
+break (those are counted but not judged). The windows covered were counted
+from the clip of each window's GDS, by the cell of the 23 by 16 grid that its
+centre falls in. The draws overlap, partly because some windows are drawn in
+every run, so the five draws together covered 179 windows, 49% of the die.
+No marker needed a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 16 36
+
+   * - draw
+     - windows
+     - judged markers
+     - stock markers
+     - stock rules with markers
+   * - sign-off run 20 (default)
+     - 74
+     - 0
+     - 99,313
+     - 13
+   * - ``--seed 11``
+     - 74
+     - 0
+     - 99,856
+     - 14 (adds LIG.LISD.S.7)
+   * - ``--seed 12``
+     - 74
+     - 0
+     - 100,242
+     - 14 (adds LIG.LISD.S.7)
+   * - ``--seed 13``
+     - 74
+     - 0
+     - 100,788
+     - 13
+   * - ``--seed 14``
+     - 74
+     - 0
+     - 98,924
+     - 14 (adds LIG.LISD.S.7)
+   * - all five
+     - 179 of 368
+     - 0
+     -
+     -
+
+Each run took about 20 minutes on three cores beside other runs. Not covered:
+the other 189 windows; the release run draws one more (``release_1.0.rst``).
