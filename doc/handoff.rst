@@ -289,9 +289,9 @@ Results
 
 The results below come from the hand-off build and are written by ``make
 handoff-doc`` into ``handoff_results.inc`` with the run's commit. The drop
-figures came from a |ir_source|. On the layout of commit 879df24, ``make
-handoff`` took 16 minutes on eight threads from an empty hand-off folder, most
-of it in the twelve sessions of the constraints, and ``make handoff-bad`` took
-48 seconds.
+figures came from a |ir_source|. In the release run of 1.0, ``make
+handoff`` took 924 seconds on eight threads from an empty hand-off folder, most
+of it in the twelve sessions of the constraints. On the layout of commit
+879df24, ``make handoff-bad`` took 48 seconds.
 
 .. include:: handoff_results.inc
