@@ -182,3 +182,65 @@ register port's reset outcomes hold only while ``clk_core`` is well above
 ``clk_reg`` (periods up to 8 ns pass here, 9 ns fails). The gatesim check passed
 with the new run (10 of 10 items, every run from all four starts on both
 netlists). Coverage was not run.
+
+Draw of seed 31
+---------------
+
+A draw with seed 31 met its bars and left four survivors:
+
+.. code-block:: text
+
+   2,all,survived,,"rtl/halo_store.sv:71: u_halo_store.halo_row[44].halo_wire[0].value[13] inverted"
+   5,all,survived,,rtl/clock_gate.sv:8: ... clk inverted at pin CLK of u_halo_store.halo_row[67].halo_wire[2].u_gate.u_cell
+   93,control,survived,,"rtl/feature_builder.sv:316: 'last_layer & (row_bank[2] == 2'(bank))' stuck at 0, in the logic of u_feature_builder.bank_exists"
+   106,control,survived,,"rtl/halo_store.sv:100: u_halo_store.read_enable stuck at 1 in 'read_enable & (read_layer < 5'(LAYERS))', in the logic of u_halo_store.read_row"
+
+Mutant 2 inverts bit 5 of the charge that the west halo holds for wire -4 on
+layer 20 in events of odd parity. The edges test fills both halos in an event of
+each parity, but with random trees no node decided on that bit for the hits
+that read it, so no score changed. The edges test now ends with a halo pass. It
+loads 64 trees that each quantize one feature, four trees to a feature with
+thresholds two apart, so that a hit scores the sum of its 16 features halved,
+and it loads edge-group map rows whose descriptors reach the four halo wires of
+the own layer (charge and drift) and of the layers above (charge) and below
+(drift). Four events then carry own hits on wires 0 to 3 and 28 to 31 of every
+layer and both halos full, two of each parity, with every hit voting and every
+bin sent. Any change above bit 0 of a halo field, or of an own field that a hit
+at the edges reads, moves a score, and the model checks every trigger word. The
+pass restores the random trees and map rows before the neighbors test runs.
+
+Mutant 5 clocks one halo clock gate on the inverted clock. The gate then latches
+its enable while ``clk_core`` is high and opens on the falling edge, so the wire
+takes the same link value half a cycle early. The halo of a parity is read only
+after both neighbors' ``end`` for that parity, and no hit of that parity
+arrives again before the release, so no read sees the difference. It cannot
+show at a port in functional mode.
+
+Mutant 93 lets a hit on layer 23 read bank 0 for the missing layer above. The
+occupancy row for layer 24 is forced to 0, so the data that returns is masked
+before it reaches the window, and the halo read of that step is gated on its
+own. What remains is one extra builder read of bank 0, which takes the bank
+from the intake for a cycle. The interface fixes neither the cycle in which a
+hit is written to the hit map nor the delay of the link word that follows, so
+this cannot show at a port either.
+
+Mutant 106 keeps the halo read row and the read flag loading on every cycle. A
+halo word is loaded into the window only in the cycle after a read that the
+builder requested, and in that cycle the row and flag are the same as
+unmutated. Out-of-range layers still read as zero. It cannot show at a port.
+
+The halo pass was written after the release run of 1.0 and is not part of that
+release. With it, the draw of seed 31 catches mutant 2 (``BENCH FAIL: 16 checks
+failed`` in the edges run) and leaves mutants 5, 93 and 106, and the unmutated
+bench passes. The edges run now takes about 21 s alone, so the five runs take
+about 58 s together on a loaded machine, over the 40 s that sign-off suggests;
+gatesim and mutants run slower for it. The pass also moves the random traffic
+of the neighbors and random tests that follow it in that run.
+
+.. code-block:: text
+
+   signoff run ... --only mutants --seed 31 -j 5    PASS, 563 s
+   survivor 5 (all): ... u_halo_store.halo_row[67].halo_wire[2].u_gate.u_cell
+   survivor 93 (control): ... u_feature_builder.bank_exists
+   survivor 106 (control): ... u_halo_store.read_row
+

@@ -1661,6 +1661,118 @@ module kampala_bdt_tb;
     queue_events(plans);
     wait_idle(60_000);
     check_counters();
+
+    halo_features();
+  endtask
+
+  // Every tree quantizes one feature, four trees a feature with thresholds two apart,
+  // so a hit's score is the sum of its 16 features halved and any change above bit 0
+  // of a charge or drift field moves the score. The edge-group descriptors read the
+  // four halo wires of the own layer and of the layers above and below.
+  function automatic bit [TREE_BITS-1:0] quantizing_tree(int feature, int step);
+    bit [TREE_BITS-1:0] word;
+    int depth;
+    int split;
+    word = '0;
+    for (int node = 0; node < 31; node++) begin
+      depth = $clog2(node + 2) - 1;
+      split = (2 * (node - (2 ** depth - 1)) + 1) * 16 / (2 ** depth);
+      word[12 * node +: 12] = {8'(8 * split - 1 - 2 * step), 4'(feature)};
+    end
+    for (int leaf = 0; leaf < 32; leaf++) begin
+      word[372 + 12 * leaf +: 12] = 12'(leaf);
+    end
+    return word;
+  endfunction
+
+  function automatic bit [127:0] halo_map_row(bit east_side);
+    bit [127:0] row;
+    bit [7:0] descriptor;
+    int wire_offset;
+    for (int i = 0; i < FEATURES; i++) begin
+      wire_offset = east_side ? 1 + i % 4 : -4 + i % 4;
+      descriptor = '0;
+      descriptor[5:2] = 4'(wire_offset);
+      case (i / 4)
+        0: descriptor[1:0] = 2'b00;
+        1: begin
+          descriptor[1:0] = 2'b00;
+          descriptor[6] = 1'b1;
+        end
+        2: descriptor[1:0] = 2'b01;
+        default: begin
+          descriptor[1:0] = 2'b11;
+          descriptor[6] = 1'b1;
+        end
+      endcase
+      row[8 * i +: 8] = descriptor;
+    end
+    return row;
+  endfunction
+
+  task automatic halo_features();
+    bit [TREE_BITS-1:0] kept_trees [TREES];
+    bit [127:0] kept_rows [256];
+    bit rows [256];
+    bit [31:0] words [$];
+    event_plan plan;
+    event_plan plans [$];
+    neighbor_plan west_plan;
+    neighbor_plan east_plan;
+
+    set_run(1'b0);
+    wait_status_idle(60_000, "halo trees");
+    kept_trees = model.tree;
+    kept_rows = model.map_row;
+    for (int t = 0; t < TREES; t++) begin
+      model.tree[t] = quantizing_tree(t / 4, t % 4);
+    end
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      model.map_row[8 * layer] = halo_map_row(1'b0);
+      model.map_row[8 * layer + 7] = halo_map_row(1'b1);
+      rows[8 * layer] = 1'b1;
+      rows[8 * layer + 7] = 1'b1;
+      rows[LAYERS * 8 + layer] = 1'b1;
+    end
+    load_trees();
+    load_map(rows);
+
+    // own hits on the four edge wires of each side on every layer, and both
+    // halos full, in two events of each parity
+    for (int e = 0; e < 4; e++) begin
+      words.delete();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (e < 2 || chance(70)) begin
+            words.push_back(random_hit(layer, w));
+          end
+          if (e < 2 || chance(70)) begin
+            words.push_back(random_hit(layer, WIRES - 4 + w));
+          end
+        end
+      end
+      west_plan = new(1'b0, LAYERS * 4, LAYERS * 4);
+      east_plan = new(1'b1, LAYERS * 4, LAYERS * 4);
+      plan = new(words, west_plan, east_plan);
+      plans.push_back(plan);
+    end
+
+    // at most one hit of a layer reaches a bin, so no bin saturates
+    hit_threshold_wanted = -1;
+    bin_threshold_wanted = 0;
+    program_thresholds();
+    set_run(1'b1);
+    queue_events(plans);
+    wait_idle(60_000);
+    check_counters();
+
+    set_run(1'b0);
+    wait_status_idle(60_000, "tree restore");
+    model.tree = kept_trees;
+    model.map_row = kept_rows;
+    load_trees();
+    load_map(rows);
+    set_run(1'b1);
   endtask
 
   task automatic test_neighbors();
