@@ -467,7 +467,9 @@ flops, and the ring accumulator's search of its 512 written-word flops, about
 5,900 cells. With the larger cell area the core at 52% is 221.076 x 149.040 um
 (1.48:1), and the die 225.396 x 153.360 um. This outline was fixed at the RTL
 freeze, and the floorplan takes it from the settings, so a later RTL change
-moves only the utilization (52.11% after the change of ``RUN`` and ``IDLE``).
+moves only the utilization (52.11% after the change of ``RUN`` and ``IDLE``,
+52.03% in release 1.0, whose port-register strips and repair margins also
+moved the cells).
 
 Regions
 ~~~~~~~
