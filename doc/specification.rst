@@ -468,8 +468,7 @@ flops, and the ring accumulator's search of its 512 written-word flops, about
 (1.48:1), and the die 225.396 x 153.360 um. This outline was fixed at the RTL
 freeze, and the floorplan takes it from the settings, so a later RTL change
 moves only the utilization (52.11% after the change of ``RUN`` and ``IDLE``,
-52.03% in release 1.0, whose port-register strips and repair margins also
-moved the cells).
+52.03% after the threshold change of design review row R13, in release 1.0).
 
 Regions
 ~~~~~~~
