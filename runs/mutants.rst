@@ -244,3 +244,9 @@ of the neighbors and random tests that follow it in that run.
    survivor 93 (control): ... u_feature_builder.bank_exists
    survivor 106 (control): ... u_halo_store.read_row
 
+On the final layout with the halo pass, sign-off's design, bench, coverage,
+gatesim and default mutants checks passed (``--only
+design,bench,coverage,gatesim,mutants``): the default draw left the same three
+survivors as before (18, 91 and 106 of that draw), and gatesim passed every
+run from all four starts on both netlists.
+
