@@ -23,6 +23,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# a level's own defines, such as the derivative's lane count
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top kampala_bdt {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -17,7 +17,7 @@ run_layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PLACE_AND_ROUTE) -exit -no_init -no_sp
 write_netlist = ODB=$(1) NETLIST=$(2) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) tools/write_netlist.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
 
 # simulation, one bench run per test
-simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) $(SIM_FILES) --top $(BENCH_TOP) +test=$(1) --seed 1 > $(LOGS)/sim_$(1).log 2>&1
+simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) $(addprefix -D,$(RTL_DEFINES)) $(SIM_FILES) --top $(BENCH_TOP) +test=$(1) --seed 1 > $(LOGS)/sim_$(1).log 2>&1
 
 # equivalence against the RTL, with the scan outputs left out of both sides;
 # the checker refuses links and inputs in its own folder, so it runs in the
@@ -25,7 +25,7 @@ simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) $(SI
 define prove_equal
 rm -rf $(EQUIV)/$(2)
 mkdir -p $(EQUIV)/$(2)/in
-$(SYNTHESIS) ref --top $(DESIGN) $(foreach library,$(LIBERTY_SLOW),--lib $(library)) --remove-port scan_out \
+$(SYNTHESIS) ref --top $(DESIGN) $(foreach library,$(LIBERTY_SLOW),--lib $(library)) $(addprefix -D,$(RTL_DEFINES)) --remove-port scan_out \
     -o $(EQUIV)/$(2)/in/ref.v $(RTL_FILES) > $(EQUIV)/$(2)/ref.log 2>&1
 $(PYTHON) tools/equiv_job.py --netlist $(1) --stages $(RESULTS)/synth_stages --folder $(EQUIV)/$(2) \
     --top $(DESIGN) --clocks "$(CLOCKS)" --threads $(THREADS)
@@ -39,5 +39,5 @@ run_layout_script = $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THRE
 
 # four-state simulation of an own check's testbench (top, files, log), and of
 # a netlist with the kit's cell models and timing checks off
-simulate_check = $(SIMULATOR) sim $(2) --top $(1) --seed 1 > $(3) 2>&1
+simulate_check = $(SIMULATOR) sim $(addprefix -D,$(RTL_DEFINES)) $(2) --top $(1) --seed 1 > $(3) 2>&1
 simulate_netlist = $(SIMULATOR) sim $(2) --top $(1) --seed 1 -nospecify > $(3) 2>&1
