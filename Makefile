@@ -4,9 +4,50 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
+# sign-off levels: the released four-lane slice and its six-lane derivative,
+# each with its own design file, settings and build folder
+LEVELS := kampala_bdt kampala_bdt_6lanes
+
+ifndef LEVEL
+
+# Without LEVEL every target runs on each level in turn, and fails if it
+# failed on any.
+.DEFAULT_GOAL := all
+
+.PHONY: model model-bad ci
+
+model model-bad:
+	$(MAKE) --no-print-directory LEVEL=kampala_bdt $@
+
+ci:
+	@failed=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level ci || failed=1; \
+	done; test $$failed = 0
+
+Makefile tools/tools.mk: ;
+
+%: FORCE
+	@failed=0; for level in $(LEVELS); do \
+	  echo "level $$level: make $@"; \
+	  $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
+	done; test $$failed = 0
+
+FORCE: ;
+
+else
+
+DESIGN_FILE_kampala_bdt := design.json
+DESIGN_FILE_kampala_bdt_6lanes := designs/kampala_bdt_6lanes.json
+DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
+ifeq ($(DESIGN_FILE),)
+$(error LEVEL is one of $(LEVELS))
+endif
+RTL_DEFINES := $(shell $(PYTHON) scripts/design_defines.py $(DESIGN_FILE))
+LEVEL_SETTINGS := $(wildcard flow/$(LEVEL).tcl)
+
 BUILD := build
 KIT := $(BUILD)/kit
-RESULTS := $(BUILD)/$(DESIGN)
+RESULTS := $(BUILD)/$(LEVEL)
 REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
@@ -39,7 +80,8 @@ BENCH_FILES := tb/kampala_model.sv tb/kampala_bench_pkg.sv tb/kampala_bdt_tb.sv
 SIM_FILES = $(RTL_FILES) $(wildcard tb/cells/*.sv tb/macros/*.sv) $(BENCH_FILES)
 TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing
 
-export DESIGN THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEFS LIBERTY_SLOW LIBERTY_FAST RTL_FILES
+export DESIGN LEVEL THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEFS LIBERTY_SLOW LIBERTY_FAST RTL_FILES \
+       RTL_DEFINES LEVEL_SETTINGS
 
 include tools/tools.mk
 
@@ -79,11 +121,11 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.hash
 	$(run_synthesis)
 	$(call count_cells,$@,$(REPORTS)/synth_cell_count.txt)
 
-$(STAMPS)/synth.hash: tools/synth.tcl $(RTL_FILES) $(SDC_FILE) $(TECH_LEF) FORCE
+$(STAMPS)/synth.hash: tools/synth.tcl $(RTL_FILES) $(DESIGN_FILE) $(SDC_FILE) $(TECH_LEF) FORCE
 	$(stamp)
 
 # layout stages: NAME, result, inputs beside its script and the common ones
-FLOW_COMMON := flow/common.tcl $(wildcard flow/settings.tcl flow/checks.tcl) $(SDC_FILE) $(TECH_LEF) $(LAYOUT_HOOK)
+FLOW_COMMON := flow/common.tcl $(wildcard flow/settings.tcl flow/checks.tcl) $(LEVEL_SETTINGS) $(SDC_FILE) $(TECH_LEF) $(LAYOUT_HOOK)
 FLOW_TIMING := flow/timing.tcl
 
 define stage
@@ -242,7 +284,7 @@ model-bad:
 	test $$failed = 0
 
 # sign-off
-SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS) -D kit=$(KIT) -D results=$(RESULTS)
+SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(THREADS) -D kit=$(KIT) -D results=$(RESULTS)
 
 early: $(RESULTS)/6_detail.odb
 	$(SIGNOFF) --early $(RESULTS)/6_detail.def
@@ -264,13 +306,13 @@ signoff: $(RESULTS)/final.gds
 
 VT_DESIGN ?= $(RESULTS)/final.def
 CLOCK_DEF ?= $(RESULTS)/final.def
-CLOCK_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_CORNERS := SS FF
 
-checks: check-floorplan check-vt check-clock
+checks: check-floorplan check-vt check-clock check-links
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --results $(RESULTS)
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS)
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(VT_DESIGN)
@@ -283,6 +325,19 @@ check-clock:
 	    $(call run_layout_script,scripts/check_clock.tcl,$(LOGS)/check_clock_$$corner.log) || failed=1; \
 	  grep -E "^(clock_|  latest|clock check|Error)" $(LOGS)/check_clock_$$corner.log; \
 	done; test $$failed = 0
+
+# link paths from the mean clock arrival, both corners before the verdict
+.PHONY: check-links
+
+check-links:
+	@mkdir -p $(LOGS)
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
+	    $(call run_layout_script,scripts/check_links.tcl,$(LOGS)/check_links_$$corner.log) || failed="$$failed $$corner"; \
+	  grep -E "^(link_|link check|Error)" $(LOGS)/check_links_$$corner.log; \
+	done; \
+	if test -z "$$failed"; then echo "LINK CHECK PASS at $(CLOCK_CORNERS)"; \
+	else echo "LINK CHECK FAIL at$$failed, see $(LOGS)/check_links_*.log"; exit 1; fi
 
 # Each bad input must fail its check. The stage cases act on the placed
 # design, so the flow must have reached detailed placement. The finish cases
@@ -320,7 +375,7 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)/unpaired_link_pin
 	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/unpaired_link_pin/2_floorplan.def
 	@$(PYTHON) tests/cases/unpaired_link_pin.py $(RESULTS)/6_detail.def $(CASES)/unpaired_link_pin/6_detail.def > /dev/null
-	@if $(PYTHON) scripts/check_floorplan.py --results $(CASES)/unpaired_link_pin > $(CASES)/unpaired_link_pin.log; then \
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/unpaired_link_pin > $(CASES)/unpaired_link_pin.log; then \
 	  echo "unpaired_link_pin.py: floorplan check passed, a failure was expected"; exit 1; \
 	elif grep -q "^FAIL link pin pairs" $(CASES)/unpaired_link_pin.log; then \
 	  echo "unpaired_link_pin.py: $$(grep '^FAIL link pin pairs' $(CASES)/unpaired_link_pin.log)"; \
@@ -328,7 +383,7 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)/dense_grid
 	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/dense_grid/2_floorplan.def
 	@$(PYTHON) tests/cases/dense_grid.py $(RESULTS)/6_detail.def $(CASES)/dense_grid/6_detail.def > /dev/null
-	@if $(PYTHON) scripts/check_floorplan.py --results $(CASES)/dense_grid > $(CASES)/dense_grid.log; then \
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/dense_grid > $(CASES)/dense_grid.log; then \
 	  echo "dense_grid.py: floorplan check passed, a failure was expected"; exit 1; \
 	elif grep -q "^FAIL grid tracks" $(CASES)/dense_grid.log; then \
 	  echo "dense_grid.py: $$(grep '^FAIL grid tracks' $(CASES)/dense_grid.log)"; \
@@ -336,7 +391,7 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)/far_port_register
 	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/far_port_register/2_floorplan.def
 	@$(PYTHON) tests/cases/far_port_register.py $(RESULTS)/6_detail.def $(CASES)/far_port_register/6_detail.def > /dev/null
-	@if $(PYTHON) scripts/check_floorplan.py --results $(CASES)/far_port_register > $(CASES)/far_port_register.log; then \
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/far_port_register > $(CASES)/far_port_register.log; then \
 	  echo "far_port_register.py: floorplan check passed, a failure was expected"; exit 1; \
 	elif grep -q "^FAIL port registers" $(CASES)/far_port_register.log; then \
 	  echo "far_port_register.py: $$(grep '^FAIL port registers' $(CASES)/far_port_register.log)"; \
@@ -348,6 +403,13 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	    $(call run_layout_script,scripts/check_clock.tcl,$(CASES)/long_clock_root.log); then \
 	  echo "long_clock_root.tcl: clock check passed, a failure was expected"; exit 1; \
 	else echo "long_clock_root.tcl: $$(grep 'over the limit' $(CASES)/long_clock_root.log)"; fi
+	@$(PYTHON) tests/cases/slow_link_net.py $(CLOCK_PARASITICS)/SS.spef $(CASES)/slow_link_net.spef > /dev/null
+	@if CLOCK_CORNER=SS CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CASES)/slow_link_net.spef \
+	    $(call run_layout_script,scripts/check_links.tcl,$(CASES)/slow_link_net.log); then \
+	  echo "slow_link_net.py: link check passed, a failure was expected"; exit 1; \
+	elif grep -q "^link_fault SS west_out_valid " $(CASES)/slow_link_net.log; then \
+	  echo "slow_link_net.py: $$(grep -h '^link_fault SS west_out_valid ' $(CASES)/slow_link_net.log)"; \
+	else echo "slow_link_net.py: link check failed, but not on west_out_valid"; exit 1; fi
 
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
@@ -355,20 +417,23 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 .PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-reset ci-scan
 
 CI_STEPS := function flow equiv early floorplan reset scan
-CI_LOGS := $(BUILD)/ci
+CI_LOGS := $(BUILD)/ci/$(LEVEL)
 
-# mutants since the bench passed, coverage since RTL freeze
-CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# mutants since the bench passed, coverage since RTL freeze; the derivative
+# shares the RTL and its bench, and runs the design and bench checks at six
+# lanes in CI, and coverage and mutants in the whole sign-off run
+CI_FUNCTION_CHECKS_kampala_bdt := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_kampala_bdt_6lanes := lock,design,bench
 
 ci-function:
-	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS_$(LEVEL)) --out $(BUILD)/signoff/ci_function_$(LEVEL)
 
 ci-flow: detail
 
 ci-equiv: equiv-detail
 
 ci-early: $(RESULTS)/6_detail.odb
-	$(SIGNOFF) --early $(RESULTS)/6_detail.def --out $(BUILD)/signoff/ci_early
+	$(SIGNOFF) --early $(RESULTS)/6_detail.def --out $(BUILD)/signoff/ci_early_$(LEVEL)
 
 ci-floorplan: check-floorplan
 
@@ -382,7 +447,7 @@ ci:
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=passed; \
 	  else verdict=failed; failed=$$((failed + 1)); tail -30 $(CI_LOGS)/$$step.log; fi; \
-	  echo "ci step $$step: $$verdict in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$$step.log"; \
+	  echo "ci step $(LEVEL) $$step: $$verdict in $$(( $$(date +%s) - start )) s, log $(CI_LOGS)/$$step.log"; \
 	done; test $$failed = 0
 
 # own function checks: no control output is unknown after reset (four-state
@@ -409,6 +474,12 @@ check-scan: $(SCAN_NETLIST)
 
 clean:
 	rm -rf $(KIT) $(RESULTS)
+
+# an analysis script on the level's databases, in the flow's environment
+.PHONY: layout-script
+layout-script:
+	@mkdir -p $(dir $(LOG))
+	$(call run_layout_script,$(SCRIPT),$(LOG)) || { tail -20 $(LOG); exit 1; }
 
 FORCE:
 
@@ -438,7 +509,7 @@ HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),$(HANDOFF)/timing_$(mode)_$(corner).rpt))
 
 # static drop, from a sign-off run's ir output
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
                    $(foreach corner,$(HANDOFF_SPEF_CORNERS),_$(corner).spef)) \
@@ -529,10 +600,10 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
 
 # static drop
-$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(RESULTS)/final.def $(REPORTS)/supply_feeds.txt signoff/$(DESIGN).toml \
+$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(RESULTS)/final.def $(REPORTS)/supply_feeds.txt signoff/$(LEVEL).toml \
     scripts/handoff_ir.py $(wildcard $(SIGNOFF_OUT)/report.json)
 	@mkdir -p $(HANDOFF) $(LOGS)
-	$(PYTHON) scripts/handoff_ir.py --signoff $(SIGNOFF_OUT) --config signoff/$(DESIGN).toml --def $(RESULTS)/final.def \
+	$(PYTHON) scripts/handoff_ir.py --signoff $(SIGNOFF_OUT) --config signoff/$(LEVEL).toml --def $(RESULTS)/final.def \
 	  --feeds $(REPORTS)/supply_feeds.txt --report $(HANDOFF)/ir_drop.rpt --picture $(HANDOFF)/ir_drop.png \
 	  > $(LOGS)/handoff_ir.log 2>&1 || { tail -20 $(LOGS)/handoff_ir.log; exit 1; }
 
@@ -609,3 +680,5 @@ handoff-bad: $(HANDOFF)/func_SS.sdc $(HANDOFF_WORK)/ports_func_SS.txt $(HANDOFF)
 	  echo "stack_added_line.diff: $$(grep -h ': adds ' $(HANDOFF_CASES)/stack_added_line.log | sed 's/^ *//'), $$(tail -1 $(HANDOFF_CASES)/stack_added_line.log)"; \
 	else echo "stack_added_line.diff: stack diff check failed, but not on the added line"; failed=1; fi; \
 	test $$failed = 0
+
+endif

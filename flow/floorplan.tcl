@@ -83,14 +83,20 @@ set height_step 2.16
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set sized_height [expr {$height_step * round(sqrt($core_target / $core_aspect) / $height_step)}]
 set sized_width [expr {2 * $site_width * round($core_target / $sized_height / $site_width / 2)}]
-puts [format "core sized at %.0f%%: %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+puts [format "core sized at %.0f%%: %.3f x %.3f um, frozen outline %s x %s um" \
   [expr {100 * $core_utilization}] $sized_width $sized_height $core_width_frozen $core_height_frozen]
 
 # The outline stays as frozen with the RTL, because the chip places the slices
 # by it. RTL changes since then move the utilization, which the floorplan check
-# holds to the target.
-set core_width $core_width_frozen
-set core_height $core_height_frozen
+# holds to the target. A level whose outline is not frozen yet takes the sized
+# one.
+if {$core_width_frozen eq "" || $core_height_frozen eq ""} {
+  set core_width $sized_width
+  set core_height $sized_height
+} else {
+  set core_width $core_width_frozen
+  set core_height $core_height_frozen
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin

@@ -1,6 +1,11 @@
+`ifndef KAMPALA_LANES
+`define KAMPALA_LANES 4
+`endif
+
 package kampala_pkg;
 
-  parameter int LANES = 4;
+  // the six-lane derivative sets the lane count from its own design file
+  parameter int LANES = `KAMPALA_LANES;
 
   parameter int LAYERS = 24;
   parameter int WIRES = 32;

@@ -13,8 +13,11 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
-# core outline fixed at the RTL freeze, in um
-FROZEN_CORE = (221.076, 149.040)
+# core outline of each level, fixed at its RTL freeze, in um
+FROZEN_CORE = {
+    "kampala_bdt": (221.076, 149.040),
+    "kampala_bdt_6lanes": (228.528, 153.360),
+}
 GRID_TRACK_SHARE = 0.20
 TOP_LAYER = 7
 CORE_CHAINS = 16
@@ -56,9 +59,9 @@ class Results:
         print(f"     {text}")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    for line in "\n".join(Path(path).read_text() for path in paths).splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             value = match.group(2)
@@ -199,7 +202,7 @@ def latest(results, stages):
     return None
 
 
-def check_utilization(design, settings, results):
+def check_utilization(design, settings, frozen_core, results):
     cells = macros = 0.0
     scan = plain = 0
     for component in design.components.values():
@@ -226,9 +229,9 @@ def check_utilization(design, settings, results):
     results.report("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and settings.get("core_aspect") == ASPECT,
                    f"width over height {aspect:.3f}, target {ASPECT}")
     frozen = (settings.get("core_width_frozen"), settings.get("core_height_frozen"))
-    results.report("frozen outline", frozen == FROZEN_CORE
-                   and abs(width - FROZEN_CORE[0]) < 0.001 and abs(height - FROZEN_CORE[1]) < 0.001,
-                   f"core {width:.3f} x {height:.3f} um, frozen {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um, "
+    results.report("frozen outline", frozen == frozen_core
+                   and abs(width - frozen_core[0]) < 0.001 and abs(height - frozen_core[1]) < 0.001,
+                   f"core {width:.3f} x {height:.3f} um, frozen {frozen_core[0]:.3f} x {frozen_core[1]:.3f} um, "
                    f"settings {frozen[0]} x {frozen[1]}")
 
 
@@ -672,13 +675,19 @@ def check_chains(design, results):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--results", default="build/kampala_bdt")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level", default="kampala_bdt", choices=sorted(FROZEN_CORE))
+    parser.add_argument("--results", default=None, help="default build/LEVEL")
+    parser.add_argument("--settings", nargs="+", default=None,
+                        help="default flow/settings.tcl and flow/LEVEL.tcl where it exists")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     args = parser.parse_args()
 
     results = Results()
+    if args.results is None:
+        args.results = os.path.join("build", args.level)
+    if args.settings is None:
+        args.settings = ["flow/settings.tcl"] + [path for path in [f"flow/{args.level}.tcl"] if os.path.exists(path)]
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef_dir)
 
@@ -691,7 +700,7 @@ def main():
             results.report(label, False, f"no DEF in {args.results}")
 
     if os.path.exists(floorplan):
-        check_utilization(Design(floorplan, sizes), settings, results)
+        check_utilization(Design(floorplan, sizes), settings, FROZEN_CORE[args.level], results)
     if placed:
         print(f"     placed design {placed}")
         design = Design(placed, sizes)
