@@ -169,10 +169,13 @@ $(STAMPS)/gds.hash: scripts/merge_gds.py $(RESULTS)/final.odb $(CELL_GDS) FORCE
 # is drawn from the final design without signal routing, at the width at
 # which the README shows it.
 PICTURES := 2_floorplan 3_pdn 6_detail final
+LAYOUT_PICTURE_kampala_bdt := doc/layout.png
+LAYOUT_PICTURE_kampala_bdt_6lanes := doc/layout_6lanes.png
+LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
-picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) doc/layout.png
+picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) $(LAYOUT_PICTURE)
 
-doc/layout.png: $(RESULTS)/final.odb flow/picture.py
+$(LAYOUT_PICTURE): $(RESULTS)/final.odb flow/picture.py
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(RESULTS)/final.def --tech-lef $(TECH_LEF) \
 	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --width 800 -o $@ > $(LOGS)/picture_layout.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
