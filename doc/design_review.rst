@@ -116,3 +116,46 @@ and the credit start-up between slices.
      - low
      - Both texts corrected.
      - none (text)
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative (Kampala-BDT specification, Six-lane derivative) was
+reviewed once, before it was built, by one reviewer with no part in it, from
+the requirements and the plan alone, across operation, limits and mode changes,
+and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - At six lanes the bin memory port has 10 spare cycles a pass. Event E (9 hits, 36 votes on 20 words), an empty E+1, then E+2: a pass holds E's last three hits and E+2's first three, and E+2's votes wait for E's readout on the same bin memory, so the next pass waits at its boundary. The plan claimed no gap at six lanes.
+     - high
+     - The claim is limited to long events. The specification derives the rate for short and empty events at six lanes from the RTL and gives it beside the workload's: the example waits 14 cycles (33 when two bins leave each word), and streams of 9-hit and empty events fall to 60 to 78 M hits/s. Events of one hit are limited by the feature builder (about 60 M hits/s on random layers). The workload's long events lose nothing.
+     - the workload at six lanes (93.68 +- 0.44 M hits/s, pass fill 0.9992). The short-event rates are derived only: the locked testbench has no run that measures them.
+   * - D2
+     - With ``trig_ready`` low, events without votes were thought to pass the vote queue freely and exceed the bound of 36.
+     - none
+     - Already handled by row R10: an empty event is an end token and waits for E-2's readout like a vote, so a stalled output stops the intake. The bound is 18 + 3 x 6 = 36.
+     - ``+test=held`` at six lanes, which holds 36 events for 1,358 cycles with ``hit_ready`` low and every end word once and in order
+   * - D3
+     - The broadcast copy register (about 756 flops) would be added only if placed timing needed it, after the outline was frozen, which moves utilization by 0.6 to 1.3 points.
+     - medium
+     - A trial placement at six lanes decided the stage first: the broadcast closed with 97.9 ps at SS after global routing, so it was not added. RTL and outline were frozen together.
+     - run record Six-lane trial placement and freeze
+   * - D4
+     - With ``LANES`` defaulting to 6 in ``kampala_pkg``, the released slice would build six lanes in its frozen outline at about 56%.
+     - medium
+     - The default is 4, and only the derivative's design file sets 6.
+     - the released synthesized netlist and final DEF rebuilt with their released hashes
+   * - D5
+     - The core estimate of 229 x 153 um looked like the first estimate scaled with the macros included, which would give 48.7% utilization.
+     - low
+     - The estimate's basis is written (released cells plus about 1,090 um2 for two lanes, at 52%), and the floorplan stage sized the real outline: 228.528 x 153.360 um at 51.99%.
+     - floorplan check on the derivative

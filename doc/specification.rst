@@ -7,7 +7,9 @@ votes the scores of good hits into helix-ring candidate bins. Eight slices side
 by side cover the chamber, and each exchanges its edge wires with the slice to
 the west and to the east. The block is built flat on ASAP7 with the metal stack
 cut at M7 and runs at 1.0 GHz. It holds nine SRAM macros and about 55,000 cell
-instances. The top module and the sign-off level are both ``kampala_bdt``.
+instances. The top module and the sign-off level are both ``kampala_bdt``. A
+six-lane derivative is built from the same RTL as a second sign-off level,
+``kampala_bdt_6lanes`` (section Six-lane derivative).
 
 The ports, registers, word formats and the outcome of every request that can
 meet another are defined in the Kampala-BDT interface. This document describes
@@ -291,6 +293,158 @@ at least 200 passes apart in the steady state. It finds them by polling
 error of the method. Each end is known to within one read of the register port
 (about 100 cycles), which is about 0.2 M hits/s over 500 passes.
 
+Throughput at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At six lanes a pass scores six hits in 64 cycles, 93.75 M hits/s. The
+sustained workload (events of 90 to 110 hits) measured 93.68 +- 0.44 M hits/s
+with a pass fill of 0.9992, above the goal of 93.0. Events that long leave many
+passes between the end of an event and the first vote of the event two after
+it, and lose nothing to the readout. Short and empty events can
+lower the rate in two places, the vote queue and the feature builder. The
+testbench does not measure either, and the figures below are derived from the
+timing of the RTL with ``trig_ready`` high.
+
+The sums of a pass enter the vote queue five cycles after the next pass has
+started, and the pass after that starts 64 cycles later only if the queue is
+empty by then. The entries of a pass therefore have 58 cycles. An entry with
+four votes takes 8 cycles, 9 if it carries its event's end mark, and an entry
+without votes takes 1 cycle. A final entry with votes and no end mark leaves
+the queue one cycle early, at its last vote. Six voting hits take 47 to 49 cycles,
+which leaves 9 to 11 cycles a pass. Every cycle that a pass's entries need
+beyond 58 is a cycle that the pass after the next one waits at its boundary. If
+the next pass itself started g cycles late, the entries have 58 + g cycles, at
+most 63.
+
+The first vote of event E+2 waits until the readout of E has sent its end word.
+That readout starts in the cycle after E's end mark leaves the queue, once the
+readout of E-1 has ended, and takes R cycles. It issues a read only while the
+output queue can take two bin words from every read in flight, so it visits two
+written words every three cycles. For W words visited, R is 3W/2 + 2 (rounded
+up) when no bin is sent, about 2W + 1 when every word sends one bin and about
+2.5W + 1 when every word sends two. Each cycle in which ``trig_ready`` is low
+while a bin word waits adds up to one cycle. An event without votes takes one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - words visited
+     - R, no bin sent
+     - R, one bin a word
+     - R, two bins a word
+   * - 4
+     - 8
+     - 9
+     - 11
+   * - 20
+     - 32
+     - 41
+     - 51
+   * - 36
+     - 56
+     - 73
+     - 91
+
+When the end of E and the first hits of E+2 lie in one pass, with h voting hits
+of E+1 between them, the queue needs 40 + R - 8h cycles for that pass, and the
+pass after the next one waits R - 18 - 8h cycles at its boundary, or up to two
+cycles more when the pass also holds an end mark of E+2. When E's last hit
+closes one pass and an empty E+1 and the hits of E+2 open the next, the wait is
+about R - 34 cycles. The full rate therefore needs R of at most 18 + 8h.
+With an empty E+1 (h = 0) only events that visit at most ten words, with no bin
+sent, meet this. Nine hits whose 36 votes fall on 20 words give R = 32 with no
+bin sent, or 51 with two bins sent from each word, and the pass after the next
+one waits 14 or 33 cycles. Nine hits on random layers and wires visit about 33 words. An event of
+nine hits after another of nine hits loses nothing, because the 73 queue cycles
+of E+1 cover a readout of up to 73 cycles.
+
+For events of one hit the vote queue loses nothing. Six of them take 54 of the
+58 cycles, and a readout of four words (8 or 9 cycles) ends before the 9 queue
+cycles of the next event. Their rate is set by the feature builder. It scans an
+event's occupancy rows one layer a cycle up to its last occupied layer L, hands
+the hit to a lane ten cycles after the scan ends, and only then releases the
+event's buffers to the event two after it. That event then starts at the intake
+one cycle after the release, is ready three cycles later and is scanned next. Two
+events of one hit on layer L therefore take L + 17 cycles, and the scans alone
+take L + 3 cycles an event, so an event takes the larger of (L + 17) / 2 and
+L + 3 cycles. Six lanes stay busy only with hits on layers 0 to 4. With hits on
+random layers an event takes about 16.5 cycles, 3.9 a pass.
+
+The table gives the rate for streams that repeat one pattern, with every hit
+voting and ``trig_ready`` high. The bound is the rate at which the lane slots
+are filled, because an empty event takes a slot as its end token.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - words visited an event
+     - bins sent
+     - bound (M hits/s)
+     - rate (M hits/s)
+   * - workload, 90 to 110 hits, 45% of hits vote
+     -
+     - 40% of bins
+     - 93.75
+     - 93.68 +- 0.44, measured
+   * - events of 9 hits
+     - up to 36
+     - none, or one a word
+     - 93.75
+     - 93.75
+   * - 9 hits, empty, in turn
+     - 20
+     - none
+     - 84.4
+     - 78
+   * - 9 hits, empty, in turn
+     - 20
+     - two a word
+     - 84.4
+     - 69
+   * - 9 hits, empty, in turn
+     - about 33
+     - none
+     - 84.4
+     - 68
+   * - 9 hits, empty, in turn
+     - about 33
+     - one a word
+     - 84.4
+     - 61
+   * - 9 hits, empty, 9 hits, repeated
+     - 20
+     - none
+     - 88.8
+     - 85
+   * - 9 hits, empty, 9 hits, repeated
+     - about 33
+     - none
+     - 88.8
+     - 78
+   * - events of 1 hit, layers 0 to 4
+     - 4
+     - any
+     - 93.75
+     - 93.75
+   * - events of 1 hit, layers 0 to 11
+     - 4
+     - any
+     - 93.75
+     - 85
+   * - events of 1 hit, random layers
+     - 4
+     - any
+     - 93.75
+     - 60
+
+No run of the testbench measures these streams, because its only rate
+measurement is the workload's. A copy of the testbench with such a stream,
+run once outside sign-off and not kept, agreed with the figures within 4%
+(run record Throughput of the six-lane derivative). Output stalls lengthen the
+readouts that send bins and lower the rates with short events further.
+
 Memory loads
 ------------
 
@@ -489,8 +643,10 @@ face the logic it serves, and none is rotated by 90 degrees.
        that opens south to the ring logic. The register port fills the
        north-west end, about 41 um wide.
    * - middle band
-     - The lanes in two rows under the tree memories. The tree word runs south
-       from the pin channels.
+     - The lanes under the tree memories. The tree word runs south from the pin
+       channels. No fence keeps the lanes apart, and the placer interleaves
+       their flops over the whole band, so that each tree-word bit reaches its
+       node compares in every lane within a short distance.
    * - south band
      - The hit-map banks centred on the south edge, the first two facing each
        other across one channel and the third facing its own, with the intake
@@ -774,6 +930,109 @@ and the rest covers a hold time up to 15 ps (30%) longer than the view's. The
 other endpoints keep a hold margin of 10 ps, because about 8,300 of them lie
 under 20 ps at FF, and a global margin of 20 ps would pad most of them with hold
 buffers.
+
+Six-lane derivative
+-------------------
+
+The six-lane slice is a second product from the same RTL, at the planned rate
+of six hits every 64 cycles (93.75 M hits/s). It has the released slice's top
+module, ports, pin edges, link pairing, clocks, modes, port budgets, register
+map and resets, and only the lane count, the outline and the tree channels
+differ. The four-lane slice stays as released, and the same checkout rebuilds
+its synthesized netlist and final DEF with the released hashes.
+
+Build option
+~~~~~~~~~~~~
+
+``kampala_pkg`` takes ``LANES`` from the define ``KAMPALA_LANES``, which is 4
+unless a design file sets it, and the derivative's own design file sets it to
+6. A define is used because the testbench may not override parameters. This
+is the only RTL change since the freeze, and it was made for the derivative.
+The testbench reads the lane count from ``CONFIG`` and follows it in every
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four lanes (released)
+     - six lanes
+   * - sign-off level and build folder
+     - ``kampala_bdt``
+     - ``kampala_bdt_6lanes``
+   * - design file
+     - ``design.json``
+     - ``designs/kampala_bdt_6lanes.json``
+   * - settings
+     - ``flow/settings.tcl``
+     - the same, then ``flow/kampala_bdt_6lanes.tcl``
+   * - synthesized cells
+     - 50,620
+     - 57,719
+   * - scan flops
+     - 14,478
+     - 15,374
+   * - cell area after the scan swap
+     - 9,286.3 um2
+     - 10,362.6 um2
+   * - core
+     - 221.076 x 149.040 um (1.48:1)
+     - 228.528 x 153.360 um (1.49:1)
+   * - die
+     - 225.396 x 153.360 um (34,566.7 um2)
+     - 232.848 x 157.680 um (36,715.5 um2)
+   * - utilization at the floorplan
+     - 52.03%
+     - 51.99%
+   * - tree memory pin channels
+     - 12.96 um
+     - 15.12 um
+   * - events held at most
+     - 18 + 3 x 4 = 30
+     - 18 + 3 x 6 = 36
+   * - bin memory port per pass
+     - 8 x 4 + 6 = 38 of 64 cycles
+     - 8 x 6 + 6 = 54 of 64 cycles
+   * - throughput goal
+     - at least 62.0 M hits/s
+     - at least 93.0 M hits/s, 15.5 a lane
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated the derivative's cells from the released 9,286 um2 plus
+about 1,090 um2 for two lanes, 18,230 um2 with the macros, which gives about
+35,060 um2 of core at 52%. The floorplan stage sized the core from the
+synthesized six-lane netlist after the scan swap, with the released scripts,
+at 228.528 x 153.360 um (35,047 um2). The outline and the RTL were frozen
+together after a trial placement, and the floorplan takes the outline from
+the derivative's settings.
+
+The bands are those of the released slice. The extra 7.5 um of width goes to
+the three tree memories' pin channels, each 15.12 um wide, so that the tree
+memories spread with the core and the register port's zone at the north-west
+keeps its released width. The bin memories stay at the north-east corner and
+the banks on the south edge. The link pins take the same band between the
+neighbor map and the bin memories, every fourth M4 track, and the port
+registers keep the strips and distances of the released slice.
+
+The reserved broadcast stage was not needed. In the trial placement the
+worst tree-word path into a lane's node compares had 97.9 ps of slack at SS
+after global routing, above the 75 ps repair margin, so the score is still
+added in the fifth cycle after the tree address. The six lanes fan the tree
+word out to 4,536 lane loads, and the broadcast raised the use of M6 over the
+tree memories and lanes from 33.2% to 35.4% of its tracks (run record Six-lane
+trial placement and freeze).
+
+The grid keeps the released pitch, strap widths and feeds at the strap ends,
+which the power grid stage finds by query on the wider die.
+
+Events held and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most 18 + 3 x 6 = 36 events are held behind a stalled output, still below
+the 64 event numbers. The sustained rate and the rate with short and empty
+events are given in section Throughput at six lanes.
 
 Protocol models
 ---------------
