@@ -525,16 +525,31 @@ HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
 
+# The hand-off reads the level's final layout and kit as they stand and never
+# rebuilds them, because the sign-off run whose drop it reports judged exactly
+# those files, and the layout stamps would call for a rebuild at another
+# thread count. The views are redone when the contents change.
+HANDOFF_LAYOUT := $(addprefix $(RESULTS)/final,.odb .def .v .gds) $(TECH_LEF) $(KIT)/stack.diff
+HANDOFF_INPUTS := $(HANDOFF_WORK)/layout.hash
+
+$(HANDOFF_INPUTS): FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_LAYOUT); do \
+	  test -f $$file || { echo "$$file is missing, the hand-off of $(LEVEL) needs its final layout"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 handoff: $(HANDOFF_VIEWS) $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_WORK)/$(check).passed)
 	@grep -h "^check " $(foreach check,$(HANDOFF_CHECKS),$(LOGS)/handoff_check_$(check).log)
 	@grep -h "^layer check" $(HANDOFF)/layer_check.txt
 
 # copies
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(RESULTS)/final.gds $@
 
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/final.odb
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
 	cp $(RESULTS)/final.v $@
 
@@ -542,7 +557,7 @@ $(HANDOFF)/derive_stack.py: flow/kit/derive_stack.py
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/stack.diff: $(TECH_LEF)
+$(HANDOFF)/stack.diff: $(HANDOFF_INPUTS)
 	@mkdir -p $(@D)
 	cp $(KIT)/stack.diff $@
 
@@ -551,7 +566,7 @@ $(HANDOFF)/layer_check.txt: $(HANDOFF)/$(DESIGN).gds scripts/check_layers.py
 	$(KLAYOUT_PYTHON) scripts/check_layers.py $< > $@ || { cat $@; rm -f $@; exit 1; }
 
 # abstract
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/final.odb flow/handoff_abstract.tcl
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_INPUTS) flow/handoff_abstract.tcl
 	@mkdir -p $(@D) $(LOGS)
 	HANDOFF=$(HANDOFF) $(call run_layout_script,flow/handoff_abstract.tcl,$(LOGS)/handoff_abstract.log) \
 	  || { tail -20 $(LOGS)/handoff_abstract.log; exit 1; }
@@ -562,7 +577,7 @@ $(HANDOFF_WORK)/views.sdc: $(SDC_FILE)
 	sed '/^set_driving_cell/d' $< > $@
 
 define handoff_corner
-$(HANDOFF)/$(DESIGN)_$(1).lib $(call handoff_spef,$(1)) &: $(RESULTS)/final.odb $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
+$(HANDOFF)/$(DESIGN)_$(1).lib $(call handoff_spef,$(1)) &: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
 	HANDOFF=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(handoff_liberty_$(1))" \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(call handoff_spef,$(1)) \
@@ -603,17 +618,18 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
 
 # static drop
-$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(RESULTS)/final.def $(REPORTS)/supply_feeds.txt signoff/$(LEVEL).toml \
+$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(HANDOFF_INPUTS) $(REPORTS)/supply_feeds.txt signoff/$(LEVEL).toml \
     scripts/handoff_ir.py $(wildcard $(SIGNOFF_OUT)/report.json)
 	@mkdir -p $(HANDOFF) $(LOGS)
-	$(PYTHON) scripts/handoff_ir.py --signoff $(SIGNOFF_OUT) --config signoff/$(LEVEL).toml --def $(RESULTS)/final.def \
+	$(PYTHON) scripts/handoff_ir.py --level $(LEVEL) --signoff $(SIGNOFF_OUT) --config signoff/$(LEVEL).toml \
+	  --def $(RESULTS)/final.def \
 	  --feeds $(REPORTS)/supply_feeds.txt --report $(HANDOFF)/ir_drop.rpt --picture $(HANDOFF)/ir_drop.png \
 	  > $(LOGS)/handoff_ir.log 2>&1 || { tail -20 $(LOGS)/handoff_ir.log; exit 1; }
 
 # checks
 # The abstract is read by the place-and-route tool and the timing views and
 # parasitics by the timer, each against the handed-off netlist.
-$(HANDOFF_WORK)/abstract.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(TECH_LEF) \
+$(HANDOFF_WORK)/abstract.passed: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF_INPUTS) \
                                  flow/handoff_check_abstract.tcl
 	@mkdir -p $(@D) $(LOGS)
 	HANDOFF=$(HANDOFF) $(call run_layout_script,flow/handoff_check_abstract.tcl,$(LOGS)/handoff_check_abstract.log) \
@@ -650,7 +666,7 @@ $(HANDOFF_WORK)/stack.passed: $(HANDOFF)/stack.diff scripts/check_handoff_stack.
 
 # figures of the layout in the documents, from the last hand-off
 handoff-doc: handoff
-	$(PYTHON) scripts/handoff_tables.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --logs $(LOGS) \
+	$(PYTHON) scripts/handoff_tables.py --level $(LEVEL) --handoff $(HANDOFF) --work $(HANDOFF_WORK) --logs $(LOGS) \
 	  --scan $(REPORTS)/scan_chains.rpt --doc doc
 
 # Each bad input must fail its check, for the reason that it was made for.

@@ -2,12 +2,23 @@ Kampala-BDT hand-off views
 ==========================
 
 The slice goes to chip integration as a hard block named ``kampala_bdt``, which
-is also the name of its LEF macro and its Liberty cell. ``make handoff`` writes
-the views below from the final routed database into
-``build/kampala_bdt/handoff/`` and checks each of them. Every file there can be
-read without the sign-off command and without this repository. The static drop
-is taken from a sign-off run, named by ``SIGNOFF_OUT`` (by default
-``build/signoff/kampala_bdt``, where ``make signoff`` writes).
+is also the name of its LEF macro and its Liberty cell. It is built at two
+sign-off levels from the same RTL: the released four-lane slice
+(``kampala_bdt``) and its six-lane derivative (``kampala_bdt_6lanes``). Each
+level has its own hand-off with the same views under the same file names, in
+``build/NAME/handoff/``. A chip takes the views of one level only, because
+the macro, the cell and the Liberty libraries have the same names at both.
+
+``make LEVEL=NAME handoff`` writes the views below for one level from its final
+routed database and checks each of them. ``make handoff`` does this for each
+level in turn and fails if either fails. The hand-off reads the level's final
+layout and the derived kit as they stand and never rebuilds them, so the layout
+must be built first. Every file in the hand-off folder can be read without the
+sign-off command and without this repository. The static drop is taken from a
+sign-off run of the same level, named by ``SIGNOFF_OUT`` (by default
+``build/signoff/NAME``, where ``make signoff`` writes). A run named on the
+command line must come with ``LEVEL``, since the other level would then be
+given the same run and fail.
 
 Views
 -----
@@ -134,22 +145,23 @@ Static drop
 
 The drop figures are taken from the ``power`` and ``ir`` checks of a sign-off
 run on the same layout, and ``scripts/handoff_ir.py`` writes them out with the
-run's figures. The script fails unless the run's record gives the final DEF
-with the same hash as the build's. That run analyzes each rail with ideal supplies at the south and
-north ends of every M7 strap (the ``[power]`` sources of the sign-off
-configuration, which the script checks against the grid's own list of feeds),
-at the typical corner, with the activity of the sustained workload's traffic
-window and 1.5 mW added to each SRAM macro, as the specification sets. The drop
-map shows the worst node in each square micron, for ``VDD`` and ``VSS``. The
-power and drop rest on the memories' typical-only views and are estimates.
+run's figures. The script fails unless the run's record names the same level
+and gives the final DEF with the same hash as the build's. That run analyzes
+each rail with ideal supplies at the south and north ends of every M7 strap
+(the ``[power]`` sources of the level's sign-off configuration, which the
+script checks against the grid's own list of feeds), at the typical corner,
+with the activity of the sustained workload's traffic window and 1.5 mW added
+to each SRAM macro, as the specification sets. The drop map shows the worst
+node in each square micron, for ``VDD`` and ``VSS``. The power and drop rest on
+the memories' typical-only views and are estimates.
 
 The target fails when ``SIGNOFF_OUT`` holds no finished ``power`` and ``ir``
 check. A run of only those two checks took 26 minutes on two threads for the
-layout of commit 879df24::
+released slice's layout of commit 879df24::
 
-   signoff run signoff/kampala_bdt.toml -j 2 -D kit=build/kit \
-     -D results=build/kampala_bdt --only power,ir --out DIR
-   make handoff SIGNOFF_OUT=DIR
+   signoff run signoff/NAME.toml -j 2 -D kit=build/kit \
+     -D results=build/NAME --only power,ir --out DIR
+   make LEVEL=NAME handoff SIGNOFF_OUT=DIR
 
 Abstract
 --------
@@ -265,7 +277,8 @@ Checks
      - ``scripts/check_layers.py``
      - ``kampala_bdt.gds`` has no shape on V7, M8, V8 or M9
 
-``make handoff-bad`` shows each new check failing on its bad input:
+``make handoff-bad`` shows each new check failing on its bad input, at each
+level in turn:
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +300,28 @@ Checks
 Results
 -------
 
-The results below come from the hand-off build and are written by ``make
-handoff-doc`` into ``handoff_results.inc`` with the run's commit. The drop
-figures came from a |ir_source|. In the release run of 1.0, ``make
-handoff`` took 924 seconds on eight threads from an empty hand-off folder, most
-of it in the twelve sessions of the constraints. On the layout of commit
-879df24, ``make handoff-bad`` took 48 seconds.
+The results below come from each level's hand-off build and are written by
+``make handoff-doc`` into ``handoff_results.inc`` (released slice) and
+``handoff_results_6lanes.inc`` (derivative), with the run's commit. In the
+release run of 1.0, ``make handoff`` took 924 seconds on eight threads from an
+empty hand-off folder, most of it in the twelve sessions of the constraints. On
+four threads, while a sign-off run shared the machine, the released slice's
+hand-off took 1,092 seconds and ``make handoff-bad`` 57 seconds, and the
+derivative's 1,156 and 71 seconds.
+
+Released slice
+~~~~~~~~~~~~~~
+
+The drop figures came from a |ir_source|.
 
 .. include:: handoff_results.inc
+
+Six-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+The drop figures came from a |ir_source_6lanes|. Its ``VSS`` drop is over the
+limit. The ir check of the hand-off reads the report for completeness only,
+and sign-off's own ir check fails on the drop, so the derivative is not signed
+off.
+
+.. include:: handoff_results_6lanes.inc

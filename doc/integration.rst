@@ -7,11 +7,27 @@ comes from the south, and the trigger output and register port leave to the
 north. The views that integration reads, and how each is made and checked, are
 listed in the Kampala-BDT hand-off views.
 
-The figures in the tables below come from the hand-off build and are written by
-``make handoff-doc`` into ``integration_figures.inc``, which is committed with
-its generator (``scripts/handoff_tables.py``).
+The slice is built at two sign-off levels from the same RTL. The released slice
+(``kampala_bdt``) has four score lanes. Its six-lane derivative
+(``kampala_bdt_6lanes``) scores six hits every 64 cycles (93.75 M hits/s) and
+has an outline of its own. The derivative is not signed off, because its static
+drop on ``VSS`` exceeds the budget (see Power). Both are a hard block named
+``kampala_bdt`` with the same ports, pin edges, link pairing, register map,
+resets and clocks, so what this note says without naming a level holds for
+both. The tables give each level's own figures. The eight copies in a chip must
+all be of one level, because the two outlines differ in height and their link
+pins do not lie level with each other.
+
+The figures in the tables come from each level's hand-off build and are written
+by ``make handoff-doc`` into ``integration_figures.inc`` (released slice) and
+``integration_figures_6lanes.inc`` (derivative), which are committed with their
+generator (``scripts/handoff_tables.py``).
 
 .. include:: integration_figures.inc
+   :start-line: 0
+   :end-before: .. pins-begin
+
+.. include:: integration_figures_6lanes.inc
    :start-line: 0
    :end-before: .. pins-begin
 
@@ -22,28 +38,39 @@ Outline and abutment
    :header-rows: 1
 
    * - item
-     - value
+     - released slice
+     - six-lane derivative
+   * - score lanes
+     - 4
+     - 6
    * - outline
      - rectangle of |die|, fixed at RTL freeze
-   * - layers
-     - M1 to M7 for signals and supplies, no shape on V7, M8, V8 or M9
-   * - abutment
-     - west to east with no channel, the east edge of one slice on the west
-       edge of the next, all copies in R0
-   * - routing over the block
-     - none, every layer from M1 to M7 is obstructed over the whole outline
+     - rectangle of |die_6lanes|, fixed with the derivative's RTL
 
-The slices abut with no channel, so each east link pin touches the west link
-pin of the slice to its east and the pair joins without a chip wire. Every copy
-is placed in R0, because a mirrored copy would turn its links the wrong way.
+At both levels the block uses M1 to M7 for signals and supplies and has no
+shape on V7, M8, V8 or M9. Every layer from M1 to M7 is obstructed over the
+whole outline, so nothing of the chip is routed across a slice.
+
+The slices abut with no channel, the east edge of one slice on the west edge of
+the next, so each east link pin touches the west link pin of the slice to its
+east and the pair joins without a chip wire. Every copy is placed in R0,
+because a mirrored copy would turn its links the wrong way.
 
 Pins
 ----
 
-Every signal pin is a rectangle at the die edge. The table gives the range of
+Every signal pin is a rectangle at the die edge. The tables give the range of
 the pin centres along the edge, measured from the south-west corner.
 
+.. rubric:: Released slice
+
 .. include:: integration_figures.inc
+   :start-after: .. pins-begin
+   :end-before: .. pins-end
+
+.. rubric:: Six-lane derivative
+
+.. include:: integration_figures_6lanes.inc
    :start-after: .. pins-begin
    :end-before: .. pins-end
 
@@ -51,7 +78,15 @@ The link pins pair across the abutment. Pin i of a west bus lies level with pin
 i of the matching east bus, on the same layer, at the height of bit 0 plus i
 times the pitch.
 
+.. rubric:: Released slice
+
 .. include:: integration_figures.inc
+   :start-after: .. pairs-begin
+   :end-before: .. pairs-end
+
+.. rubric:: Six-lane derivative
+
+.. include:: integration_figures_6lanes.inc
    :start-after: .. pairs-begin
    :end-before: .. pairs-end
 
@@ -63,24 +98,32 @@ Clocks
 
 ``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz) are asynchronous. Every port
 budget of the block counts from the mean clock arrival at its registers. The
-table gives that mean and the block's own tree in functional mode, with a
+tables give that mean and the block's own tree in functional mode, with a
 ``BUFx4_ASAP7_75t_L`` driving the clock pin as in the block's constraints. The
 reference register is the one that lies nearest the mean at every corner, and
 the plain constraints of the hand-off count each port delay from its early
 arrival (``-min``) or late arrival (``-max``).
 
+.. rubric:: Released slice
+
 .. include:: integration_figures.inc
+   :start-after: .. clock-begin
+   :end-before: .. clock-end
+
+.. rubric:: Six-lane derivative
+
+.. include:: integration_figures_6lanes.inc
    :start-after: .. clock-begin
    :end-before: .. clock-end
 
 The eight copies are identical, so balancing them means delivering ``clk_core``
 to their eight clock pins with equal arrival. The chip counts each slice as a
 sink with 350 ps of insertion, the cap of the specification, and pads its own
-tree by the difference between 350 ps and the insertion in the table. The link
-budgets assume that both neighbors clock their port registers at the same mean
-arrival, and the Timing section of the Kampala-BDT specification leaves 270 ps
-for the skew between two neighbors' clock pins. ``clk_reg`` has no budget
-across slices.
+tree by the difference between 350 ps and the insertion in the table of its
+level. The link budgets assume that both neighbors clock their port registers
+at the same mean arrival, and the Timing section of the Kampala-BDT
+specification leaves 270 ps for the skew between two neighbors' clock pins.
+``clk_reg`` has no budget across slices.
 
 The Liberty views carry the block's own tree in their clock-to-output arcs, so
 the chip must time them with propagated clocks at the block's clock pins. With
@@ -122,16 +165,30 @@ across the width, each running from the south to the north edge. The chip grid
 must join every strap at both ends, which are the block's feed points. The
 block's drop was analyzed with ideal supplies at those points, at the typical
 corner, with the sustained workload's activity and 1.5 mW added for each SRAM
-macro. The total power at the workload is |power|.
+macro. The total power at the workload is |power| for the released slice and
+|power_6lanes| for the derivative.
+
+.. rubric:: Released slice
 
 .. include:: integration_figures.inc
+   :start-after: .. power-begin
+   :end-before: .. power-end
+
+.. rubric:: Six-lane derivative
+
+.. include:: integration_figures_6lanes.inc
    :start-after: .. power-begin
    :end-before: .. power-end
 
 The drops of the block and of the chip grid up to the strap ends add, and the
 specification allows 3% of the supply per rail for both together. The chip's
 grid must therefore keep its own drop at each strap end within the part of the
-budget that the table leaves.
+budget that the table of the level leaves.
+
+In the derivative the ``VSS`` drop alone is over the 3% budget, at a bin memory
+in the north-east corner, and sign-off's static drop check fails on it. Until
+the block's drop is brought within the budget, the derivative leaves the chip
+grid no share of it on that rail.
 
 Resets
 ------
@@ -196,23 +253,35 @@ register are given in the Registers section of the Kampala-BDT interface.
 Scan
 ----
 
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
+The released slice has |scan_flops| scan flops and the derivative
+|scan_flops_6lanes|, in 17 chains at both levels.
+
+.. rubric:: Released slice
+
 .. include:: integration_figures.inc
    :start-after: .. scan-begin
    :end-before: .. scan-end
 
-Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks,
-|scan_flops| scan flops in all. ``scan_en`` and ``scan_mode`` are 1 in shift
-mode and 0 in functional mode, and both clocks run at 100 MHz in shift.
-``scan_en`` selects the scan input of every flop and opens every clock gate,
-and is buffered inside the block. ``scan_mode`` is read nowhere in the block
-and is kept as a strap for the chip's test controller. Every scan flop stores
-its data inverted (the library's scan flop has only QN), so a chain of odd
-length inverts what it shifts.
+.. rubric:: Six-lane derivative
+
+.. include:: integration_figures_6lanes.inc
+   :start-after: .. scan-begin
+   :end-before: .. scan-end
+
+``scan_en`` and ``scan_mode`` are 1 in shift mode and 0 in functional mode, and
+both clocks run at 100 MHz in shift. ``scan_en`` selects the scan input of
+every flop and opens every clock gate, and is buffered inside the block.
+``scan_mode`` is read nowhere in the block and is kept as a strap for the
+chip's test controller. Every scan flop stores its data inverted (the library's
+scan flop has only QN), so a chain of odd length inverts what it shifts.
 
 Estimates
 ---------
 
-These figures rest on models that a chip-level run must replace:
+These figures rest on models that a chip-level run must replace, at both
+levels. In the derivative the worst ``VSS`` point lies at a bin memory, so its
+drop rests largely on the memory power estimate.
 
 .. list-table::
    :header-rows: 1

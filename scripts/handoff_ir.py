@@ -90,6 +90,7 @@ def drop_map(voltage_files, limit_mv, volts, picture):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, help="sign-off level, as the run's report names it")
     parser.add_argument("--signoff", type=Path, required=True, help="output folder of a sign-off run")
     parser.add_argument("--config", type=Path, required=True)
     parser.add_argument("--feeds", type=Path, required=True)
@@ -103,6 +104,8 @@ def main():
         fail(f"{summary} is missing; run the sign-off's power and ir checks "
              f"(--only power,ir --out DIR) and give DIR as SIGNOFF_OUT")
     report = json.loads(summary.read_text())
+    if report.get("name") != arguments.level:
+        fail(f"{summary} is a run of {report.get('name') or 'no named level'}, not of {arguments.level}")
     checks = report.get("checks", {})
     for name in ("power", "ir"):
         if name not in checks or checks[name].get("status") not in ("pass", "fail"):
@@ -164,7 +167,7 @@ def main():
 
     macros = ", ".join(f"{name} {mw} mW" for name, mw in sorted(macro_mw.items()))
     lines = [
-        f"static IR drop: {report.get('name', 'kampala_bdt')}",
+        f"static IR drop: {arguments.level}",
         f"source sign-off run {arguments.signoff.resolve()} (checks power and ir, verdict {report.get('verdict')})",
         "the SRAM macros have typical-only views, so their power, the total and the drop are estimates",
         "",

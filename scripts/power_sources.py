@@ -22,8 +22,11 @@ def read_feeds(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("feeds", nargs="?", default="build/kampala_bdt/reports/supply_feeds.txt")
+    parser.add_argument("level", help="sign-off level, whose grid stage lists its feeds in build/LEVEL/reports")
+    parser.add_argument("--feeds", help="another list of feeds in place of the level's")
     args = parser.parse_args()
+    if args.feeds is None:
+        args.feeds = f"build/{args.level}/reports/supply_feeds.txt"
 
     feeds = read_feeds(args.feeds)
     for net in ("VDD", "VSS"):
