@@ -77,6 +77,31 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# pdngen drops a strap that would overlap one of the other net, so an edge
+# pair can lose a strap without an error
+set edge_width [expr {round($strap_edge_width * $dbu)}]
+set core [$block getCoreArea]
+foreach net_name {VDD VSS} {
+  set edges {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6" || [$wire getDY] != $edge_width} {
+        continue
+      }
+      if {[$wire yMax] <= [$core yMin] + round(2 * $edge_pair * $dbu)} {
+        lappend edges south
+      } elseif {[$wire yMin] >= [$core yMax] - round(2 * $edge_pair * $dbu)} {
+        lappend edges north
+      }
+    }
+  }
+  foreach edge {south north} {
+    if {$edge ni $edges} {
+      error "the $edge edge pair has no $net_name strap"
+    }
+  }
+}
+
 # feed points for the drop analysis, one at each end of every M7 strap
 file mkdir $::env(RESULTS)/reports
 set feeds [open $::env(RESULTS)/reports/supply_feeds.txt w]
