@@ -199,3 +199,68 @@ something are beside this table.
      - 0
      - 0
      - 10,269
+
+Six-lane derivative
+-------------------
+
+The derivative's runs continue the numbering. Slack, hold and area are taken as
+in the table above, from the derivative's own build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 8 9 10 8 10 9
+
+   * - run
+     - change
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - 21
+     - six lanes, trial at the sized outline, tree channels 12.96 um (trial_6lanes.rst)
+     - global route
+     - +90.7
+     - 0
+     - +10.0
+     - 0
+     -
+     - 11,392
+   * - 22
+     - tree channels 15.12 um, kept (trial_6lanes.rst)
+     - global route
+     - +93.0
+     - 0
+     - +10.0
+     - 0
+     -
+     - 11,495
+   * - 23
+     - RTL and outline frozen (trial_6lanes.rst)
+     - GDS
+     - +96.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,503
+   * - 24
+     - whole sign-off on run 23: all passed but ir (VSS 3.04%) and record (closure_6lanes.rst)
+     - sign-off
+     - +102.4 sign-off
+     - 0
+     - +7.2 sign-off
+     - 0
+     - 0
+     - 11,502
+   * - 25
+     - regular M6 straps clear of the north edge pair, which the grid stage now checks (closure_6lanes.rst)
+     - GDS
+     - +85.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,469

@@ -25,3 +25,29 @@ kampala_bdt,setup_slack_ns,0.102603
 kampala_bdt,synth_cells,50611
 kampala_bdt,timed_endpoints,61524
 kampala_bdt,wire_length_um,543070
+kampala_bdt_6lanes,bench_cycles,267873
+kampala_bdt_6lanes,bench_events_held_max,3
+kampala_bdt_6lanes,bench_events_held_stall_10,25
+kampala_bdt_6lanes,bench_events_held_stall_60,26
+kampala_bdt_6lanes,bench_lanes,6
+kampala_bdt_6lanes,bench_mhits_per_s,93.68
+kampala_bdt_6lanes,bench_mhits_per_s_error,0.44
+kampala_bdt_6lanes,bench_pass_fill,0.9992
+kampala_bdt_6lanes,bench_rate_from_ns,243147
+kampala_bdt_6lanes,bench_rate_to_ns,264347
+kampala_bdt_6lanes,bench_traffic_from_ns,240673
+kampala_bdt_6lanes,bench_traffic_to_ns,267073
+kampala_bdt_6lanes,cell_area_um2,11468.3
+kampala_bdt_6lanes,core_area_um2,35047.1
+kampala_bdt_6lanes,die_area_um2,36715.5
+kampala_bdt_6lanes,excepted_endpoints,340
+kampala_bdt_6lanes,exceptions,13
+kampala_bdt_6lanes,hold_slack_ns,0.008449
+kampala_bdt_6lanes,max_delays_ns,1
+kampala_bdt_6lanes,mhits_per_s_per_lane,15.6133
+kampala_bdt_6lanes,period_ns,1
+kampala_bdt_6lanes,power_mw,60.8894
+kampala_bdt_6lanes,setup_slack_ns,0.092053
+kampala_bdt_6lanes,synth_cells,57710
+kampala_bdt_6lanes,timed_endpoints,65120
+kampala_bdt_6lanes,wire_length_um,659052
