@@ -1025,7 +1025,19 @@ tree memories and lanes from 33.2% to 35.4% of its tracks (run record Six-lane
 trial placement and freeze).
 
 The grid keeps the released pitch, strap widths and feeds at the strap ends,
-which the power grid stage finds by query on the wider die.
+which the power grid stage finds by query on the wider die. Only the regular
+M6 straps start 3.24 um above the core edge, where the released slice starts
+them at 5.4 um. On the taller core the released offset puts the last regular
+M6 strap where the north edge pair's ``VSS`` strap lies, and the grid
+generator then drops that edge strap, which took the derivative's ``VSS`` drop
+to 3.04%. The grid stage now fails when an edge pair lacks a strap. At the
+workload the derivative draws 60.9 mW (59.4 mW at four lanes), and its static
+drop is 2.07% on ``VDD`` and 2.14% on ``VSS``, within the 3% of each rail.
+The grid takes 18.9% of the M5 to M7 tracks.
+
+The clock tree of the released flow gives the derivative an insertion delay
+of 259.8 ps at SS and 156.3 ps at FF (latest sink tree memory 0), within the
+350 ps cap, and its port registers lie within 7.2 ps of the mean arrival.
 
 Events held and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
