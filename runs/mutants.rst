@@ -250,3 +250,15 @@ design,bench,coverage,gatesim,mutants``): the default draw left the same three
 survivors as before (18, 91 and 106 of that draw), and gatesim passed every
 run from all four starts on both netlists.
 
+
+Six lanes
+---------
+
+The derivative's default draw is the same as the released slice's, because
+the draw follows each expression's text and the lane count changes none. At six
+lanes it caught 29 of 30 over all modules and 18 of 20 in control logic, in a
+run of its own (``--only coverage,mutants``) and again in the recorded whole
+run. Mutant 8 was proved to change no output and mutant 103 was set aside as a
+change of a memory's idle pins, both redrawn. The survivors are 18, 91 and
+106, with the same places and changes as above, and the reasons above hold at
+six lanes, so no new test was needed.
