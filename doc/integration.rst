@@ -10,8 +10,7 @@ listed in the Kampala-BDT hand-off views.
 The slice is built at two sign-off levels from the same RTL. The released slice
 (``kampala_bdt``) has four score lanes. Its six-lane derivative
 (``kampala_bdt_6lanes``) scores six hits every 64 cycles (93.75 M hits/s) and
-has an outline of its own. The derivative is not signed off, because its static
-drop on ``VSS`` exceeds the budget (see Power). Both are a hard block named
+has an outline of its own. Both levels are signed off. Both are a hard block named
 ``kampala_bdt`` with the same ports, pin edges, link pairing, register map,
 resets and clocks, so what this note says without naming a level holds for
 both. The tables give each level's own figures. The eight copies in a chip must
@@ -185,11 +184,6 @@ specification allows 3% of the supply per rail for both together. The chip's
 grid must therefore keep its own drop at each strap end within the part of the
 budget that the table of the level leaves.
 
-In the derivative the ``VSS`` drop alone is over the 3% budget, at a bin memory
-in the north-east corner, and sign-off's static drop check fails on it. Until
-the block's drop is brought within the budget, the derivative leaves the chip
-grid no share of it on that rail.
-
 Resets
 ------
 
@@ -280,8 +274,7 @@ Estimates
 ---------
 
 These figures rest on models that a chip-level run must replace, at both
-levels. In the derivative the worst ``VSS`` point lies at a bin memory, so its
-drop rests largely on the memory power estimate.
+levels.
 
 .. list-table::
    :header-rows: 1
