@@ -60,3 +60,54 @@ No marker needed a fix.
 
 Each run took about 20 minutes on three cores beside other runs. Not covered:
 the other 189 windows; the release run draws one more (``release_1.0.rst``).
+
+Six-lane derivative
+-------------------
+
+The derivative's die has 384 windows (24 by 16, about 9.7 by 9.9 um), of which
+sign-off draws 77. On its final layout (run 25, the layout of the recorded
+sign-off run 26) the check was run four more times in the same way, with
+``signoff/kampala_bdt_6lanes.toml``, ``results=build/kampala_bdt_6lanes`` and
+seeds 11 to 14, each with its own output folder. Every draw passed with no
+judged marker, and the five draws covered 190 windows, 49% of the die, counted
+as above on the 24 by 16 grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 16 36
+
+   * - draw
+     - windows
+     - judged markers
+     - stock markers
+     - stock rules with markers
+   * - sign-off run 26 (default)
+     - 77
+     - 0
+     - 110,879
+     - 13
+   * - ``--seed 11``
+     - 77
+     - 0
+     - 110,369
+     - 13
+   * - ``--seed 12``
+     - 77
+     - 0
+     - 107,710
+     - 13
+   * - ``--seed 13``
+     - 77
+     - 0
+     - 109,512
+     - 13
+   * - ``--seed 14``
+     - 77
+     - 0
+     - 112,573
+     - 13
+   * - all five
+     - 190 of 384
+     - 0
+     -
+     -
