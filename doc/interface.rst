@@ -174,7 +174,7 @@ Trigger word
 
 Events leave in event order. Each event sends its bin words in ascending order of ``{class, phi}``, and then exactly one end word. An event with no bin over threshold sends its end word alone.
 
-The slice holds at most 18 + 3 ``LANES`` events (30 at four lanes), counted from the transfer of an event's ``event_end`` word on ``hit_*`` to the transfer of its end word on ``trig_*``. An event without votes, empty or with no hit over ``HIT_THRESHOLD``, takes a lane slot and waits in the vote queue like any other. While the trigger output stalls, the slice therefore takes events only until its buffers ahead of the readout are full, and then holds ``hit_ready`` at 0. No end word is lost, and the event numbers of the events held are all different.
+The slice holds at most 18 + 3 ``LANES`` events (30 at four lanes, 36 at six), counted from the transfer of an event's ``event_end`` word on ``hit_*`` to the transfer of its end word on ``trig_*``. An event without votes, empty or with no hit over ``HIT_THRESHOLD``, takes a lane slot and waits in the vote queue like any other. While the trigger output stalls, the slice therefore takes events only until its buffers ahead of the readout are full, and then holds ``hit_ready`` at 0. No end word is lost, and the event numbers of the events held are all different.
 
 Links
 -----
@@ -244,7 +244,7 @@ A hit whose score is greater than ``HIT_THRESHOLD`` (signed) votes ``v = min(sco
 Throughput
 ~~~~~~~~~~
 
-``LANES`` hits are scored together in a pass of 64 cycles, so the sustained rate is ``LANES`` hits per 64 cycles (93.75 M hits/s at 6 lanes and 1.0 GHz). Intake takes up to one hit per cycle into an 8-entry FIFO.
+``LANES`` hits are scored together in a pass of 64 cycles, so the sustained rate is ``LANES`` hits per 64 cycles (62.5 M hits/s at the released slice's four lanes and 93.75 M hits/s at the derivative's six, at 1.0 GHz). Short and empty events can lower it (Kampala-BDT specification, Throughput at six lanes). Intake takes up to one hit per cycle into an 8-entry FIFO.
 
 Registers
 ---------
