@@ -264,3 +264,21 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,469
+   * - 26
+     - whole sign-off on run 25 with ``--record``: SIGNOFF PASS (signoff_report_6lanes.txt); drc on four more draws (drc_seeds.rst)
+     - sign-off
+     - +92.1 sign-off
+     - 0
+     - +8.4 sign-off
+     - 0
+     - 0
+     - 11,468
+   * - 27
+     - release 1.1 from a fresh clone, both levels with ``--release``: SIGNOFF PASS, layout of run 25 (release_1.1.rst)
+     - sign-off
+     - +92.1 sign-off
+     - 0
+     - +8.4 sign-off
+     - 0
+     - 0
+     - 11,468
