@@ -3,29 +3,8 @@ set limit 350.0
 set limited_clock clk_core
 set clocks {clk_core clk_reg}
 
-foreach file [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF)] {
-  if {![file exists $file]} {
-    error "clock check failed at $corner: $file is missing"
-  }
-}
-
-# design
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach library $::env([dict get {SS LIBERTY_SLOW FF LIBERTY_FAST} $corner]) {
-  read_liberty $library
-}
-read_def $::env(CLOCK_DEF)
-
-# The SDC is read as before the tree and the clocks are propagated by hand.
-# With the tree flag set, at_mean_arrival would time every register
-# before the parasitics are in, and port delays move no clock arrival.
-set ::clock_tree_built 0
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner "clock check" $corner
 
 # A clock net without parasitics would be timed as a bare pin, too early.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

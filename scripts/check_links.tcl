@@ -1,28 +1,8 @@
 set corner $::env(CLOCK_CORNER)
 set limit 350.0
 
-foreach file [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF)] {
-  if {![file exists $file]} {
-    error "link check failed at $corner: $file is missing"
-  }
-}
-
-# design
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach library $::env([dict get {SS LIBERTY_SLOW FF LIBERTY_FAST} $corner]) {
-  read_liberty $library
-}
-read_def $::env(CLOCK_DEF)
-
-# The SDC is read as before the tree, so that its port delays carry no
-# reference pin, and the clocks are propagated by hand.
-set ::clock_tree_built 0
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner "link check" $corner
 
 # drivers without parasitics
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
