@@ -6,12 +6,19 @@ EQUIVALENCE := eqcheck
 # synthesis
 run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
+# a small module of an ECO by itself (top, source, constraints, netlist),
+# from the same libraries and cell choices as the design
+synthesize_module = $(SYNTHESIS) --top $(1) $(foreach library,$(LIBERTY_SLOW),--lib $(library)) --sdc $(3) --same-polarity \
+    --threads $(THREADS) --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' --dont-use '*_ASAP7_75t_SL' \
+    -o $(4) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
 count_cells = $(SYNTHESIS) counts $(foreach library,$(LIBERTY_SLOW),--lib $(library)) --top $(DESIGN) -o $(2) $(1) > $(LOGS)/cell_count.log 2>&1
 
 # place and route, one flow/NAME.tcl per stage; the hook holds the options
 # that only this tool takes
 LAYOUT_HOOK := tools/layout_hook.tcl
-run_layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
+ECO_HOOK := tools/eco_hook.tcl
+run_layout = LAYOUT_HOOK=$(LAYOUT_HOOK) ECO_HOOK=$(ECO_HOOK) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
     || { tail -20 $(LOGS)/$(1).log; exit 1; }
 
 write_netlist = ODB=$(1) NETLIST=$(2) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) tools/write_netlist.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
