@@ -4,9 +4,13 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-# sign-off levels: the released four-lane slice and its six-lane derivative,
-# each with its own design file, settings and build folder
-LEVELS := kampala_bdt kampala_bdt_6lanes
+# sign-off levels: the released four-lane slice, its six-lane derivative and
+# ECO 1 on the layout of each, each with its own design file and build folder
+LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1
+
+# An ECO level starts from the final layout of its base level, so the two
+# run one after the other, and the two such chains side by side.
+CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1
 
 ifndef LEVEL
 
@@ -14,15 +18,25 @@ ifndef LEVEL
 # failed on any.
 .DEFAULT_GOAL := all
 
-.PHONY: model model-bad ci
+.PHONY: model model-bad ci signoff
 
 model model-bad:
 	$(MAKE) --no-print-directory LEVEL=kampala_bdt $@
 
-ci:
-	@failed=0; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level ci || failed=1; \
-	done; test $$failed = 0
+# Each chain writes its own log, which is printed once both have ended. The
+# kit is made first, since every level reads it.
+ci signoff:
+	@mkdir -p build/chains
+	@$(MAKE) --no-print-directory LEVEL=kampala_bdt kit
+	@for chain in $(CHAINS); do \
+	  ( failed=0; for level in $$(echo $$chain | tr , ' '); do \
+	      echo "level $$level: make $@"; \
+	      $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
+	    done; exit $$failed ) > build/chains/$@_$${chain%%,*}.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for chain in $(CHAINS); do cat build/chains/$@_$${chain%%,*}.log; done; \
+	test $$failed = 0
 
 Makefile tools/tools.mk: ;
 
@@ -38,12 +52,21 @@ else
 
 DESIGN_FILE_kampala_bdt := design.json
 DESIGN_FILE_kampala_bdt_6lanes := designs/kampala_bdt_6lanes.json
+DESIGN_FILE_kampala_bdt_eco1 := designs/kampala_bdt_eco1.json
+DESIGN_FILE_kampala_bdt_6lanes_eco1 := designs/kampala_bdt_6lanes_eco1.json
 DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
 ifeq ($(DESIGN_FILE),)
 $(error LEVEL is one of $(LEVELS))
 endif
 RTL_DEFINES := $(shell $(PYTHON) scripts/design_defines.py $(DESIGN_FILE))
-LEVEL_SETTINGS := $(wildcard flow/$(LEVEL).tcl)
+
+# an ECO level's base level, whose final layout it starts from and whose
+# settings it keeps, and its patch on the RTL and bench
+BASE_LEVEL_kampala_bdt_eco1 := kampala_bdt
+BASE_LEVEL_kampala_bdt_6lanes_eco1 := kampala_bdt_6lanes
+BASE_LEVEL := $(BASE_LEVEL_$(LEVEL))
+ECO_PATCH := eco/eco1.patch
+LEVEL_SETTINGS := $(wildcard flow/$(or $(BASE_LEVEL),$(LEVEL)).tcl)
 
 BUILD := build
 KIT := $(BUILD)/kit
@@ -53,7 +76,11 @@ LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
 EQUIV := $(RESULTS)/equiv
 
-RTL_FILES ?= rtl/kampala_pkg.sv $(filter-out rtl/kampala_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# An ECO level's sources are the released ones with its patch applied, in
+# a copy in its build folder.
+SOURCE := $(if $(BASE_LEVEL),$(RESULTS)/src/)
+BASE_RESULTS := $(BUILD)/$(BASE_LEVEL)
+RTL_FILES ?= $(addprefix $(SOURCE),rtl/kampala_pkg.sv $(filter-out rtl/kampala_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILE := constraints/func.sdc
 CLOCKS := clk_core clk_reg
 
@@ -76,12 +103,13 @@ LIBERTY_FAST := $(strip $(call corner_libraries,FF))
 
 # bench
 BENCH_TOP := kampala_bdt_tb
-BENCH_FILES := tb/kampala_model.sv tb/kampala_bench_pkg.sv tb/kampala_bdt_tb.sv
-SIM_FILES = $(RTL_FILES) $(wildcard tb/cells/*.sv tb/macros/*.sv) $(BENCH_FILES)
-TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing
+BENCH_FILES := $(addprefix $(SOURCE),tb/kampala_model.sv tb/kampala_bench_pkg.sv tb/kampala_bdt_tb.sv)
+BENCH_MODELS := $(addprefix $(SOURCE),$(wildcard tb/cells/*.sv tb/macros/*.sv))
+SIM_FILES = $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
+TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(BASE_LEVEL),limit)
 
 export DESIGN LEVEL THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEFS LIBERTY_SLOW LIBERTY_FAST RTL_FILES \
-       RTL_DEFINES LEVEL_SETTINGS
+       RTL_DEFINES LEVEL_SETTINGS BASE_RESULTS
 
 include tools/tools.mk
 
@@ -93,22 +121,24 @@ all: final
 
 # stamps
 # a stamp holds the hash of its inputs' contents and is rewritten only when
-# that changes, so a stage is redone for new contents and never for new dates
+# that changes, so a stage is redone for new contents and never for new dates.
+# Its draft has a name of its own, as levels that run side by side share the
+# kit's stamp.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # kit
 kit: $(TECH_LEF)
 
-$(TECH_LEF): $(STAMPS)/kit.hash
+$(TECH_LEF): $(KIT)/kit.hash
 	@mkdir -p $(LOGS)
 	$(PYTHON) flow/kit/derive_stack.py --platform $(PLATFORM) --out $(KIT) > $(LOGS)/kit.log
 	$(PYTHON) flow/kit/check_stack.py $(KIT) >> $(LOGS)/kit.log
 
-$(STAMPS)/kit.hash: flow/kit/derive_stack.py flow/kit/check_stack.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+$(KIT)/kit.hash: flow/kit/derive_stack.py flow/kit/check_stack.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                     $(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/setRC.tcl FORCE
 	$(stamp)
 
@@ -139,6 +169,7 @@ $(STAMPS)/$(1).hash: flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE
 	$$(stamp)
 endef
 
+ifeq ($(BASE_LEVEL),)
 $(eval $(call stage,floorplan,$(RESULTS)/2_floorplan.odb,$(RESULTS)/1_synth.v $(wildcard flow/scan_swap.tcl)))
 $(eval $(call stage,pdn,$(RESULTS)/3_pdn.odb,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,place,$(RESULTS)/4_place.odb,$(RESULTS)/3_pdn.odb))
@@ -149,6 +180,71 @@ $(eval $(call stage,groute,$(RESULTS)/8_groute.odb,$(RESULTS)/7_cts.odb $(FLOW_T
 $(eval $(call stage,route,$(RESULTS)/9_route.odb,$(RESULTS)/8_groute.odb $(FLOW_TIMING)))
 $(eval $(call stage,eco,$(RESULTS)/10_eco.odb,$(RESULTS)/9_route.odb $(FLOW_TIMING)))
 $(eval $(call stage,finish,$(RESULTS)/final.odb,$(RESULTS)/10_eco.odb $(FLOW_TIMING)))
+else
+
+# ECO level
+# The patch is applied to a copy of the released sources. The copy is made
+# anew when the patch or a source changes, and the stages after it go by the
+# copy's contents.
+.PHONY: source base-final
+
+source: $(SOURCE)applied
+
+$(SOURCE)applied: $(STAMPS)/source.hash
+	rm -rf $(SOURCE)rtl $(SOURCE)tb
+	mkdir -p $(SOURCE)
+	cp -r rtl tb $(SOURCE)
+	patch -s -p1 --no-backup-if-mismatch -d $(SOURCE) < $(ECO_PATCH)
+	touch $@
+
+$(STAMPS)/source.hash: $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)) FORCE
+	$(stamp)
+
+$(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(SOURCE)tb/kampala_reset_tb.sv $(SOURCE)tb/kampala_scan_tb.sv: $(SOURCE)applied ;
+
+# the base level's final layout, made by its own rules
+$(addprefix $(BASE_RESULTS)/final,.odb .def .v): base-final ;
+
+# The base level takes its own sources, not this level's from the environment.
+base-final:
+	env -u RTL_FILES $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) $(BASE_RESULTS)/final.odb
+
+# The synthesized netlist of the patched RTL, given the scan flops and chains
+# of the base layout, is the netlist that the layout takes on.
+$(RESULTS)/eco1_target.v $(RESULTS)/eco1_new_flops.tcl &: $(STAMPS)/eco1_target.hash
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/eco_scan_target.py --base $(BASE_RESULTS)/final.v --patched $(RESULTS)/1_synth.v \
+	  -o $(RESULTS)/eco1_target.v --new-flops $(RESULTS)/eco1_new_flops.tcl \
+	  > $(LOGS)/eco1_target.log || { tail -5 $(LOGS)/eco1_target.log; exit 1; }
+
+# nets of the base layout at which the send gating cuts in, by function
+$(RESULTS)/eco1_cuts.txt: $(STAMPS)/eco1_cuts.hash
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/eco_find_nets.py --netlist $(BASE_RESULTS)/final.v --liberty $(LIBERTY_SLOW) \
+	  --spec eco/eco1_cut_nets.txt -o $@ > $(LOGS)/eco1_cuts.log || { cat $(LOGS)/eco1_cuts.log; exit 1; }
+
+$(STAMPS)/eco1_cuts.hash: scripts/eco_find_nets.py eco/eco1_cut_nets.txt $(BASE_RESULTS)/final.v FORCE
+	$(stamp)
+
+# the readout's new logic, synthesized by itself
+$(RESULTS)/eco1_readout.tcl: $(STAMPS)/eco1_readout.hash
+	@mkdir -p $(LOGS)
+	$(call synthesize_module,eco1_readout,eco/eco1_readout.sv,eco/eco1_readout.sdc,$(RESULTS)/eco1_readout.v)
+	$(PYTHON) scripts/eco_cells_tcl.py $(RESULTS)/eco1_readout.v --prefix eco_readout_ -o $@
+
+$(STAMPS)/eco1_readout.hash: eco/eco1_readout.sv eco/eco1_readout.sdc scripts/eco_cells_tcl.py FORCE
+	$(stamp)
+
+$(STAMPS)/eco1_target.hash: scripts/eco_scan_target.py $(BASE_RESULTS)/final.v $(RESULTS)/1_synth.v FORCE
+	$(stamp)
+
+ECO_COMMON := flow/eco1_common.tcl flow/eco1_settings.tcl $(ECO_HOOK) $(FLOW_TIMING)
+$(eval $(call stage,eco1_netlist,$(RESULTS)/11_eco1_netlist.odb,$(BASE_RESULTS)/final.odb $(RESULTS)/eco1_target.v \
+  $(RESULTS)/eco1_new_flops.tcl $(RESULTS)/eco1_cuts.txt $(RESULTS)/eco1_readout.tcl $(ECO_COMMON)))
+$(eval $(call stage,eco1_place,$(RESULTS)/12_eco1_place.odb,$(RESULTS)/11_eco1_netlist.odb $(ECO_COMMON)))
+$(eval $(call stage,eco1_route,$(RESULTS)/13_eco1_route.odb,$(RESULTS)/12_eco1_place.odb $(ECO_COMMON)))
+$(eval $(call stage,eco1_finish,$(RESULTS)/final.odb,$(RESULTS)/13_eco1_route.odb $(ECO_COMMON)))
+endif
 
 # GDS, with the kit's cell layouts kept as instances
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -315,7 +411,7 @@ CLOCK_CORNERS := SS FF
 checks: check-floorplan check-vt check-clock check-links
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS)
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS) $(if $(BASE_LEVEL),--base-results $(BASE_RESULTS))
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(VT_DESIGN)
@@ -461,18 +557,18 @@ VERIF := $(RESULTS)/verif
 SCAN_NETLIST ?= $(RESULTS)/6_detail.v
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 
-check-reset:
+check-reset: $(if $(BASE_LEVEL),source)
 	@mkdir -p $(VERIF)
-	$(call simulate_check,kampala_reset_tb,$(RTL_FILES) $(wildcard tb/cells/*.sv tb/macros/*.sv) \
-	  tb/kampala_reset_tb.sv,$(VERIF)/reset.log) || { tail -20 $(VERIF)/reset.log; exit 1; }
+	$(call simulate_check,kampala_reset_tb,$(RTL_FILES) $(BENCH_MODELS) \
+	  $(SOURCE)tb/kampala_reset_tb.sv,$(VERIF)/reset.log) || { tail -20 $(VERIF)/reset.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/reset.log "RESET CHECK PASS"
 
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(VERIF)/scan
 	$(PYTHON) scripts/prepare_scan.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
 	  --library $(PLATFORM)/verilog/stdcell --out $(VERIF)/scan
-	$(call simulate_netlist,kampala_scan_tb,$(VERIF)/scan/cells.v $(wildcard tb/macros/*.sv) $(SCAN_NETLIST) \
-	  tb/kampala_scan_tb.sv -f $(VERIF)/scan/chains.f,$(VERIF)/scan.log) || { tail -20 $(VERIF)/scan.log; exit 1; }
+	$(call simulate_netlist,kampala_scan_tb,$(VERIF)/scan/cells.v $(filter $(SOURCE)tb/macros/%,$(BENCH_MODELS)) $(SCAN_NETLIST) \
+	  $(SOURCE)tb/kampala_scan_tb.sv -f $(VERIF)/scan/chains.f,$(VERIF)/scan.log) || { tail -20 $(VERIF)/scan.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/scan.log "SCAN CHECK PASS"
 
 clean:

@@ -30,6 +30,7 @@ DRAWING = [
     ("macro pins", "#7a5f14", "#7a5f14", 0, 0),
     ("pins", "#b02818", "#b02818", 1, 0),
     ("labels", "#202020", "#202020", 0, 0),
+    ("marked", "#d01c8b", "#d01c8b", 0, 0),
 ]
 
 
@@ -117,8 +118,13 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lefs", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--mark", help="file whose lines begin with the names of cells to mark")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
+    marked_names = set()
+    if arguments.mark:
+        with open(arguments.mark) as handle:
+            marked_names = {line.split()[0] for line in handle if line.strip()}
 
     layout, top = read_design(arguments)
     dbu = layout.dbu
@@ -144,6 +150,9 @@ def main():
     label_height = 12 * um_per_pixel
     cells = db.Region()
     macros = 0
+    marked = 0
+    # a marked cell is drawn at least three pixels wide, around its centre
+    mark_size = round(3 * um_per_pixel / dbu)
     for instance in top.each_inst():
         master = instance.cell.name
         if master.startswith("VIA_") or PHYSICAL_CELLS.match(master):
@@ -153,6 +162,12 @@ def main():
             sys.exit(f"picture: no LEF outline for {master}")
         if box.height() * dbu < MACRO_HEIGHT_UM:
             cells.insert(box)
+            if instance.property("name") in marked_names:
+                centre = box.center()
+                canvas.shapes(layers["marked"]).insert(
+                    db.Box(centre.x - mark_size // 2, centre.y - mark_size // 2,
+                           centre.x + mark_size // 2, centre.y + mark_size // 2))
+                marked += 1
             continue
         if master not in MACRO_FUNCTIONS:
             sys.exit(f"picture: macro master {master} has no function")
@@ -213,8 +228,10 @@ def main():
     height = round(arguments.width * target.height() / target.width())
     view.save_image_with_options(arguments.output, arguments.width, height, 0, 3, 0,
                                  db.DBox(target.to_dtype(dbu)), False)
+    if len(marked_names) != marked:
+        sys.exit(f"picture: {marked} of {len(marked_names)} cells to mark were found")
     print(f"{arguments.output}: {arguments.width} x {height} pixels, {macros} macros, "
-          f"{cells.count()} cells, {straps} grid straps, {pins} pin shapes")
+          f"{cells.count()} cells, {straps} grid straps, {pins} pin shapes, {marked} cells marked")
     return 0
 
 

@@ -18,6 +18,12 @@ FROZEN_CORE = {
     "kampala_bdt": (221.076, 149.040),
     "kampala_bdt_6lanes": (228.528, 153.360),
 }
+# an ECO level keeps its base level's floorplan and settings, and is judged
+# on its final layout
+ECO_BASE = {
+    "kampala_bdt_eco1": "kampala_bdt",
+    "kampala_bdt_6lanes_eco1": "kampala_bdt_6lanes",
+}
 GRID_TRACK_SHARE = 0.20
 TOP_LAYER = 7
 CORE_CHAINS = 16
@@ -675,8 +681,9 @@ def check_chains(design, results):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--level", default="kampala_bdt", choices=sorted(FROZEN_CORE))
+    parser.add_argument("--level", default="kampala_bdt", choices=sorted(FROZEN_CORE) + sorted(ECO_BASE))
     parser.add_argument("--results", default=None, help="default build/LEVEL")
+    parser.add_argument("--base-results", default=None, help="an ECO level's base, default build/BASE")
     parser.add_argument("--settings", nargs="+", default=None,
                         help="default flow/settings.tcl and flow/LEVEL.tcl where it exists")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -686,21 +693,27 @@ def main():
     results = Results()
     if args.results is None:
         args.results = os.path.join("build", args.level)
+    base = ECO_BASE.get(args.level, args.level)
     if args.settings is None:
-        args.settings = ["flow/settings.tcl"] + [path for path in [f"flow/{args.level}.tcl"] if os.path.exists(path)]
+        args.settings = ["flow/settings.tcl"] + [path for path in [f"flow/{base}.tcl"] if os.path.exists(path)]
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef_dir)
 
-    floorplan = os.path.join(args.results, "2_floorplan.def")
-    placed = latest(args.results, ["6_detail", "5_scan", "4_place"])
-    stitched = latest(args.results, ["6_detail", "5_scan"])
+    if args.level in ECO_BASE:
+        base_results = args.base_results or os.path.join("build", base)
+        floorplan = os.path.join(base_results, "2_floorplan.def")
+        placed = stitched = latest(args.results, ["final"])
+    else:
+        floorplan = os.path.join(args.results, "2_floorplan.def")
+        placed = latest(args.results, ["6_detail", "5_scan", "4_place"])
+        stitched = latest(args.results, ["6_detail", "5_scan"])
     for label, path in (("floorplan", floorplan if os.path.exists(floorplan) else None),
                         ("placed design", placed), ("stitched design", stitched)):
         if path is None:
             results.report(label, False, f"no DEF in {args.results}")
 
     if os.path.exists(floorplan):
-        check_utilization(Design(floorplan, sizes), settings, FROZEN_CORE[args.level], results)
+        check_utilization(Design(floorplan, sizes), settings, FROZEN_CORE[base], results)
     if placed:
         print(f"     placed design {placed}")
         design = Design(placed, sizes)
