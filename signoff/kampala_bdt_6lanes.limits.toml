@@ -93,3 +93,9 @@ max = 6
 figure = "mhits_per_s_per_lane"
 value = "bench_mhits_per_s / bench_lanes"
 min = 15.5
+
+# outline fixed at the derivative's RTL freeze: die 232.848 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+min = 36714.7
+max = 36716.2
