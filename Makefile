@@ -18,14 +18,14 @@ ifndef LEVEL
 # failed on any.
 .DEFAULT_GOAL := all
 
-.PHONY: model model-bad ci signoff
+.PHONY: model model-bad ci signoff handoff
 
 model model-bad:
 	$(MAKE) --no-print-directory LEVEL=kampala_bdt $@
 
 # Each chain writes its own log, which is printed once both have ended. The
 # kit is made first, since every level reads it.
-ci signoff:
+ci signoff handoff:
 	@mkdir -p build/chains
 	@$(MAKE) --no-print-directory LEVEL=kampala_bdt kit
 	@for chain in $(CHAINS); do \
@@ -267,24 +267,37 @@ $(STAMPS)/gds.hash: scripts/merge_gds.py $(RESULTS)/final.odb $(CELL_GDS) FORCE
 PICTURES := 2_floorplan 3_pdn 6_detail final
 LAYOUT_PICTURE_kampala_bdt := doc/layout.png
 LAYOUT_PICTURE_kampala_bdt_6lanes := doc/layout_6lanes.png
+LAYOUT_PICTURE_kampala_bdt_eco1 := doc/layout_eco1.png
+LAYOUT_PICTURE_kampala_bdt_6lanes_eco1 := doc/layout_6lanes_eco1.png
 LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
+
+# an ECO level's picture marks the cells that the ECO added
+ECO_CHANGES := $(REPORTS)/eco1_changes.txt
+ECO_CELLS := $(REPORTS)/eco1_cells.txt
+PICTURES := $(if $(BASE_LEVEL),final,$(PICTURES))
 
 picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(RESULTS)/final.odb flow/picture.py
+$(LAYOUT_PICTURE): $(RESULTS)/final.odb flow/picture.py $(if $(BASE_LEVEL),$(ECO_CELLS))
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(RESULTS)/final.def --tech-lef $(TECH_LEF) \
-	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --width 800 -o $@ > $(LOGS)/picture_layout.log 2>&1 \
-	  || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
+	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --width 800 $(if $(BASE_LEVEL),--mark $(ECO_CELLS)) \
+	  -o $@ > $(LOGS)/picture_layout.log 2>&1 || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
 	@tail -1 $(LOGS)/picture_layout.log
+
+# the ECO's cells and nets against its start
+$(ECO_CHANGES) $(ECO_CELLS) &: $(RESULTS)/final.odb $(BASE_RESULTS)/final.def scripts/eco_route_changes.py
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/eco_route_changes.py --start $(BASE_RESULTS)/final.def --final $(RESULTS)/final.def \
+	  -o $(ECO_CHANGES) --cells $(ECO_CELLS)
 
 $(REPORTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 
 # equivalence
-equiv: equiv-synth equiv-detail
+equiv: equiv-synth $(if $(BASE_LEVEL),,equiv-detail)
 
-equiv-synth: $(RESULTS)/1_synth.v
+equiv-synth: $(RESULTS)/1_synth.v $(if $(BASE_LEVEL),source)
 	$(call prove_equal,$(RESULTS)/1_synth.v,synth)
 
 equiv-detail: $(RESULTS)/6_detail.v
@@ -305,7 +318,7 @@ layers-case:
 	$(KLAYOUT_PYTHON) scripts/check_layers.py $(RESULTS)/cases/m7.gds
 
 # bench, every test run even after one fails
-sim:
+sim: $(if $(BASE_LEVEL),source)
 	@mkdir -p $(LOGS)
 	@failed=""; for test in $(TESTS); do \
 	  if $(call simulate,$$test) && grep -q '^BENCH PASS$$' $(LOGS)/sim_$$test.log; then \
@@ -385,8 +398,13 @@ model-bad:
 # sign-off
 SIGNOFF := signoff run signoff/$(LEVEL).toml -j $(THREADS) -D kit=$(KIT) -D results=$(RESULTS)
 
+ifeq ($(BASE_LEVEL),)
 early: $(RESULTS)/6_detail.odb
 	$(SIGNOFF) --early $(RESULTS)/6_detail.def
+else
+early: $(RESULTS)/1_synth.v
+	$(SIGNOFF) --early $(RESULTS)/1_synth.v
+endif
 
 # the whole sign-off on the final layout, then every own check; all of them
 # run before the verdict (SIGNOFF_FLAGS=--release for a release, --record to
@@ -437,6 +455,20 @@ check-links:
 	done; \
 	if test -z "$$failed"; then echo "LINK CHECK PASS at $(CLOCK_CORNERS)"; \
 	else echo "LINK CHECK FAIL at$$failed, see $(LOGS)/check_links_*.log"; exit 1; fi
+
+# the 20 worst endpoints of each mode, setup at SS and hold at FF, on the
+# final design with the sign-off run's parasitics
+.PHONY: worst-paths
+WORST_MODES := func shift
+
+worst-paths:
+	@mkdir -p $(LOGS)
+	@failed=0; for mode in $(WORST_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner WORST_MODE=$$mode WORST_COUNT=20 WORST_OUT=$(REPORTS)/worst_paths_$${mode}_$$corner.txt \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
+	    $(call run_layout_script,scripts/worst_paths.tcl,$(LOGS)/worst_paths_$${mode}_$$corner.log) || failed=1; \
+	  head -1 $(REPORTS)/worst_paths_$${mode}_$$corner.txt; \
+	done; done; test $$failed = 0
 
 # Each bad input must fail its check. The stage cases act on the placed
 # design, so the flow must have reached detailed placement. The finish cases
@@ -513,9 +545,13 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
 # any failed. The flow's stages stop on their own checks (flow/checks.tcl).
-.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-reset ci-scan
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-reset ci-scan ci-source ci-synth
 
-CI_STEPS := function flow equiv early floorplan reset scan
+# An ECO level's layout needs its base level's, so CI takes it only to its
+# synthesized netlist: the patch applied, synthesis, the proof of that
+# netlist against the patched RTL, the design and bench checks and the early
+# checks on the netlist. Its mutants run in the whole sign-off run.
+CI_STEPS := $(if $(BASE_LEVEL),source synth equiv function early,function flow equiv early floorplan reset scan)
 CI_LOGS := $(BUILD)/ci/$(LEVEL)
 
 # mutants since the bench passed, coverage since RTL freeze; the derivative
@@ -523,16 +559,27 @@ CI_LOGS := $(BUILD)/ci/$(LEVEL)
 # lanes in CI, and coverage and mutants in the whole sign-off run
 CI_FUNCTION_CHECKS_kampala_bdt := lock,design,bench,coverage,mutants
 CI_FUNCTION_CHECKS_kampala_bdt_6lanes := lock,design,bench
+CI_FUNCTION_CHECKS_kampala_bdt_eco1 := lock,design,bench
+CI_FUNCTION_CHECKS_kampala_bdt_6lanes_eco1 := lock,design,bench
 
-ci-function:
+ci-function: $(if $(BASE_LEVEL),source)
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS_$(LEVEL)) --out $(BUILD)/signoff/ci_function_$(LEVEL)
+
+ci-source: source
+
+ci-synth: $(RESULTS)/1_synth.v
 
 ci-flow: detail
 
-ci-equiv: equiv-detail
+ci-equiv: $(if $(BASE_LEVEL),equiv-synth,equiv-detail)
 
+ifeq ($(BASE_LEVEL),)
 ci-early: $(RESULTS)/6_detail.odb
 	$(SIGNOFF) --early $(RESULTS)/6_detail.def --out $(BUILD)/signoff/ci_early_$(LEVEL)
+else
+ci-early: $(RESULTS)/1_synth.v
+	$(SIGNOFF) --early $(RESULTS)/1_synth.v --out $(BUILD)/signoff/ci_early_$(LEVEL)
+endif
 
 ci-floorplan: check-floorplan
 
@@ -714,12 +761,15 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
 
 # static drop
-$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(HANDOFF_INPUTS) $(REPORTS)/supply_feeds.txt signoff/$(LEVEL).toml \
+# an ECO level keeps its base level's grid and feeds
+SUPPLY_FEEDS := $(if $(BASE_LEVEL),$(BASE_RESULTS),$(RESULTS))/reports/supply_feeds.txt
+
+$(HANDOFF)/ir_drop.rpt $(HANDOFF)/ir_drop.png &: $(HANDOFF_INPUTS) $(SUPPLY_FEEDS) signoff/$(LEVEL).toml \
     scripts/handoff_ir.py $(wildcard $(SIGNOFF_OUT)/report.json)
 	@mkdir -p $(HANDOFF) $(LOGS)
 	$(PYTHON) scripts/handoff_ir.py --level $(LEVEL) --signoff $(SIGNOFF_OUT) --config signoff/$(LEVEL).toml \
 	  --def $(RESULTS)/final.def \
-	  --feeds $(REPORTS)/supply_feeds.txt --report $(HANDOFF)/ir_drop.rpt --picture $(HANDOFF)/ir_drop.png \
+	  --feeds $(SUPPLY_FEEDS) --report $(HANDOFF)/ir_drop.rpt --picture $(HANDOFF)/ir_drop.png \
 	  > $(LOGS)/handoff_ir.log 2>&1 || { tail -20 $(LOGS)/handoff_ir.log; exit 1; }
 
 # checks

@@ -159,3 +159,50 @@ and budgets.
      - low
      - The estimate's basis is written (released cells plus about 1,090 um2 for two lanes, at 52%), and the floorplan stage sized the real outline: 228.528 x 153.360 um at 51.99%.
      - floorplan check on the derivative
+
+Review of ECO 1
+---------------
+
+ECO 1, the per-event bin limit (Kampala-BDT specification, ECO 1: bin limit
+per event), was reviewed once, before it was built, by one reviewer with no
+part in it, from the requirements, the plan and the released specification,
+interface and RTL, across operation, limits and mode changes, and budgets.
+The limit's function held in every case tried (limits 0, 1, 512 and above, a
+limit inside a word's pair, back-pressure, both resets, writes while busy).
+The findings concern the ECO method, the scan and net targets, the testbench
+and the CI time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Copying the whole fan-in cone of ``fifo_count`` brings a second readout search, a second load on every mark flop and on ``trig_ready``, and unrepaired gates for the 128 queue flops. The released slice's worst setup paths ran from bin memory 1's read data to ``fifo_count``. A limit test written as the count plus the lower send, compared with the limit, puts an adder and a compare in series there.
+     - high
+     - The ECO adds only new logic, cut at nets found by the function that they carry, and the released adders, pointers and multiplexers of the readout take the gated sends. Both limit tests come from registers, so the read-data path gains one gate. Repair sizes only new cells, and start cells may take a faster flavor in place.
+     - run record ECO 1 (cells added and removed against the derivation, the worst paths at SS and FF in both modes before and after), [frozen] placement
+   * - E2
+     - The ten ``BIN_LIMIT`` flops sit together by the register block. Put into the nearest chain, they lengthen one or two chains from 899 to 904 or more, and the floorplan check fails on chains more than two apart. The nearest chain can also be the ``clk_reg`` chain.
+     - medium
+     - One new flop on each of eleven different ``clk_core`` chains, the shortest first, at the chain's nearest link. The chains then differ by at most one, and the ``clk_reg`` chain is unchanged.
+     - floorplan check and the scan shift through every chain on both ECO levels
+   * - E3
+     - A target for the nets rerouted that is derived from the cones alone can't be met when the router also moves neighbours and clock trunks, and a target can't be loosened later.
+     - medium
+     - Every other net's wiring is held, and the nets that the router still moved are listed with the new cell nearest to each. The targets were derived from the patch's netlist before the first ECO sign-off run, and the one for nets rerouted is reset once from that run, with its reason.
+     - run record ECO 1, [frozen] figures at sign-off
+   * - E4
+     - The released testbench writes 0xFFFFFFFF to 0x0009 as an unlisted address and expects 0. With ``BIN_LIMIT`` there it reads 0x3FF, so the register test fails on both ECO levels.
+     - medium
+     - The patch moves that check to 0x000A and adds a check of ``BIN_LIMIT``'s reserved bits. The interface lists 0x0009 as ``BIN_LIMIT`` at the ECO levels.
+     - ``+test=registers`` at both ECO levels
+   * - E5
+     - CI already took about 24 minutes at two levels. Two ECO levels with synthesis, early checks, bench and mutants add about 1,300 s, near 45 minutes in all.
+     - low
+     - The levels' CI steps run side by side, a base level and its ECO level in turn. For an ECO level CI applies the patch, synthesizes it, proves the netlist equal to the patched RTL, and runs the design and bench checks and the early checks on the netlist. Its mutants run in the whole sign-off run.
+     - CI time in the release record

@@ -270,6 +270,58 @@ every flop and opens every clock gate, and is buffered inside the block.
 chip's test controller. Every scan flop stores its data inverted (the library's
 scan flop has only QN), so a chain of odd length inverts what it shifts.
 
+ECO 1
+-----
+
+ECO 1 adds the per-event bin limit (``BIN_LIMIT`` at 0x0009) and the
+``truncated`` flag in bit 15 of the end word, as the Kampala-BDT interface
+gives them under Trigger word and Registers. It is made on the final layout
+of each level, as ``kampala_bdt_eco1`` on the released slice and
+``kampala_bdt_6lanes_eco1`` on the derivative. Only the views of these two
+levels carry it. The views of ``kampala_bdt`` and ``kampala_bdt_6lanes`` stay as
+released, where 0x0009 reads 0 and bit 15 of the end word is 0.
+
+An ECO level keeps its base level's outline, pins, pin order, macros, grid,
+supply feeds, clock tree and every start cell in place, so it drops into the
+same floorplan and the same abutment, and everything this note says of its
+base level holds, with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO 1 levels
+   * - register map
+     - ``BIN_LIMIT`` at 0x0009 (RW, bits 9:0, reset 0x200), written only while ``IDLE`` is 1, like the thresholds
+   * - end word
+     - bits 9:0 give the bin words sent, bit 15 is ``truncated``
+   * - software
+     - write ``BIN_LIMIT`` in step 4 of the reload above, in every slice; the reset value 512 sends every bin, as the base levels do
+   * - scan
+     - eleven more scan flops, one on each of eleven ``clk_core`` chains, so the chains differ by one flop at most (tables below)
+   * - power and drop
+     - from each ECO level's own sign-off run (tables below)
+
+.. include:: integration_figures_eco1.inc
+   :start-line: 0
+   :end-before: .. pins-begin
+
+.. include:: integration_figures_6lanes_eco1.inc
+   :start-line: 0
+   :end-before: .. pins-begin
+
+.. rubric:: Scan chains of ``kampala_bdt_eco1``
+
+.. include:: integration_figures_eco1.inc
+   :start-after: .. scan-begin
+   :end-before: .. scan-end
+
+.. rubric:: Scan chains of ``kampala_bdt_6lanes_eco1``
+
+.. include:: integration_figures_6lanes_eco1.inc
+   :start-after: .. scan-begin
+   :end-before: .. scan-end
+
 Estimates
 ---------
 

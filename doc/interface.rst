@@ -170,9 +170,11 @@ Trigger word
      - 0
    * - 15:0
      - bin value
-     - number of bin words sent for the event (bits 9:0), upper bits 0
+     - number of bin words sent for the event (bits 9:0); at the ECO 1 levels bit 15 is ``truncated``; other bits 0
 
 Events leave in event order. Each event sends its bin words in ascending order of ``{class, phi}``, and then exactly one end word. An event with no bin over threshold sends its end word alone.
+
+At the ECO 1 levels (``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``) an event sends only the first ``BIN_LIMIT`` of its bins over threshold, in the same order, and then its end word. When the limit falls between the two bins of one memory word, the lower bin is sent and the upper one is withheld. A limit of 0 sends the end word alone. Bits 9:0 of the end word count the bin words sent, and bit 15 (``truncated``) is 1 when at least one bin of the event over threshold was not sent. The readout still reads and clears every written word of the event, so the next event of the same parity starts from empty bins, and the readout time, the vote queue and the bound on events held are those of the base level. The base levels ``kampala_bdt`` and ``kampala_bdt_6lanes`` have no limit and send bit 15 as 0.
 
 The slice holds at most 18 + 3 ``LANES`` events (30 at four lanes, 36 at six), counted from the transfer of an event's ``event_end`` word on ``hit_*`` to the transfer of its end word on ``trig_*``. An event without votes, empty or with no hit over ``HIT_THRESHOLD``, takes a lane slot and waits in the vote queue like any other. While the trigger output stalls, the slice therefore takes events only until its buffers ahead of the readout are full, and then holds ``hit_ready`` at 0. No end word is lost, and the event numbers of the events held are all different.
 
@@ -305,6 +307,11 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
      - RO
      - ``LANES``
      - bits 3:0, number of lanes
+   * - 0x0009
+     - ``BIN_LIMIT``
+     - RW
+     - 0x200
+     - ECO 1 levels only: bits 9:0, the most bin words that one event sends. A value above 512 acts as 512. At the base levels 0x0009 is not listed
    * - 0x1000 + 32t + k
      - tree memory
      - RW
@@ -322,7 +329,7 @@ The memories have no write mask. A tree word is stored as three rows of 256 bits
 
 ``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it, and it rises before the acknowledge of that write. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
 
-``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. A write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD`` while ``IDLE`` is 0 is refused in the same way and leaves the register unchanged, while reads of both are performed at any time. Every event is therefore scored with one set of trees, one neighbor map and one pair of thresholds.
+``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. A write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD``, or at the ECO 1 levels to ``BIN_LIMIT``, while ``IDLE`` is 0 is refused in the same way and leaves the register unchanged, while reads are performed at any time. Every event is therefore scored with one set of trees, one neighbor map, one pair of thresholds and one limit.
 
 An event taken by this slice is scored only once both neighbors have sent their ``end`` for it. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
 
@@ -346,7 +353,7 @@ Resets
    * - event
      - outcome
    * - core reset alone
-     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state is synchronized into ``clk_reg``, and from the second ``clk_reg`` edge after the core reset takes effect until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset.
+     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state is synchronized into ``clk_reg``, and from the second ``clk_reg`` edge after the core reset takes effect until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset.
    * - register reset alone
      - The register side returns to idle and ``reg_ack`` is 0. The core and its registers keep running. If the core is performing an access, the register side waits until the core has finished it before it takes a new request, so that access is performed once and its acknowledge is not seen.
    * - both
@@ -371,8 +378,8 @@ Shared resources
      - Dropped and counted. The first stays.
    * - hit of the next event of the same parity while the builder still reads that parity
      - The intake waits until the builder has released the buffer and both credits are back.
-   * - tree or map access, or threshold write, while ``IDLE`` is 0
-     - Not performed, ``ACCESS_ERROR`` set, acknowledged. The hit threshold is otherwise read at every pass start and the bin threshold at every readout word.
+   * - tree or map access, or threshold or limit write, while ``IDLE`` is 0
+     - Not performed, ``ACCESS_ERROR`` set, acknowledged. The hit threshold is otherwise read at every pass start, and the bin threshold and ``BIN_LIMIT`` at every readout word.
    * - votes of event E and readout of E-2 on one bin memory
      - The votes wait until the readout of E-2 has ended. The votes of E+1 go to the other bin memory and do not wait.
    * - ``RUN`` cleared inside an event

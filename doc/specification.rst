@@ -1046,6 +1046,150 @@ At most 18 + 3 x 6 = 36 events are held behind a stalled output, still below
 the 64 event numbers. The sustained rate and the rate with short and empty
 events are given in section Throughput at six lanes.
 
+ECO 1: bin limit per event
+--------------------------
+
+An event whose hits are noisy can put all 512 bins over ``BIN_THRESHOLD`` and
+then holds the trigger output for 513 words, while the chip merges the
+trigger streams of its eight slices behind it. ECO 1 bounds the bin words that
+one event sends by the register ``BIN_LIMIT`` and flags an event that it cut
+short in bit 15 of its end word (Kampala-BDT interface, Trigger word and
+Registers). It is made as a functional ECO on the final layout of each base
+level, so the chip can take either without a new floorplan or clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four lanes
+     - six lanes
+   * - sign-off level and build folder
+     - ``kampala_bdt_eco1``
+     - ``kampala_bdt_6lanes_eco1``
+   * - start
+     - final layout of ``kampala_bdt``
+     - final layout of ``kampala_bdt_6lanes``
+   * - limits
+     - those of ``kampala_bdt``, included unchanged
+     - those of ``kampala_bdt_6lanes``, included unchanged
+   * - design file
+     - ``designs/kampala_bdt_eco1.json``
+     - ``designs/kampala_bdt_6lanes_eco1.json``
+
+The base levels' RTL, testbench, scripts and settings stay as released, and
+``make`` still rebuilds both base layouts with their released hashes. The RTL
+and testbench changes stand as one patch, ``eco/eco1.patch``, which make
+applies to a copy of the sources in the ECO level's build folder.
+
+Function
+~~~~~~~~
+
+``BIN_LIMIT`` is ten flops in ``core_registers`` behind the settings clock gate,
+written like the thresholds and refused unless the slice is idle. The readout
+counts the bin words that it sends in ``bin_count``, as before. Two flags are
+formed from registers alone: ``bin_count`` below the limit, and ``bin_count``
+plus one below the limit. The lower bin of a word is sent when it is over the
+threshold and the first flag is set. The upper bin is sent when it is over the
+threshold and the first flag is set, or the second where the lower bin is
+sent too. The path from the bin memory's read data to the output queue
+therefore gains one gate, since the flags are ready early in the cycle. A
+limit above 512 needs no clamp, because the count never passes 512.
+
+The flag ``truncated`` is one flop on ``clk_core``, set when a bin over the
+threshold is not sent and cleared by the end word and by the core reset. The
+end word is written into the output queue entry at the write pointer, and its
+bit 15, 0 in the base levels, takes the flag. The readout still reads and
+clears every marked word, so its timing, the vote queue and the events held
+are those of the base level.
+
+ECO stages
+~~~~~~~~~~
+
+The patched RTL is synthesized by the released synthesis script into the
+ECO level's reference netlist, which the equivalence checker proves equal to
+the patched RTL. The layout is then changed in four stages, each saved and
+restarted from the one that changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - ``eco1_netlist``
+     - From the base level's final database, with its fill removed: the eleven new flops, named as in the reference netlist; the readout's new logic cut in at the nets found by function; the register block's changes taken from the reference netlist; buffers that keep the new loads off start nets with little slack; the new flops' clocks, scan enables and chain positions.
+   * - ``eco1_place``
+     - The start cells are locked and the new cells take free sites near the places that the netlist stage gave them.
+   * - ``eco1_route``
+     - Only the nets whose pins changed are routed; every other wire is loaded as it stands. Repair rounds size and buffer the new cells with every start cell held, and start cells on paths under the setup margin may take a faster flavor in place.
+   * - ``eco1_finish``
+     - Fill as at the base level's finish, the checks of the finish stage, the final database, DEF and netlist. The GDS is merged as at the base levels.
+
+The nets at which the readout logic cuts in are given by the function that
+each carries in the released RTL (``eco/eco1_cut_nets.txt``): the two
+over-threshold tests of the read data, the readout end, the two pushes of the
+output queue and the core reset. The netlist of the base layout is evaluated
+from the Liberty functions of its cells on 8,192 random values of its
+registers and memory outputs, and each net is compared with each function
+and its complement. The written-word marks are mostly drawn clear so that the
+readout end is seen often. A function may be carried by several nets. The
+one that no other of them feeds is the cut, a copy behind a buffer or an
+inverter follows its source, and any other copy hands its loads over to the
+same replacement. The final equivalence proof, not the random values, is what
+shows that the nets were the right ones.
+
+The readout's new logic is ``eco/eco1_readout.sv``, synthesized by itself from
+the same libraries and cell choices, with its late inputs (the tests of the
+read data and the readout end) given the least logic behind them. Its outputs
+take over every load of the cut nets, so the released adders, queue pointers
+and data multiplexers of the readout stay in place and take the gated sends.
+The limit reaches it through an inverter next to each ``BIN_LIMIT`` flop,
+which also serves the register read data. The register block's changes (the
+limit's write enable and reset value, the address decode, the read data and
+the refusal while busy) are taken over from the reference netlist by the
+place-and-route tool, which keeps every cell whose signal its solver proves
+unchanged. For that the reference netlist is first given the scan flops and
+chain order of the base layout (``scripts/eco_scan_target.py``), so that it
+differs from the layout in function alone.
+
+A start net with less than 200 ps of setup slack at SS that gains loads of
+the new logic drives them through a buffer of its own, which keeps its load
+and its timing. Repair on the routed wires sizes and buffers only new cells,
+with the base flow's margins (75 ps of setup, 10 ps of hold and 20 ps of hold
+at the memory inputs). A start cell may then take the SLVT flavor of its own
+kind in place, on the worst path under the setup margin and at its slowest
+stage, 40 at most in each of two passes, and its nets are routed again since
+the flavors' pins differ slightly.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The ten ``BIN_LIMIT`` flops stand among the flops of the settings clock gate
+and take its gated clock. ``truncated`` stands among the cells that it reads
+and drives, and takes the ``clk_core`` leaf net whose flops lie nearest. The
+clock tree gains these eleven sinks, and no clock cell changes or moves.
+
+Every new flop is a scan flop on a ``clk_core`` chain of its own: the
+shortest chains first and the nearest of those, between the two flops whose
+link passes nearest to it. The scan enable comes from the nearest leaf of its
+buffer tree. The ``clk_reg`` chain is left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - four lanes
+     - six lanes
+   * - ``clk_core`` chains 0 to 15, base level
+     - 899, but chain 7 with 900
+     - 955, but chain 7 with 956
+   * - ``clk_core`` chains 0 to 15, ECO 1
+     - 900, but chains 0, 12, 13 and 14 with 899
+     - 956, but chains 0, 1, 13 and 14 with 955
+   * - ``clk_reg`` chain 16
+     - 93
+     - 93
+
 Protocol models
 ---------------
 

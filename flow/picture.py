@@ -124,7 +124,7 @@ def main():
     marked_names = set()
     if arguments.mark:
         with open(arguments.mark) as handle:
-            marked_names = {line.split()[0] for line in handle if line.strip()}
+            marked_names = {line.split()[0].replace("\\", "") for line in handle if line.strip()}
 
     layout, top = read_design(arguments)
     dbu = layout.dbu
@@ -162,7 +162,7 @@ def main():
             sys.exit(f"picture: no LEF outline for {master}")
         if box.height() * dbu < MACRO_HEIGHT_UM:
             cells.insert(box)
-            if instance.property("name") in marked_names:
+            if str(instance.property("name")).replace("\\", "") in marked_names:
                 centre = box.center()
                 canvas.shapes(layers["marked"]).insert(
                     db.Box(centre.x - mark_size // 2, centre.y - mark_size // 2,

@@ -33,7 +33,20 @@ def read_def(path):
 
 
 def points(wiring):
-    return [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", wiring)]
+    """Every point of a net's wiring, with the repeated coordinates (*) filled in."""
+    result = []
+    for statement in re.split(r"\bNEW\b|\bROUTED\b", wiring):
+        x = y = None
+        for first, second in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+            if first == "*" and x is None or second == "*" and y is None:
+                continue
+            try:
+                x = x if first == "*" else int(first)
+                y = y if second == "*" else int(second)
+            except ValueError:
+                continue
+            result.append((x, y))
+    return result
 
 
 def main():
@@ -41,6 +54,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--cells", help="file of the cells that the ECO added, one name a line")
     args = parser.parse_args()
 
     units, start_cells, start_nets = read_def(args.start)
@@ -65,7 +79,7 @@ def main():
         for name in sorted(moved):
             before = set(points(start_nets[name][1]))
             after = set(points(final_nets[name][1]))
-            changed = (before ^ after) or after
+            changed = (before ^ after) or after or before
             cx = sum(x for x, _ in changed) / len(changed)
             cy = sum(y for _, y in changed) / len(changed)
             nearest = min(new_cells.items(), key=lambda item: abs(item[1][1][0] - cx) + abs(item[1][1][1] - cy)
@@ -79,7 +93,12 @@ def main():
             output.write(f"new {name}\n")
         for name in sorted(gone):
             output.write(f"removed {name}\n")
-    print(f"nets new {len(new)}, removed {len(gone)}, touched {len(touched)}, held and moved {len(moved)}")
+    if args.cells:
+        with open(args.cells, "w") as output:
+            for name in sorted(new_cells):
+                output.write(name.replace("\\", "") + "\n")
+    print(f"cells added {len(new_cells)}; nets new {len(new)}, removed {len(gone)}, touched {len(touched)}, "
+          f"held and moved {len(moved)}")
     return 0
 
 
