@@ -38,6 +38,17 @@ ci signoff handoff:
 	for chain in $(CHAINS); do cat build/chains/$@_$${chain%%,*}.log; done; \
 	test $$failed = 0
 
+# The bad inputs of the own checks and of the bench are made from the base
+# levels' stages and sources, which the ECO levels share.
+BASE_LEVELS := kampala_bdt kampala_bdt_6lanes
+.PHONY: checks-bad bench-bad layers-case
+
+checks-bad bench-bad layers-case:
+	@failed=0; for level in $(BASE_LEVELS); do \
+	  echo "level $$level: make $@"; \
+	  $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
+	done; test $$failed = 0
+
 Makefile tools/tools.mk: ;
 
 %: FORCE

@@ -282,3 +282,66 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,468
+   * - 28
+     - ECO 1 at four lanes: the patched netlist taken over by the layout tool alone, start nets with little slack isolated (eco1.rst)
+     - route
+     - +24.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - 29
+     - ECO 1 at four lanes: the sends cut in at the over-threshold nets found by function (eco1.rst)
+     - GDS
+     - +76.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - 30
+     - ECO 1 at six lanes with the method of run 29: the second push is built apart from the tests, and the take-over cloned part of the readout (eco1.rst)
+     - GDS
+     - +18.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - 31
+     - ECO 1, both levels: the readout's flag, end-word bit and pushes in the cut-in logic, 8,192 random values, limit inverters at the flops, flavor swaps (eco1.rst)
+     - GDS
+     - +76.7 / +83.9
+     - 0
+     - +10.1 / +10.1
+     - 0
+     - 0
+     - 10,308 / 11,499
+   * - 32
+     - whole sign-off of both ECO levels on run 31: every check passed but lock (the six-lane limits file was stale) and record (no rows yet) at four lanes; the six-lane run was stopped after timing to start its record run
+     - sign-off
+     - +80.2 sign-off (four lanes)
+     - 0
+     - +5.1 sign-off
+     - 0
+     - 0
+     - 10,308
+   * - 33
+     - whole sign-off of ``kampala_bdt_eco1`` on run 31 with ``--record``: SIGNOFF PASS, 29 passed (eco1.rst, signoff_report_eco1.txt)
+     - sign-off
+     - +80.2 sign-off
+     - 0
+     - +5.1 sign-off
+     - 0
+     - 0
+     - 10,308
+   * - 34
+     - whole sign-off of ``kampala_bdt_6lanes_eco1`` on run 31 with ``--record``: SIGNOFF PASS, 29 passed (eco1.rst, signoff_report_6lanes_eco1.txt)
+     - sign-off
+     - +91.4 sign-off
+     - 0
+     - +8.5 sign-off
+     - 0
+     - 0
+     - 11,499

@@ -51,6 +51,32 @@ kampala_bdt_6lanes,setup_slack_ns,0.092053
 kampala_bdt_6lanes,synth_cells,57710
 kampala_bdt_6lanes,timed_endpoints,65120
 kampala_bdt_6lanes,wire_length_um,659052
+kampala_bdt_6lanes_eco1,bench_cycles,267873
+kampala_bdt_6lanes_eco1,bench_events_held_max,3
+kampala_bdt_6lanes_eco1,bench_events_held_stall_10,25
+kampala_bdt_6lanes_eco1,bench_events_held_stall_60,26
+kampala_bdt_6lanes_eco1,bench_lanes,6
+kampala_bdt_6lanes_eco1,bench_mhits_per_s,93.68
+kampala_bdt_6lanes_eco1,bench_mhits_per_s_error,0.44
+kampala_bdt_6lanes_eco1,bench_pass_fill,0.9992
+kampala_bdt_6lanes_eco1,bench_rate_from_ns,243147
+kampala_bdt_6lanes_eco1,bench_rate_to_ns,264347
+kampala_bdt_6lanes_eco1,bench_traffic_from_ns,240673
+kampala_bdt_6lanes_eco1,bench_traffic_to_ns,267073
+kampala_bdt_6lanes_eco1,cell_area_um2,11498.9
+kampala_bdt_6lanes_eco1,core_area_um2,35047.1
+kampala_bdt_6lanes_eco1,die_area_um2,36715.5
+kampala_bdt_6lanes_eco1,excepted_endpoints,340
+kampala_bdt_6lanes_eco1,exceptions,13
+kampala_bdt_6lanes_eco1,hold_slack_ns,0.008475
+kampala_bdt_6lanes_eco1,max_delays_ns,1
+kampala_bdt_6lanes_eco1,mhits_per_s_per_lane,15.6133
+kampala_bdt_6lanes_eco1,period_ns,1
+kampala_bdt_6lanes_eco1,power_mw,60.9151
+kampala_bdt_6lanes_eco1,setup_slack_ns,0.091445
+kampala_bdt_6lanes_eco1,synth_cells,57601
+kampala_bdt_6lanes_eco1,timed_endpoints,65164
+kampala_bdt_6lanes_eco1,wire_length_um,665483
 kampala_bdt_eco1,bench_cycles,280673
 kampala_bdt_eco1,bench_events_held_max,3
 kampala_bdt_eco1,bench_events_held_stall_10,23
