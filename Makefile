@@ -28,13 +28,14 @@ model model-bad:
 ci signoff handoff:
 	@mkdir -p build/chains
 	@$(MAKE) --no-print-directory LEVEL=kampala_bdt kit
-	@for chain in $(CHAINS); do \
+	@pids=""; for chain in $(CHAINS); do \
 	  ( failed=0; for level in $$(echo $$chain | tr , ' '); do \
 	      echo "level $$level: make $@"; \
 	      $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
 	    done; exit $$failed ) > build/chains/$@_$${chain%%,*}.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for chain in $(CHAINS); do cat build/chains/$@_$${chain%%,*}.log; done; \
 	test $$failed = 0
 
