@@ -300,7 +300,7 @@ base level holds, with the differences below.
    * - scan
      - eleven more scan flops, one on each of eleven ``clk_core`` chains, so the chains differ by one flop at most (tables below)
    * - power and drop
-     - from each ECO level's own sign-off run (tables below)
+     - from each ECO level's own sign-off run (tables below), within 0.1 mW and 0.04 points of drop of its base level
 
 .. include:: integration_figures_eco1.inc
    :start-line: 0
@@ -321,6 +321,21 @@ base level holds, with the differences below.
 .. include:: integration_figures_6lanes_eco1.inc
    :start-after: .. scan-begin
    :end-before: .. scan-end
+
+The total power at the workload is |power_eco1| for ``kampala_bdt_eco1`` and
+|power_6lanes_eco1| for ``kampala_bdt_6lanes_eco1``, with the drops below.
+
+.. rubric:: Power of ``kampala_bdt_eco1``
+
+.. include:: integration_figures_eco1.inc
+   :start-after: .. power-begin
+   :end-before: .. power-end
+
+.. rubric:: Power of ``kampala_bdt_6lanes_eco1``
+
+.. include:: integration_figures_6lanes_eco1.inc
+   :start-after: .. power-begin
+   :end-before: .. power-end
 
 Estimates
 ---------

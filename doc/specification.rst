@@ -9,7 +9,10 @@ the west and to the east. The block is built flat on ASAP7 with the metal stack
 cut at M7 and runs at 1.0 GHz. It holds nine SRAM macros and about 55,000 cell
 instances. The top module and the sign-off level are both ``kampala_bdt``. A
 six-lane derivative is built from the same RTL as a second sign-off level,
-``kampala_bdt_6lanes`` (section Six-lane derivative).
+``kampala_bdt_6lanes`` (section Six-lane derivative). ECO 1, a per-event limit
+on the bin words sent, is made on the final layout of each as the levels
+``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1`` (section ECO 1: bin limit
+per event).
 
 The ports, registers, word formats and the outcome of every request that can
 meet another are defined in the Kampala-BDT interface. This document describes

@@ -111,3 +111,96 @@ as above on the 24 by 16 grid.
      - 0
      -
      -
+
+ECO 1 levels
+------------
+
+On the final layout of each ECO level (the layouts of runs 33 and 34) the check
+was run four more times with seeds 11 to 14, each with its own output folder,
+as for the base levels. Every draw passed with no judged marker. The windows
+of each draw were found from the clip of its GDS, as the common extent of its
+layers, and the new cells of the ECO (``reports/eco1_cells.txt``) were counted
+inside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 16 36
+
+   * - ``kampala_bdt_eco1``
+     - windows
+     - judged markers
+     - stock markers
+     - new cells inside
+   * - sign-off run 33 (default)
+     - 74
+     - 0
+     - 99,441
+     - 82 of 396
+   * - ``--seed 11``
+     - 74
+     - 0
+     - 100,007
+     - 105
+   * - ``--seed 12``
+     - 74
+     - 0
+     - 100,504
+     - 178
+   * - ``--seed 13``
+     - 74
+     - 0
+     - 100,834
+     - 147
+   * - ``--seed 14``
+     - 74
+     - 0
+     - 99,149
+     - 250
+   * - all five
+     - 180 of 368
+     - 0
+     -
+     - 293 of 396
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 16 36
+
+   * - ``kampala_bdt_6lanes_eco1``
+     - windows
+     - judged markers
+     - stock markers
+     - new cells inside
+   * - sign-off run 34 (default)
+     - 77
+     - 0
+     - 110,549
+     - 53 of 313
+   * - ``--seed 11``
+     - 77
+     - 0
+     - 110,660
+     - 101
+   * - ``--seed 12``
+     - 77
+     - 0
+     - 108,062
+     - 145
+   * - ``--seed 13``
+     - 77
+     - 0
+     - 109,508
+     - 108
+   * - ``--seed 14``
+     - 77
+     - 0
+     - 112,972
+     - 144
+   * - all five
+     - 196 of 384
+     - 0
+     -
+     - 289 of 313
+
+The cells that no draw reached were checked only by the router's own rule
+check at the finish stage, which found no violation at either level.

@@ -225,8 +225,9 @@ own checks ``runs/own_checks_eco1.txt`` and ``runs/own_checks_6lanes_eco1.txt``)
 
 The base levels' figures are those of their recorded runs 20 and 26. DRC
 passed on sign-off's draw of 74 windows at both ECO levels, with no marker
-outside the rules that stock blocks also break; four more draws of each are
-in ``runs/drc_seeds.rst``. The scan shift ran through every chain of both ECO
+outside the rules that stock blocks also break; four more draws of each passed
+too, and the five draws held 293 of the 396 new cells at four lanes and 289 of
+the 313 at six (``runs/drc_seeds.rst``). The scan shift ran through every chain of both ECO
 netlists, and the four-state reset check passed on the patched RTL.
 
 Worst paths
