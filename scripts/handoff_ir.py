@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import os
 import json
 import re
 import struct
@@ -111,10 +112,12 @@ def main():
         if name not in checks or checks[name].get("status") not in ("pass", "fail"):
             fail(f"{summary} has no finished {name} check")
 
-    # the run was made on this layout
+    # The run was made on this layout. An ECO level's run also reads its
+    # start layout, the base level's DEF, for the frozen check.
     digest = hashlib.sha256(arguments.layout.read_bytes()).hexdigest()
-    judged = [path for path, value in report.get("inputs", {}).items() if path.endswith(".def")]
-    if not judged or any(report["inputs"][path] != digest for path in judged):
+    judged = [path for path in report.get("inputs", {}) if path.endswith(".def")]
+    own = [path for path in judged if os.path.normpath(path) == os.path.normpath(str(arguments.layout))]
+    if not own or report["inputs"][own[0]] != digest:
         fail(f"the run judged {', '.join(judged) or 'no DEF'}, not this {arguments.layout}")
 
     # drop per rail
