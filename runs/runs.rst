@@ -345,3 +345,12 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,499
+   * - 35
+     - release 1.2 from a fresh clone, all four levels with ``--release``: SIGNOFF PASS, the layouts of runs 20, 25 and 31 (release_1.2.rst)
+     - sign-off
+     - +102.6, +92.1, +80.2, +91.4 sign-off
+     - 0
+     - +5.1, +8.4, +5.1, +8.5 sign-off
+     - 0
+     - 0
+     - 10,269, 11,468, 10,308, 11,499
