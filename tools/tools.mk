@@ -24,7 +24,7 @@ run_layout = LAYOUT_HOOK=$(LAYOUT_HOOK) ECO_HOOK=$(ECO_HOOK) $(PLACE_AND_ROUTE) 
 write_netlist = ODB=$(1) NETLIST=$(2) $(PLACE_AND_ROUTE) -exit -no_init -no_splash -threads $(THREADS) tools/write_netlist.tcl > $(LOGS)/$(notdir $(2)).log 2>&1
 
 # simulation, one bench run per test
-simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) $(addprefix -D,$(RTL_DEFINES)) $(SIM_FILES) --top $(BENCH_TOP) +test=$(1) --seed 1 > $(LOGS)/sim_$(1).log 2>&1
+simulate = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) $(addprefix -D,$(RTL_DEFINES)) $(SIM_FILES) --top $(BENCH_TOP) +test=$(1) $(SIM_ARGS) --seed 1 > $(LOGS)/sim_$(1).log 2>&1
 
 # equivalence against the RTL, with the scan outputs left out of both sides;
 # the checker refuses links and inputs in its own folder, so it runs in the
