@@ -4,13 +4,15 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-# sign-off levels: the released four-lane slice, its six-lane derivative and
-# ECO 1 on the layout of each, each with its own design file and build folder
-LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1
+# sign-off levels: the released four-lane slice, its six-lane derivative,
+# ECO 1 on the layout of each, and the six-lane speed grade at 1.2 GHz, each
+# with its own design file and build folder
+LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2
 
 # An ECO level starts from the final layout of its base level, so the two
-# run one after the other, and the two such chains side by side.
-CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1
+# run one after the other. The two such chains and the speed grade, which is
+# laid out anew, run side by side.
+CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2
 
 ifndef LEVEL
 
@@ -66,6 +68,7 @@ DESIGN_FILE_kampala_bdt := design.json
 DESIGN_FILE_kampala_bdt_6lanes := designs/kampala_bdt_6lanes.json
 DESIGN_FILE_kampala_bdt_eco1 := designs/kampala_bdt_eco1.json
 DESIGN_FILE_kampala_bdt_6lanes_eco1 := designs/kampala_bdt_6lanes_eco1.json
+DESIGN_FILE_kampala_bdt_6lanes_1g2 := designs/kampala_bdt_6lanes_1g2.json
 DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
 ifeq ($(DESIGN_FILE),)
 $(error LEVEL is one of $(LEVELS))
@@ -77,8 +80,25 @@ RTL_DEFINES := $(shell $(PYTHON) scripts/design_defines.py $(DESIGN_FILE))
 BASE_LEVEL_kampala_bdt_eco1 := kampala_bdt
 BASE_LEVEL_kampala_bdt_6lanes_eco1 := kampala_bdt_6lanes
 BASE_LEVEL := $(BASE_LEVEL_$(LEVEL))
-ECO_PATCH := eco/eco1.patch
-LEVEL_SETTINGS := $(wildcard flow/$(or $(BASE_LEVEL),$(LEVEL)).tcl)
+
+# patches on a copy of the released RTL and bench, in order: ECO 1 at its
+# levels, and ECO 1 and then the speed grade's own patch, if there is one,
+# at the speed grade
+PATCHES_kampala_bdt_eco1 := eco/eco1.patch
+PATCHES_kampala_bdt_6lanes_eco1 := eco/eco1.patch
+PATCHES_kampala_bdt_6lanes_1g2 := eco/eco1.patch $(wildcard eco/speed_1g2.patch)
+PATCHES := $(PATCHES_$(LEVEL))
+
+# settings after the released slice's: the derivative's, which its ECO level
+# keeps and the speed grade starts from, and then the speed grade's own
+LEVEL_SETTINGS_kampala_bdt_6lanes := flow/kampala_bdt_6lanes.tcl
+LEVEL_SETTINGS_kampala_bdt_6lanes_eco1 := flow/kampala_bdt_6lanes.tcl
+LEVEL_SETTINGS_kampala_bdt_6lanes_1g2 := flow/kampala_bdt_6lanes.tcl flow/kampala_bdt_6lanes_1g2.tcl
+LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(LEVEL))
+
+# the core period in ps, which the constraints read
+CORE_PERIOD_kampala_bdt_6lanes_1g2 := 832
+CORE_PERIOD := $(or $(CORE_PERIOD_$(LEVEL)),1000)
 
 BUILD := build
 KIT := $(BUILD)/kit
@@ -90,7 +110,7 @@ EQUIV := $(RESULTS)/equiv
 
 # An ECO level's sources are the released ones with its patch applied, in
 # a copy in its build folder.
-SOURCE := $(if $(BASE_LEVEL),$(RESULTS)/src/)
+SOURCE := $(if $(PATCHES),$(RESULTS)/src/)
 BASE_RESULTS := $(BUILD)/$(BASE_LEVEL)
 RTL_FILES ?= $(addprefix $(SOURCE),rtl/kampala_pkg.sv $(filter-out rtl/kampala_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILE := constraints/func.sdc
@@ -118,10 +138,13 @@ BENCH_TOP := kampala_bdt_tb
 BENCH_FILES := $(addprefix $(SOURCE),tb/kampala_model.sv tb/kampala_bench_pkg.sv tb/kampala_bdt_tb.sv)
 BENCH_MODELS := $(addprefix $(SOURCE),$(wildcard tb/cells/*.sv tb/macros/*.sv))
 SIM_FILES = $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
-TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(BASE_LEVEL),limit)
+TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(PATCHES),limit)
+# the bench's clock at the speed grade, from exact half periods of 416 ps
+SIM_ARGS_kampala_bdt_6lanes_1g2 := +period_ns=0.832
+SIM_ARGS := $(SIM_ARGS_$(LEVEL))
 
 export DESIGN LEVEL THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEFS LIBERTY_SLOW LIBERTY_FAST RTL_FILES \
-       RTL_DEFINES LEVEL_SETTINGS BASE_RESULTS
+       RTL_DEFINES LEVEL_SETTINGS BASE_RESULTS CORE_PERIOD
 
 include tools/tools.mk
 
@@ -153,6 +176,28 @@ $(TECH_LEF): $(KIT)/kit.hash
 $(KIT)/kit.hash: flow/kit/derive_stack.py flow/kit/check_stack.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                     $(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/setRC.tcl FORCE
 	$(stamp)
+
+# patched sources
+# The patches are applied in turn to a copy of the released sources. The copy
+# is made anew when a patch or a source changes, and the stages after it go by
+# the copy's contents.
+ifneq ($(PATCHES),)
+.PHONY: source
+
+source: $(SOURCE)applied
+
+$(SOURCE)applied: $(STAMPS)/source.hash
+	rm -rf $(SOURCE)rtl $(SOURCE)tb
+	mkdir -p $(SOURCE)
+	cp -r rtl tb $(SOURCE)
+	for patch in $(PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(STAMPS)/source.hash: $(PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)) FORCE
+	$(stamp)
+
+$(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(SOURCE)tb/kampala_reset_tb.sv $(SOURCE)tb/kampala_scan_tb.sv: $(SOURCE)applied ;
+endif
 
 # synthesis
 synth: $(RESULTS)/1_synth.v
@@ -195,24 +240,7 @@ $(eval $(call stage,finish,$(RESULTS)/final.odb,$(RESULTS)/10_eco.odb $(FLOW_TIM
 else
 
 # ECO level
-# The patch is applied to a copy of the released sources. The copy is made
-# anew when the patch or a source changes, and the stages after it go by the
-# copy's contents.
-.PHONY: source base-final
-
-source: $(SOURCE)applied
-
-$(SOURCE)applied: $(STAMPS)/source.hash
-	rm -rf $(SOURCE)rtl $(SOURCE)tb
-	mkdir -p $(SOURCE)
-	cp -r rtl tb $(SOURCE)
-	patch -s -p1 --no-backup-if-mismatch -d $(SOURCE) < $(ECO_PATCH)
-	touch $@
-
-$(STAMPS)/source.hash: $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)) FORCE
-	$(stamp)
-
-$(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) $(SOURCE)tb/kampala_reset_tb.sv $(SOURCE)tb/kampala_scan_tb.sv: $(SOURCE)applied ;
+.PHONY: base-final
 
 # the base level's final layout, made by its own rules
 $(addprefix $(BASE_RESULTS)/final,.odb .def .v): base-final ;
@@ -309,7 +337,7 @@ $(REPORTS)/%.png: $(RESULTS)/%.odb flow/picture.tcl
 # equivalence
 equiv: equiv-synth $(if $(BASE_LEVEL),,equiv-detail)
 
-equiv-synth: $(RESULTS)/1_synth.v $(if $(BASE_LEVEL),source)
+equiv-synth: $(RESULTS)/1_synth.v $(if $(PATCHES),source)
 	$(call prove_equal,$(RESULTS)/1_synth.v,synth)
 
 equiv-detail: $(RESULTS)/6_detail.v
@@ -330,7 +358,7 @@ layers-case:
 	$(KLAYOUT_PYTHON) scripts/check_layers.py $(RESULTS)/cases/m7.gds
 
 # bench, every test run even after one fails
-sim: $(if $(BASE_LEVEL),source)
+sim: $(if $(PATCHES),source)
 	@mkdir -p $(LOGS)
 	@failed=""; for test in $(TESTS); do \
 	  if $(call simulate,$$test) && grep -q '^BENCH PASS$$' $(LOGS)/sim_$$test.log; then \
@@ -574,7 +602,7 @@ CI_FUNCTION_CHECKS_kampala_bdt_6lanes := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_eco1 := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_6lanes_eco1 := lock,design,bench
 
-ci-function: $(if $(BASE_LEVEL),source)
+ci-function: $(if $(PATCHES),source)
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS_$(LEVEL)) --out $(BUILD)/signoff/ci_function_$(LEVEL)
 
 ci-source: source
@@ -616,7 +644,7 @@ VERIF := $(RESULTS)/verif
 SCAN_NETLIST ?= $(RESULTS)/6_detail.v
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 
-check-reset: $(if $(BASE_LEVEL),source)
+check-reset: $(if $(PATCHES),source)
 	@mkdir -p $(VERIF)
 	$(call simulate_check,kampala_reset_tb,$(RTL_FILES) $(BENCH_MODELS) \
 	  $(SOURCE)tb/kampala_reset_tb.sv,$(VERIF)/reset.log) || { tail -20 $(VERIF)/reset.log; exit 1; }

@@ -1,5 +1,13 @@
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# the core period in ps is 1000 unless the level's flow and sign-off set
+# CORE_PERIOD, as the speed grade does. the crossing and reset bounds below
+# take the same value
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 1000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -80,18 +88,18 @@ set_input_delay {*}$register_clock 0 [get_ports rst_reg_n]
 # metastable first stage, so the path to the first stage has no hold check.
 # it is bounded to one core period instead of being cut, to keep the pin's
 # wire and buffers short
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # register port crossings
 # the request crosses into clk_core through sync_cell, and the held address,
 # write flag and data are read only once the synchronized request is seen,
 # at least one core period later
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # the acknowledge and the core's reset state cross into clk_reg through
 # sync_cell, and the read data is sampled only after the synchronized
 # acknowledge, so a bound of one core period keeps the word settled
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -82,8 +82,14 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[16]}]
 # register port crossings
 # the two clocks stay asynchronous in shift, and the only paths between them
 # are the register port's synchronized and qualified crossings, so they keep
-# the functional bound of one core period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# the functional bound of one core period, 1000 ps unless the level sets
+# CORE_PERIOD
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 1000
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -55,6 +55,26 @@ if {$left_over > 0} {
 }
 puts "scan swap: $swapped flops"
 
+# logic flavor
+# A level may give all logic that synthesis mapped to RVT another flavor, as
+# the speed grade does with LVT. Flavors share their footprints, so the swap
+# keeps the area and the outline.
+if {$logic_flavor ne ""} {
+  set flavored 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_R$} $master_name "_ASAP7_75t_$logic_flavor" flavor_name]} {
+      set flavor_master [$db findMaster $flavor_name]
+      if {$flavor_master eq "NULL"} {
+        error "no $logic_flavor twin for $master_name"
+      }
+      $inst swapMaster $flavor_master
+      incr flavored
+    }
+  }
+  puts "logic flavor: $flavored cells to $logic_flavor"
+}
+
 # core size
 set cell_area 0.0
 set macro_area 0.0

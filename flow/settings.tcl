@@ -2,6 +2,8 @@
 set core_utilization 0.52
 set core_aspect 1.5
 set core_margin 2.16
+# the flavor that replaces RVT after the scan swap, none at the released levels
+set logic_flavor ""
 # outline fixed at the RTL freeze, where the 52% sizing below gave it
 set core_width_frozen 221.076
 set core_height_frozen 149.040
@@ -85,7 +87,9 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
                 DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set physical_cells {TAPCELL* FILLER* DECAP*}
 
-# a derivative's own values, after the released slice's
-if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
-  source $::env(LEVEL_SETTINGS)
+# a derivative's own values, after the released slice's, in the order listed
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  foreach settings $::env(LEVEL_SETTINGS) {
+    source $settings
+  }
 }
