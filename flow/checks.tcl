@@ -65,6 +65,19 @@ proc unread_inputs {} {
   return $unread
 }
 
+proc pin_is_tied {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Once the clock tree is built, the input delays count from a register clock
 # pin, and check_setup then lists the link-input bits that the design never
 # reads as unconstrained endpoints. Ports found to have no load are set apart
@@ -101,8 +114,23 @@ proc check_endpoints {} {
     lappend faults "check_setup counted $expected unconstrained endpoints and listed [llength $listed]"
   }
 
+  # Spare flops have their clock pins tied low, and the timer lists those
+  # pins as unclocked. A clock pin on a tie cell is set apart, and any other
+  # unclocked pin fails.
+  set tied 0
+  with_output_to_variable report {check_setup -verbose -no_clock}
+  foreach line [split [string trim $report] "\n"] {
+    if {[regexp {^Warning: There (?:are|is) \d+ unclocked register/latch pins?\.$} $line]} {
+      continue
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [pin_is_tied $name]} {
+      incr tied
+    } elseif {[string trim $line] ne ""} {
+      lappend faults "unclocked: [string trim $line]"
+    }
+  }
+
   # the remaining checks on their own, with their warnings printed as they come
-  if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
+  if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops \
           -generated_clocks -clock_gating]} {
     lappend faults "check_setup warnings above"
   }
@@ -115,7 +143,8 @@ proc check_endpoints {} {
     return 0
   }
   puts "check endpoints: passed, every endpoint constrained, every register clocked, every port with a delay\
-    ([llength $unread] input ports without a load, $apart of them listed by check_setup and set apart)"
+    ([llength $unread] input ports without a load, $apart of them listed by check_setup and set apart,\
+    $tied clock pins tied low)"
   return 1
 }
 

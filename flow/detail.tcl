@@ -9,6 +9,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# A level with spare cells places them after global placement, so that they
+# fill no room that the logic needs.
+if {$spare_cells ne ""} {
+  source [file join [file dirname [info script]] spare.tcl]
+  insert_spare_groups
+}
+
 # The channel regions only steer global placement. The legalizer would keep
 # every other cell out of them, the broadcast buffers too, so they go first.
 foreach region [[ord::get_db_block] getRegions] {
@@ -17,6 +24,9 @@ foreach region [[ord::get_db_block] getRegions] {
 detailed_placement
 improve_placement
 optimize_mirroring
+if {$spare_cells ne ""} {
+  fix_spare_groups
+}
 check_placement -verbose
 
 estimate_parasitics -placement

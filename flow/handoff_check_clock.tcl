@@ -20,7 +20,7 @@ close $file
 read_verilog $frame
 link_design frame
 
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
 set_propagated_clock [all_clocks]
 set_load 10 [get_ports trig_valid]
 set_output_delay 0 -clock clk_core [get_ports trig_valid]

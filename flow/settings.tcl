@@ -42,6 +42,8 @@ set via_m6_m7_cut_pitch 0.078
 
 # placement
 set place_density 0.62
+# spare cells, none at the released levels
+set spare_cells {}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -65,6 +67,10 @@ set cells_barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* I
 # margin of their own, because a global hold margin that large would pad
 # thousands of register ends.
 set setup_margin 75
+# a level may keep the memory margin on the memory paths alone, with a
+# smaller setup_margin elsewhere; the read is the bin memory's timed 240 ps
+set memory_setup_margin 0
+set memory_read 240
 set hold_margin 10
 set memory_hold_margin 20
 

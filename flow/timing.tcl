@@ -11,11 +11,26 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # repaired at the slow corner and hold at the fast one, each keeping the
 # other.
 proc repair_corners {setup_margin hold_margin} {
-  global cells_barred hold_repair_options memory_hold_margin
+  global cells_barred hold_repair_options memory_hold_margin memory_setup_margin memory_read
   unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   set_dont_use $cells_barred
   repair_design
+
+  # A level that keeps the memory margin on the memory paths alone adds the
+  # rest of it as setup uncertainty at the memory clock pins, for the paths
+  # into the memories, and as a larger late derate on the memories' read, for
+  # the paths out of them. Both are taken off again after the repair.
+  set memory_extra [expr {max(0, $memory_setup_margin - $setup_margin)}]
+  if {$memory_extra > 0} {
+    set memory_clocks [memory_clock_pins]
+    set_clock_uncertainty -setup [expr {30 + $memory_extra}] $memory_clocks
+    set_timing_derate -late -cell_delay [expr {1.10 + double($memory_extra) / $memory_read}] [get_lib_cells */fakeram*]
+  }
   repair_timing -setup -setup_margin $setup_margin
+  if {$memory_extra > 0} {
+    unset_clock_uncertainty -setup $memory_clocks
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+  }
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
   # The memory inputs get their larger hold margin as extra hold uncertainty
