@@ -46,8 +46,14 @@ ci signoff handoff:
 BASE_LEVELS := kampala_bdt kampala_bdt_6lanes
 .PHONY: checks-bad bench-bad layers-case
 
+# The speed grade is laid out anew, so its own layout has the bad inputs of
+# the checks as well.
+LAID_OUT_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2
+checks-bad: LOOP_LEVELS := $(LAID_OUT_LEVELS)
+bench-bad layers-case: LOOP_LEVELS := $(BASE_LEVELS)
+
 checks-bad bench-bad layers-case:
-	@failed=0; for level in $(BASE_LEVELS); do \
+	@failed=0; for level in $(LOOP_LEVELS); do \
 	  echo "level $$level: make $@"; \
 	  $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
 	done; test $$failed = 0
@@ -309,20 +315,29 @@ LAYOUT_PICTURE_kampala_bdt := doc/layout.png
 LAYOUT_PICTURE_kampala_bdt_6lanes := doc/layout_6lanes.png
 LAYOUT_PICTURE_kampala_bdt_eco1 := doc/layout_eco1.png
 LAYOUT_PICTURE_kampala_bdt_6lanes_eco1 := doc/layout_6lanes_eco1.png
+LAYOUT_PICTURE_kampala_bdt_6lanes_1g2 := doc/layout_6lanes_1g2.png
 LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
-# an ECO level's picture marks the cells that the ECO added
+# an ECO level's picture marks the cells that the ECO added, and the speed
+# grade's its spare cells
 ECO_CHANGES := $(REPORTS)/eco1_changes.txt
 ECO_CELLS := $(REPORTS)/eco1_cells.txt
+SPARE_CELLS := $(REPORTS)/spare_cells.txt
+MARKED_CELLS := $(if $(BASE_LEVEL),$(ECO_CELLS),$(if $(filter kampala_bdt_6lanes_1g2,$(LEVEL)),$(SPARE_CELLS)))
 PICTURES := $(if $(BASE_LEVEL),final,$(PICTURES))
 
 picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(RESULTS)/final.odb flow/picture.py $(if $(BASE_LEVEL),$(ECO_CELLS))
+$(LAYOUT_PICTURE): $(RESULTS)/final.odb flow/picture.py $(MARKED_CELLS)
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(RESULTS)/final.def --tech-lef $(TECH_LEF) \
-	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --width 800 $(if $(BASE_LEVEL),--mark $(ECO_CELLS)) \
+	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --width 800 $(if $(MARKED_CELLS),--mark $(MARKED_CELLS)) \
 	  -o $@ > $(LOGS)/picture_layout.log 2>&1 || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
 	@tail -1 $(LOGS)/picture_layout.log
+
+$(SPARE_CELLS): $(RESULTS)/final.odb
+	@mkdir -p $(REPORTS)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/\1/p' $(RESULTS)/final.def > $@
+	@test -s $@ || { echo "no spare cell in $(RESULTS)/final.def"; exit 1; }
 
 # the ECO's cells and nets against its start
 $(ECO_CHANGES) $(ECO_CELLS) &: $(RESULTS)/final.odb $(BASE_RESULTS)/final.def scripts/eco_route_changes.py
@@ -466,7 +481,7 @@ CLOCK_DEF ?= $(RESULTS)/final.def
 CLOCK_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 CLOCK_CORNERS := SS FF
 
-checks: check-floorplan check-vt check-clock check-links
+checks: check-floorplan check-vt check-clock check-links check-memory
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(RESULTS) $(if $(BASE_LEVEL),--base-results $(BASE_RESULTS))
@@ -495,6 +510,27 @@ check-links:
 	done; \
 	if test -z "$$failed"; then echo "LINK CHECK PASS at $(CLOCK_CORNERS)"; \
 	else echo "LINK CHECK FAIL at$$failed, see $(LOGS)/check_links_*.log"; exit 1; fi
+
+# the memories' setup margin at SS in the functional mode, and their hold
+# margin at FF in both modes, every run before the verdict. The flow repairs
+# the memory inputs to 20 ps of hold, which sign-off's extraction may read
+# up to 5 ps less; the speed grade repairs them to 25 ps and keeps 20.
+.PHONY: check-memory
+MEMORY_CASES := func:SS func:FF shift:FF
+MEMORY_HOLD_MARGIN_kampala_bdt_6lanes_1g2 := 20
+check-memory: export MEMORY_SETUP_MARGIN := 75
+check-memory: export MEMORY_HOLD_MARGIN := $(or $(MEMORY_HOLD_MARGIN_$(LEVEL)),15)
+
+check-memory:
+	@mkdir -p $(LOGS)
+	@failed=""; for case in $(MEMORY_CASES); do \
+	  mode=$${case%%:*}; corner=$${case##*:}; \
+	  SDC_FILE=constraints/$$mode.sdc CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) \
+	    CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
+	    $(call run_layout_script,scripts/check_memory_margin.tcl,$(LOGS)/check_memory_$${mode}_$$corner.log) \
+	    || failed="$$failed $$case"; \
+	  grep -E "^(memory_margin|memory margin check|Error)" $(LOGS)/check_memory_$${mode}_$$corner.log; \
+	done; test -z "$$failed"
 
 # the 20 worst endpoints of each mode, setup at SS and hold at FF, on the
 # final design with the sign-off run's parasitics
@@ -567,6 +603,33 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	elif grep -q "^FAIL port registers" $(CASES)/far_port_register.log; then \
 	  echo "far_port_register.py: $$(grep '^FAIL port registers' $(CASES)/far_port_register.log)"; \
 	else echo "far_port_register.py: floorplan check failed, but not on the port registers"; exit 1; fi
+# the speed grade's port distances and spare groups
+ifeq ($(LEVEL),kampala_bdt_6lanes_1g2)
+	@mkdir -p $(CASES)/hit_register_at_60um
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/hit_register_at_60um/2_floorplan.def
+	@$(PYTHON) tests/cases/hit_register_at_60um.py $(RESULTS)/6_detail.def $(CASES)/hit_register_at_60um/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/hit_register_at_60um > $(CASES)/hit_register_at_60um.log; then \
+	  echo "hit_register_at_60um.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL port registers" $(CASES)/hit_register_at_60um.log; then \
+	  echo "hit_register_at_60um.py: $$(grep '^FAIL port registers' $(CASES)/hit_register_at_60um.log)"; \
+	else echo "hit_register_at_60um.py: floorplan check failed, but not on the port registers"; exit 1; fi
+	@mkdir -p $(CASES)/spare_group_missing
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/spare_group_missing/2_floorplan.def
+	@$(PYTHON) tests/cases/spare_group_missing.py $(RESULTS)/6_detail.def $(CASES)/spare_group_missing/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/spare_group_missing > $(CASES)/spare_group_missing.log; then \
+	  echo "spare_group_missing.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL spare groups" $(CASES)/spare_group_missing.log; then \
+	  echo "spare_group_missing.py: $$(grep '^FAIL spare groups' $(CASES)/spare_group_missing.log)"; \
+	else echo "spare_group_missing.py: floorplan check failed, but not on the spare groups"; exit 1; fi
+	@mkdir -p $(CASES)/spare_cell_unfixed
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/spare_cell_unfixed/2_floorplan.def
+	@$(PYTHON) tests/cases/spare_cell_unfixed.py $(RESULTS)/6_detail.def $(CASES)/spare_cell_unfixed/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/spare_cell_unfixed > $(CASES)/spare_cell_unfixed.log; then \
+	  echo "spare_cell_unfixed.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL spare groups" $(CASES)/spare_cell_unfixed.log; then \
+	  echo "spare_cell_unfixed.py: $$(grep '^FAIL spare groups' $(CASES)/spare_cell_unfixed.log)"; \
+	else echo "spare_cell_unfixed.py: floorplan check failed, but not on the spare groups"; exit 1; fi
+endif
 	@CASE_OUTPUT=$(CASES)/long_clock_root CLOCK_DEF=$(CLOCK_DEF) \
 	  $(call run_layout_script,tests/cases/long_clock_root.tcl,$(CASES)/long_clock_root_build.log) \
 	  || { tail -20 $(CASES)/long_clock_root_build.log; exit 1; }
@@ -581,6 +644,14 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	elif grep -q "^link_fault SS west_out_valid " $(CASES)/slow_link_net.log; then \
 	  echo "slow_link_net.py: $$(grep -h '^link_fault SS west_out_valid ' $(CASES)/slow_link_net.log)"; \
 	else echo "slow_link_net.py: link check failed, but not on west_out_valid"; exit 1; fi
+	@$(PYTHON) tests/cases/slow_memory_net.py $(CLOCK_DEF) $(CLOCK_PARASITICS)/SS.spef $(CASES)/slow_memory_net.spef > /dev/null
+	@if SDC_FILE=constraints/func.sdc CLOCK_CORNER=SS CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CASES)/slow_memory_net.spef \
+	    MEMORY_SETUP_MARGIN=75 MEMORY_HOLD_MARGIN=20 \
+	    $(call run_layout_script,scripts/check_memory_margin.tcl,$(CASES)/slow_memory_net.log); then \
+	  echo "slow_memory_net.py: memory margin check passed, a failure was expected"; exit 1; \
+	elif grep -q "^memory_margin func SS setup from_memories slack .* (u_ring_accumulator.g_bank\[1\].u_sram.u_macro/rd_out\[18\] " $(CASES)/slow_memory_net.log; then \
+	  echo "slow_memory_net.py: $$(grep -h '^memory margin check' $(CASES)/slow_memory_net.log), from bin memory 1"; \
+	else echo "slow_memory_net.py: memory margin check failed, but not on bin memory 1's read data"; exit 1; fi
 
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
@@ -591,16 +662,17 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 # synthesized netlist: the patch applied, synthesis, the proof of that
 # netlist against the patched RTL, the design and bench checks and the early
 # checks on the netlist. Its mutants run in the whole sign-off run.
-CI_STEPS := $(if $(BASE_LEVEL),source synth equiv function early,function flow equiv early floorplan reset scan)
+CI_STEPS := $(if $(BASE_LEVEL),source synth equiv function early,$(if $(PATCHES),source) function flow equiv early floorplan reset scan)
 CI_LOGS := $(BUILD)/ci/$(LEVEL)
 
 # mutants since the bench passed, coverage since RTL freeze; the derivative
-# shares the RTL and its bench, and runs the design and bench checks at six
-# lanes in CI, and coverage and mutants in the whole sign-off run
+# and the speed grade share the RTL and its bench, and run the design and
+# bench checks in CI, and coverage and mutants in the whole sign-off run
 CI_FUNCTION_CHECKS_kampala_bdt := lock,design,bench,coverage,mutants
 CI_FUNCTION_CHECKS_kampala_bdt_6lanes := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_eco1 := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_6lanes_eco1 := lock,design,bench
+CI_FUNCTION_CHECKS_kampala_bdt_6lanes_1g2 := lock,design,bench
 
 ci-function: $(if $(PATCHES),source)
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS_$(LEVEL)) --out $(BUILD)/signoff/ci_function_$(LEVEL)

@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -17,6 +18,12 @@ ASPECT_TOLERANCE = 0.05
 FROZEN_CORE = {
     "kampala_bdt": (221.076, 149.040),
     "kampala_bdt_6lanes": (228.528, 153.360),
+    "kampala_bdt_6lanes_1g2": (228.528, 153.360),
+}
+# flow settings read after flow/settings.tcl, where a level has more than
+# its own file
+LEVEL_SETTINGS = {
+    "kampala_bdt_6lanes_1g2": ["kampala_bdt_6lanes", "kampala_bdt_6lanes_1g2"],
 }
 # an ECO level keeps its base level's floorplan and settings, and is judged
 # on its final layout
@@ -44,6 +51,15 @@ PORT_REACH = [
     ("hit input", r"hit_", 125.0),
     ("trigger output", r"trig_", 155.0),
 ]
+# At 832 ps the hit input and trigger output lose 168 ps of budget, while
+# the links keep the 350 ps that the neighbor assumes.
+PORT_REACH_BY_LEVEL = {
+    "kampala_bdt_6lanes_1g2": [
+        ("links", r"(west|east)_", 65.0),
+        ("hit input", r"hit_", 40.0),
+        ("trigger output", r"trig_", 70.0),
+    ],
+}
 
 TREE, RING, BANK, MAP = "fakeram7_64x256", "fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128"
 
@@ -67,7 +83,24 @@ class Results:
 
 def read_settings(paths):
     settings = {}
-    for line in "\n".join(Path(path).read_text() for path in paths).splitlines():
+    lines = "\n".join(Path(path).read_text() for path in paths).splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+
+        # a braced list, which may run over several lines
+        match = re.match(r"\s*set\s+(\w+)\s+\{(.*)$", line)
+        if match:
+            body = match.group(2)
+            depth = 1 + body.count("{") - body.count("}")
+            while depth > 0 and index < len(lines):
+                body += "\n" + lines[index]
+                depth += lines[index].count("{") - lines[index].count("}")
+                index += 1
+            settings[match.group(1)] = body[:body.rfind("}")].strip()
+            continue
+
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             value = match.group(2)
@@ -78,16 +111,24 @@ def read_settings(paths):
     return settings
 
 
-def read_lef_sizes(folder):
-    sizes = {}
+def read_lef(folder):
+    """Size and class of every master, and the direction and use of its pins."""
+    sizes, pins = {}, {}
     for path in glob.glob(os.path.join(folder, "*.lef")):
-        master = None
+        master = pin = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 master = [words[1], None, None]
+                pins[words[1]] = {}
+            elif master and words[0] == "PIN":
+                pin = pins[master[0]][words[1]] = {"direction": None, "use": "SIGNAL"}
+            elif pin is not None and words[0] in ("DIRECTION", "USE"):
+                pin[words[0].lower()] = words[1]
+            elif pin is not None and words[0] == "END" and len(words) == 2:
+                pin = None
             elif master and words[0] == "CLASS" and master[2] is None:
                 master[2] = " ".join(words[1:]).rstrip(" ;")
             elif master and words[0] == "SIZE":
@@ -95,7 +136,7 @@ def read_lef_sizes(folder):
             elif master and words[0] == "END" and len(words) > 1 and words[1] == master[0]:
                 sizes[master[0]] = (master[1], master[2])
                 master = None
-    return sizes
+    return sizes, pins
 
 
 def statements(text, section):
@@ -126,6 +167,7 @@ class Design:
             words = body.split()
             name, master = words[0], words[1]
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", body)
+            status = place.group(1) if place else None
             location = None
             if place:
                 location = (float(place.group(2)) / self.dbu, float(place.group(3)) / self.dbu, place.group(4))
@@ -136,7 +178,7 @@ class Design:
             if location and location[2] in ("E", "W", "FE", "FW"):
                 width, height = height, width
             self.components[name] = {"master": master, "kind": kind, "location": location,
-                                     "width": width, "height": height}
+                                     "status": status, "width": width, "height": height}
 
         self.pins = {}
         for body in statements(text, "PINS"):
@@ -475,11 +517,11 @@ def port_registers(design, masters, port):
     return found, "undriven"
 
 
-def check_port_registers(design, results):
+def check_port_registers(design, reaches, results):
     pins = {name: pin for name, pin in design.pins.items() if not pin["special"] and pin["location"]}
     masters = {name: c["master"] for name, c in design.components.items()}
     problems = []
-    for interface, pattern, reach in PORT_REACH:
+    for interface, pattern, reach in reaches:
         distances = []
         for name, pin in sorted(pins.items(), key=lambda item: natural_key(item[0])):
             if not re.match(pattern, name):
@@ -600,6 +642,8 @@ def check_chains(design, results):
                 return None
         return None
 
+    passed = set()
+
     def reached(net):
         found, stack, seen = [], [net], set()
         while stack:
@@ -613,6 +657,7 @@ def check_chains(design, results):
                 elif inst != "PIN" and pin == "SI":
                     found.append((inst, pin))
                 elif inst != "PIN" and pin == "A" and buffer_like(masters[inst]):
+                    passed.add(inst)
                     out = design.net_of.get((inst, "Y"))
                     if out:
                         stack.append(out)
@@ -668,6 +713,7 @@ def check_chains(design, results):
         enable_nets[net] = positive
         for inst, pin in design.nets.get(net, []):
             if inst != "PIN" and pin == "A" and buffer_like(masters[inst]):
+                passed.add(inst)
                 stack.append((design.net_of.get((inst, "Y")), positive != inverting(masters[inst])))
     off_enable = [flop for flop in flops if not enable_nets.get(design.net_of.get((flop, "SE")))]
     if off_enable:
@@ -677,6 +723,130 @@ def check_chains(design, results):
     results.report("scan chains", not problems,
                    f"{CORE_CHAINS} on clk_core and {REGISTER_CHAINS} on clk_reg, {len(stitched)} flops, "
                    f"SE on scan_en" if not problems else "; ".join(problems[:6]))
+    return stitched | passed
+
+
+def spare_regions(design, settings):
+    """The regions of the spare groups and their free share, cut as the flow cuts them."""
+    lx, ly, ux, uy = design.core
+    columns = max(1, math.floor((ux - lx) / settings["spare_region"] + 0.5))
+    rows = max(1, math.floor((uy - ly) / settings["spare_region"] + 0.5))
+    width, height = (ux - lx) / columns, (uy - ly) / rows
+    halo_x, halo_y = settings["macro_halo_x"], settings["macro_halo_y"]
+    macros = [design.box(name) for name in design.macros()]
+    regions = {}
+    for row in range(rows):
+        for column in range(columns):
+            x0, y0 = lx + column * width, ly + row * height
+            x1, y1 = x0 + width, y0 + height
+
+            # halos that overlap count twice, as in the flow
+            taken = 0.0
+            for mx0, my0, mx1, my1 in macros:
+                left, bottom = max(x0, mx0 - halo_x), max(y0, my0 - halo_y)
+                right, top = min(x1, mx1 + halo_x), min(y1, my1 + halo_y)
+                if right > left and top > bottom:
+                    taken += (right - left) * (top - bottom)
+            regions[(row, column)] = ((x0, y0, x1, y1), max(0.0, 1.0 - taken / (width * height)))
+    return regions
+
+
+def check_spare_groups(design, settings, lef_pins, chain_cells, results):
+    words = str(settings["spare_cells"]).split()
+    cells = list(zip(words[0::2], words[1::2]))
+    tie_master = settings.get("spare_tie")
+    free_share = settings["spare_free_share"]
+    regions = spare_regions(design, settings)
+    tolerance = 1e-3
+    problems = []
+
+    members = defaultdict(dict)
+    for name in design.components:
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_r(\d+)c(\d+)_(\S+)", name)
+        if match:
+            members[(int(match.group(1)), int(match.group(2)))][name] = design.components[name]
+        else:
+            problems.append(f"{name} belongs to no group")
+
+    def tied_alone(inst, pin, prefix):
+        net = design.net_of.get((inst, pin))
+        others = [term for term in design.nets.get(net, []) if term != (inst, pin)]
+        if len(others) != 1 or others[0][0] == "PIN":
+            return None
+        tie, tie_pin = others[0]
+        if (not tie.startswith(prefix) or design.components.get(tie, {}).get("master") != tie_master
+                or lef_pins[tie_master].get(tie_pin, {}).get("direction") != "OUTPUT"):
+            return None
+        return tie
+
+    groups = eligible = spares = ties = 0
+    for (row, column), (box, share) in sorted(regions.items()):
+        prefix = f"spare_r{row}c{column}_"
+        found = members.pop((row, column), {})
+        if share < free_share:
+            if found:
+                problems.append(f"a group stands in r{row}c{column}, {100 * share:.0f}% free")
+            continue
+        eligible += 1
+        if not found:
+            problems.append(f"no group in r{row}c{column}, {100 * share:.0f}% free")
+            continue
+        groups += 1
+
+        planned, used_ties = set(), set()
+        for name, master in cells:
+            inst = prefix + name
+            planned.add(inst)
+            component = design.components.get(inst)
+            if component is None:
+                problems.append(f"{inst} missing")
+                continue
+            if component["master"] != master:
+                problems.append(f"{inst} is {component['master']}, planned {master}")
+            if component["location"] is not None:
+                x0, y0, x1, y1 = design.box(inst)
+                if (x0 < box[0] - tolerance or y0 < box[1] - tolerance
+                        or x1 > box[2] + tolerance or y1 > box[3] + tolerance):
+                    problems.append(f"{inst} at ({x0:.3f}, {y0:.3f}) outside its region")
+            for pin, info in lef_pins.get(component["master"], {}).items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                if info["direction"] == "INPUT":
+                    tie = tied_alone(inst, pin, prefix)
+                    if tie is None:
+                        problems.append(f"{inst}/{pin} not alone on a tie cell of its group")
+                    else:
+                        used_ties.add(tie)
+                else:
+                    net = design.net_of.get((inst, pin))
+                    if net and any(term != (inst, pin) for term in design.nets[net]):
+                        problems.append(f"{inst}/{pin} drives {net}")
+
+        for inst, component in sorted(found.items()):
+            if inst in planned:
+                spares += 1
+            elif component["master"] == tie_master:
+                ties += 1
+                if inst not in used_ties:
+                    problems.append(f"{inst} ties no spare input")
+            else:
+                problems.append(f"{inst} is no planned cell of its group")
+            if component["status"] != "FIXED":
+                problems.append(f"{inst} is {component['status'] or 'unplaced'}, not FIXED")
+            if inst in chain_cells:
+                problems.append(f"{inst} is on a scan chain")
+
+    for (row, column) in sorted(members):
+        problems.append(f"group spare_r{row}c{column} lies outside the grid of regions")
+
+    results.figure(f"spare groups: {groups} in {eligible} of {len(regions)} regions at least "
+                   f"{100 * free_share:.0f}% free, {spares} cells and {ties} ties")
+    results.report("spare groups", not problems,
+                   f"one group of {len(cells)} cells in each region at least {100 * free_share:.0f}% free, "
+                   f"fixed in its region, inputs tied alone, outputs open, off the scan chains"
+                   if not problems else f"{len(problems)} fault{'s' * (len(problems) > 1)}: " + "; ".join(problems[:6]))
 
 
 def main():
@@ -685,7 +855,7 @@ def main():
     parser.add_argument("--results", default=None, help="default build/LEVEL")
     parser.add_argument("--base-results", default=None, help="an ECO level's base, default build/BASE")
     parser.add_argument("--settings", nargs="+", default=None,
-                        help="default flow/settings.tcl and flow/LEVEL.tcl where it exists")
+                        help="default flow/settings.tcl and then the level's own files in flow/ that exist")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -695,9 +865,10 @@ def main():
         args.results = os.path.join("build", args.level)
     base = ECO_BASE.get(args.level, args.level)
     if args.settings is None:
-        args.settings = ["flow/settings.tcl"] + [path for path in [f"flow/{base}.tcl"] if os.path.exists(path)]
+        own = [f"flow/{name}.tcl" for name in LEVEL_SETTINGS.get(args.level, [base])]
+        args.settings = ["flow/settings.tcl"] + [path for path in own if os.path.exists(path)]
     settings = read_settings(args.settings)
-    sizes = read_lef_sizes(args.lef_dir)
+    sizes, lef_pins = read_lef(args.lef_dir)
 
     if args.level in ECO_BASE:
         base_results = args.base_results or os.path.join("build", base)
@@ -721,13 +892,16 @@ def main():
         check_keepouts(design, settings, results)
         check_pins(design, results)
         check_link_pins(design, results)
-        check_port_registers(design, results)
+        check_port_registers(design, PORT_REACH_BY_LEVEL.get(args.level, PORT_REACH), results)
         check_layers(design, settings, results)
         check_grid(design, results)
+        chain_cells = set()
         if stitched == placed:
-            check_chains(design, results)
+            chain_cells = check_chains(design, results)
         elif stitched:
-            check_chains(Design(stitched, sizes), results)
+            chain_cells = check_chains(Design(stitched, sizes), results)
+        if str(settings.get("spare_cells", "")).split():
+            check_spare_groups(design, settings, lef_pins, chain_cells, results)
 
     print("floorplan check " + ("failed" if results.failed else "passed"))
     return 1 if results.failed else 0
