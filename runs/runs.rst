@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every run below is at 1.0 GHz, with slack in ps from the flow's own timer at
-SS (setup) and FF (hold) unless sign-off is named. Area is the cell area
+Every run below is at 1.0 GHz, and the speed grade's runs (36 on) at 832 ps,
+with slack in ps from the flow's own timer at SS (setup) and FF (hold) unless
+sign-off is named. Area is the cell area
 without macros, from the stage's report. Records of the runs that decided
 something are beside this table.
 
@@ -354,3 +355,48 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 10,269, 11,468, 10,308, 11,499
+   * - 36
+     - speed grade, trial A: RVT as synthesized, released margins (trial_1g2.rst)
+     - global route
+     - +76.9
+     - 0
+     - +10.0
+     - 0
+     -
+     - 11,876
+   * - 37
+     - speed grade, trial B: LVT given to all logic after the scan swap (trial_1g2.rst)
+     - GDS
+     - +89.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - 38
+     - speed grade, trial C: B with 21 spare groups; SLVT 11.2% (trial_1g2.rst)
+     - GDS
+     - +88.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - 39
+     - speed grade, trial D: C with 75 ps kept on the memory paths alone, 20 ps elsewhere; SLVT 3.0% (trial_1g2.rst)
+     - GDS
+     - +43.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,879
+   * - 40
+     - speed grade, E: D with the memory inputs repaired to 25 ps of hold; SLVT 4.3%; RTL and outline frozen (trial_1g2.rst)
+     - GDS
+     - +41.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 11,907

@@ -148,7 +148,7 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.832"
 # the window of the sustained rate, whole passes in the steady state
 from_ns = "rate_from_ns"
 to_ns = "rate_to_ns"
