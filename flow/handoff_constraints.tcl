@@ -87,6 +87,15 @@ foreach line [split [string trimright $text "\n"] "\n"] {
   }
   if {[string match "if *clock_tree_built*" $command]} {
     lappend output "set_propagated_clock \[all_clocks\]"
+  } elseif {[string match "if *" $command]} {
+    # a choice made as the constraints are read, such as the core period
+    # from the environment, stands in the plain file as the value chosen
+    foreach {match variable} [regexp -all -inline {set (\w+) } $command] {
+      if {$variable ni $kept} {
+        lappend output "set $variable [set ::$variable]"
+        lappend kept $variable
+      }
+    }
   } elseif {[string match "set_*put_delay *\$*" $command]} {
     lappend output [plain_delay $command $references]
   } else {

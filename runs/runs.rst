@@ -401,6 +401,15 @@ in the table above, from the derivative's own build.
      - 0
      - 11,907
    * - 41
+     - whole sign-off of ``kampala_bdt_6lanes_1g2`` on run 40, stopped at 424 s: power and ir could not start, since the workload was named without the bench's period (closure_1g2.rst)
+     - sign-off
+     - +52.1 sign-off
+     - 0
+     - +7.6 sign-off
+     - 0
+     -
+     - 11,780
+   * - 42
      - whole sign-off of ``kampala_bdt_6lanes_1g2`` on run 40 with ``--record``: SIGNOFF PASS, 28 passed, every own check passed (closure_1g2.rst, signoff_report_6lanes_1g2.txt)
      - sign-off
      - +52.1 sign-off
