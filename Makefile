@@ -232,8 +232,18 @@ $(STAMPS)/$(1).hash: flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE
 	$$(stamp)
 endef
 
+# the pin table of a slot that another level takes, from this level's
+# floorplan
+.PHONY: pin-table
+pin-table: $(RESULTS)/2_floorplan.odb scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(RESULTS)/2_floorplan.def --level $(LEVEL) -o flow/$(LEVEL)_pins.txt
+
+# a level that takes another level's slot reads that level's pin table
+SLOT_PINS_kampala_bdt_6lanes_1g2 := flow/kampala_bdt_6lanes_pins.txt
+SLOT_PINS := $(SLOT_PINS_$(LEVEL))
+
 ifeq ($(BASE_LEVEL),)
-$(eval $(call stage,floorplan,$(RESULTS)/2_floorplan.odb,$(RESULTS)/1_synth.v $(wildcard flow/scan_swap.tcl)))
+$(eval $(call stage,floorplan,$(RESULTS)/2_floorplan.odb,$(RESULTS)/1_synth.v $(wildcard flow/scan_swap.tcl) $(SLOT_PINS)))
 $(eval $(call stage,pdn,$(RESULTS)/3_pdn.odb,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,place,$(RESULTS)/4_place.odb,$(RESULTS)/3_pdn.odb))
 $(eval $(call stage,scan,$(RESULTS)/5_scan.odb,$(RESULTS)/4_place.odb))
@@ -629,6 +639,14 @@ ifeq ($(LEVEL),kampala_bdt_6lanes_1g2)
 	elif grep -q "^FAIL spare groups" $(CASES)/spare_cell_unfixed.log; then \
 	  echo "spare_cell_unfixed.py: $$(grep '^FAIL spare groups' $(CASES)/spare_cell_unfixed.log)"; \
 	else echo "spare_cell_unfixed.py: floorplan check failed, but not on the spare groups"; exit 1; fi
+	@mkdir -p $(CASES)/moved_slot_pin
+	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/moved_slot_pin/2_floorplan.def
+	@$(PYTHON) tests/cases/moved_slot_pin.py $(RESULTS)/6_detail.def $(CASES)/moved_slot_pin/6_detail.def > /dev/null
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/moved_slot_pin > $(CASES)/moved_slot_pin.log; then \
+	  echo "moved_slot_pin.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL slot pins" $(CASES)/moved_slot_pin.log; then \
+	  echo "moved_slot_pin.py: $$(grep '^FAIL slot pins' $(CASES)/moved_slot_pin.log)"; \
+	else echo "moved_slot_pin.py: floorplan check failed, but not on the slot pins"; exit 1; fi
 endif
 	@CASE_OUTPUT=$(CASES)/long_clock_root CLOCK_DEF=$(CLOCK_DEF) \
 	  $(call run_layout_script,tests/cases/long_clock_root.tcl,$(CASES)/long_clock_root_build.log) \

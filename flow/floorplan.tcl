@@ -325,6 +325,32 @@ set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] \
   -region [format "top:%.2f-%.2f" $core_lx $register_zone_x]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# pins of the slot
+# A level that takes another level's slot in the chip gets every pin as that
+# level's pin table gives it, on the same layer, place and shape, because
+# the chip's wires to the slot are already drawn.
+if {$slot_pins ne ""} {
+  set file [open $slot_pins]
+  set slot_count 0
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "slot pin $name is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr slot_count
+  }
+  close $file
+  if {$slot_count != [llength [$block getBTerms]]} {
+    error "the slot's pin table has $slot_count pins, the design [llength [$block getBTerms]] ports"
+  }
+  puts "slot pins: $slot_count from $slot_pins"
+}
+
 # port registers
 # The registers that an input port feeds and those that drive an output
 # port, directly or through one buffer or inverter, are held in a strip along

@@ -3,6 +3,9 @@
 # repair. Synthesis maps to RVT as for the released levels, so the cell area
 # and the outline are those of the six-lane slice.
 set logic_flavor L
+# The grade takes the six-lane slice's slot in the chip, so its pins are
+# placed from that slice's table, not by the pin placer.
+set slot_pins flow/kampala_bdt_6lanes_pins.txt
 
 # spare cells
 # The kit has no multiplexer cell, so the AO22 serves as one with an inverter

@@ -15,6 +15,8 @@ set bank_channel 12.96
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# a pin table of another level whose slot a level takes, none here
+set slot_pins ""
 # port registers, in strips along the edge of their pins
 set port_interfaces {west_link {west_*} east_link {east_*} hit {hit_*} trigger {trig_*} register_port {reg_*}}
 set port_region_depth 10.8
@@ -68,9 +70,10 @@ set cells_barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* I
 # thousands of register ends.
 set setup_margin 75
 # a level may keep the memory margin on the memory paths alone, with a
-# smaller setup_margin elsewhere; the read is the bin memory's timed 240 ps
+# smaller setup_margin elsewhere. The read is the bin memory's 218 ps in its
+# view, which the repair's derate multiplies.
 set memory_setup_margin 0
-set memory_read 240
+set memory_read 218
 set hold_margin 10
 set memory_hold_margin 20
 

@@ -434,6 +434,34 @@ def link_pairs():
     return pairs
 
 
+def check_slot_pins(design, table, results):
+    """Every pin as the pin table of the slot gives it: same layer and box."""
+    wanted = {}
+    with open(table) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, layer, *box = line.split()
+            wanted[name] = (layer, tuple(float(value) for value in box))
+    problems = []
+    placed = {name.replace("\\", ""): pin for name, pin in design.pins.items() if not pin["special"]}
+    for name in sorted(set(wanted) | set(placed), key=natural_key):
+        if name not in placed or placed[name]["location"] is None or placed[name]["shape"] is None:
+            problems.append(f"{name} not placed")
+            continue
+        if name not in wanted:
+            problems.append(f"{name} not in the table")
+            continue
+        layer, box = wanted[name]
+        actual = pin_box(placed[name])
+        if placed[name]["layer"] != layer or max(abs(a - b) for a, b in zip(actual, box)) > 0.0005:
+            problems.append(f"{name} on {placed[name]['layer']} at ({actual[0]:.3f}, {actual[1]:.3f}), "
+                            f"table {layer} at ({box[0]:.3f}, {box[1]:.3f})")
+    results.report("slot pins", not problems,
+                   f"each of {len(wanted)} pins on the layer, place and shape of {table}" if not problems
+                   else f"{len(problems)} pins differ: " + "; ".join(problems[:4]))
+
+
 def check_link_pins(design, results):
     pins = {name.replace("\\", ""): pin for name, pin in design.pins.items() if not pin["special"]}
     _, _, die_ux, _ = design.die
@@ -892,6 +920,9 @@ def main():
         check_keepouts(design, settings, results)
         check_pins(design, results)
         check_link_pins(design, results)
+        slot_pins = str(settings.get("slot_pins", "")).strip('"')
+        if slot_pins:
+            check_slot_pins(design, slot_pins, results)
         check_port_registers(design, PORT_REACH_BY_LEVEL.get(args.level, PORT_REACH), results)
         check_layers(design, settings, results)
         check_grid(design, results)
