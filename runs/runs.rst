@@ -410,7 +410,7 @@ in the table above, from the derivative's own build.
      -
      - 11,780
    * - 42
-     - whole sign-off of ``kampala_bdt_6lanes_1g2`` on run 40 with ``--record``: SIGNOFF PASS, 28 passed, every own check passed (closure_1g2.rst, signoff_report_6lanes_1g2.txt)
+     - whole sign-off of ``kampala_bdt_6lanes_1g2`` on run 40 with ``--record``: SIGNOFF PASS, 28 passed, every own check passed; superseded by run 44, because 161 pins lay in another order than the six-lane slot's (closure_1g2.rst)
      - sign-off
      - +52.1 sign-off
      - 0
@@ -418,3 +418,21 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,780
+   * - 43
+     - speed grade: every pin from the six-lane slice's pin table, the repair derate on the view's 218 ps memory read; SLVT 2.3% (closure_1g2.rst)
+     - GDS
+     - +28.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 11,828
+   * - 44
+     - whole sign-off of ``kampala_bdt_6lanes_1g2`` on run 43 with ``--record``: SIGNOFF PASS, 28 passed, every own check passed (closure_1g2.rst, signoff_report_6lanes_1g2.txt)
+     - sign-off
+     - +48.9 sign-off
+     - 0
+     - +8.5 sign-off
+     - 0
+     - 0
+     - 11,701

@@ -63,20 +63,20 @@ kampala_bdt_6lanes_1g2,bench_rate_from_ns,242746
 kampala_bdt_6lanes_1g2,bench_rate_to_ns,260346
 kampala_bdt_6lanes_1g2,bench_traffic_from_ns,240673
 kampala_bdt_6lanes_1g2,bench_traffic_to_ns,262573
-kampala_bdt_6lanes_1g2,cell_area_um2,11780.2
+kampala_bdt_6lanes_1g2,cell_area_um2,11701.1
 kampala_bdt_6lanes_1g2,core_area_um2,35047.1
 kampala_bdt_6lanes_1g2,die_area_um2,36715.5
 kampala_bdt_6lanes_1g2,excepted_endpoints,340
 kampala_bdt_6lanes_1g2,exceptions,13
-kampala_bdt_6lanes_1g2,hold_slack_ns,0.007587
+kampala_bdt_6lanes_1g2,hold_slack_ns,0.00852
 kampala_bdt_6lanes_1g2,max_delays_ns,0.832
 kampala_bdt_6lanes_1g2,mhits_per_s_per_lane,18.8067
 kampala_bdt_6lanes_1g2,period_ns,0.832
-kampala_bdt_6lanes_1g2,power_mw,71.1173
-kampala_bdt_6lanes_1g2,setup_slack_ns,0.052149
+kampala_bdt_6lanes_1g2,power_mw,70.9481
+kampala_bdt_6lanes_1g2,setup_slack_ns,0.048909
 kampala_bdt_6lanes_1g2,synth_cells,58535
 kampala_bdt_6lanes_1g2,timed_endpoints,65164
-kampala_bdt_6lanes_1g2,wire_length_um,716706
+kampala_bdt_6lanes_1g2,wire_length_um,720546
 kampala_bdt_6lanes_eco1,bench_cycles,267873
 kampala_bdt_6lanes_eco1,bench_events_held_max,3
 kampala_bdt_6lanes_eco1,bench_events_held_stall_10,25
