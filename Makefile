@@ -582,6 +582,10 @@ define check_stage_cases
 done; test $$failed = 0
 endef
 
+# The speed grade drives west_out_valid with a stronger cell, and its wire
+# must be scaled further before the link path passes 350 ps (318 ps at 60).
+SLOW_LINK_FACTOR_kampala_bdt_6lanes_1g2 := 200
+
 checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)
 	$(call check_stage_cases,6_detail.odb,,$(STAGE_CASES),)
@@ -655,7 +659,8 @@ endif
 	    $(call run_layout_script,scripts/check_clock.tcl,$(CASES)/long_clock_root.log); then \
 	  echo "long_clock_root.tcl: clock check passed, a failure was expected"; exit 1; \
 	else echo "long_clock_root.tcl: $$(grep 'over the limit' $(CASES)/long_clock_root.log)"; fi
-	@$(PYTHON) tests/cases/slow_link_net.py $(CLOCK_PARASITICS)/SS.spef $(CASES)/slow_link_net.spef > /dev/null
+	@$(PYTHON) tests/cases/slow_link_net.py $(CLOCK_PARASITICS)/SS.spef $(CASES)/slow_link_net.spef \
+	  --factor $(or $(SLOW_LINK_FACTOR_$(LEVEL)),20) > /dev/null
 	@if CLOCK_CORNER=SS CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CASES)/slow_link_net.spef \
 	    $(call run_layout_script,scripts/check_links.tcl,$(CASES)/slow_link_net.log); then \
 	  echo "slow_link_net.py: link check passed, a failure was expected"; exit 1; \

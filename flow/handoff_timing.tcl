@@ -231,10 +231,33 @@ proc gated_end {kind object cased} {
 # every endpoint constrained but those behind held gates, every register
 # clocked, every port with a delay
 set setup_report $::env(HANDOFF_WORK)/check_setup_${mode}_$corner.txt
-set setup_clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
+set setup_clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops \
   -generated_clocks]
 if {!$setup_clean} {
   lappend faults "check_setup reports the warnings above"
+}
+
+# Spare flops have their clock pins tied low, and check_setup lists those
+# pins as unclocked. A clock pin on a tie cell is set apart, and any other
+# unclocked pin fails.
+proc tied_pin {name} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set tied_clock_pins 0
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+foreach line [split [string trim $unclocked] "\n"] {
+  if {[regexp {^Warning: There (?:are|is) \d+ unclocked register/latch pins?\.$} $line]} {
+    continue
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && [tied_pin $name]} {
+    incr tied_clock_pins
+  } elseif {[string trim $line] ne ""} {
+    lappend faults "unclocked: [string trim $line]"
+  }
 }
 check_setup -verbose -unconstrained_endpoints > $setup_report
 set file [open $setup_report]
@@ -360,6 +383,9 @@ if {[llength $faults] > 0} {
   error "check constraints $mode $corner: failed, [llength $faults] faults in [file tail $constraints]"
 }
 set apart [format "%d unread link inputs and %d tied link outputs set apart" [llength $unread] [llength $constant]]
+if {$tied_clock_pins > 0} {
+  append apart [format ", %d clock pins tied low set apart" $tied_clock_pins]
+}
 if {$gated_ends > 0 || [llength $behind_gates] > 0 || $unused_data_pins > 0} {
   append apart [format ", %d endpoints and %d scan ports behind held clock gates and %d data pins of scan flops with scan enable held set apart" \
     $gated_ends [llength $behind_gates] $unused_data_pins]
