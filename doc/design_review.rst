@@ -206,3 +206,55 @@ and the CI time.
      - low
      - The levels' CI steps run side by side, a base level and its ECO level in turn. For an ECO level CI applies the patch, synthesizes it, proves the netlist equal to the patched RTL, and runs the design and bench checks and the early checks on the netlist. Its mutants run in the whole sign-off run.
      - CI time in the release record
+
+Review of the speed grade
+-------------------------
+
+The speed grade, six lanes at 1.2 GHz (Kampala-BDT specification, Speed
+grade), was reviewed once, before it was built, by one reviewer with no part
+in it, from the requirements, the plan, the released specification, records
+and constraints, and the testbench, across operation, limits and mode
+changes, and budgets. Each finding was checked against the released
+testbench, constraints and records. The review also noted that the
+distances of the port registers from their pins must be derived again for 832
+ps, which the specification does (40 um for the hit input, 70 um for the
+trigger output). These distances count an offset of 30 ps from the mean
+clock arrival, tighter than the 5% of the period (41.6 ps) that sign-off's
+clock check allows. The review found the throughput goals, the insertion cap,
+the SLVT plan, the drop estimate, the cell ceiling, the shift timing and the
+released levels' hashes with every new option off consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The testbench makes ``clk_core`` from half periods at a precision of 1 ps. With ``+period_ns=0.8333`` the half period of 416.65 ps rounds to 417 ps, so the simulated clock runs at 834 ps while the idle test converts absolute time to cycles at 833.3 ps. After the memory loads of ``+test=held+idle+crossing`` (over 100 us) the expected cycle is off by about 100, and the testbench and gate simulation fail.
+     - high
+     - The period is 832 ps in the constraints, the design file and ``+period_ns=0.832``, within the limit of 0.8333 ns, so the half period of 416 ps is exact. The ideal rate is 112.7 M hits/s.
+     - every testbench run and gate simulation at the speed grade, all passed at 832 ps, and the throughput goals (112.84 M hits/s, 18.8 a lane)
+   * - G2
+     - At 832 ps the broadcast, at +97.9 ps after global routing at 1.0 GHz, starts near -70 ps, so the plan kept the reserved copy register. Its 756 scan flops of 0.3645 um2 add 276 um2 and put the floorplan at about 52.8% in the fixed die, outside 52 +- 0.5%.
+     - high
+     - The copy register is not planned, and S2 closes by flavor and sizing, or else the register goes in and the die is sized anew. The trial placement at 832 ps left S2 at -7.9 ps with ideal clocks, and after the clock tree and the repair at global routing every group met its margin, so no register was added and the floorplan stands at 52.26%.
+     - run record Speed grade trial placement, floorplan check at the speed grade (52.26%)
+   * - G3
+     - The plan counted 75 ps for the vote path and 110 ps for the readout. With the 75 ps memory margin the vote path (+90.3 ps at 1.0 GHz) needs 168 - 90.3 + 75 = 153 ps, and the readout, which carries ECO 1's send gate (+94.5 ps at the six-lane ECO level), needs about 149 ps. Both contain the 240 ps timed memory read.
+     - medium
+     - Both needs are restated at about 150 ps. Repair adds the memory margin on the paths into and out of the memories and keeps 20 ps elsewhere, and the memory margin check holds every path from or to a memory to 75 ps of setup at SS on sign-off's parasitics.
+     - run record Speed grade trial placement, the memory margin check (101.1 ps from and 134.2 ps into the memories at SS), the 20 worst paths at SS and FF in both modes in the speed grade's closure record
+   * - G4
+     - A register in the vote's read-modify-write makes a vote hold the port three cycles: 12 x 6 + 6 = 78 port cycles a pass against 64, about 111.9 M hits/s on the workload, within the error of the 111.6 goal. A define in ``ring_accumulator.sv`` for such a register would also change context lines of ECO 1's patch, so the ECO levels would no longer rebuild.
+     - medium
+     - A register in the vote loop must keep two port cycles a vote by overlapping reads and writes, with a bypass where consecutive votes meet on one word, and an RTL change of the speed grade stands as a patch of its own after ECO 1's. None was needed, so the level has no patch of its own and keeps the six-lane slice's latency, 54 port cycles a pass and 36 events held.
+     - the four released levels rebuilt with their hashes, the workload's rate at the speed grade (112.84 M hits/s, pass fill 1.0014)
+   * - G5
+     - The constraints bound the register port's crossings and the reset pins at 1000 ps, one core period at 1.0 GHz. At 832 ps an address bit that settles 950 ps after its ``clk_reg`` edge meets the bound, but the core can read it little more than 832 ps after launch, when the synchronizer's first stage catches the request at the first core edge. The access goes to the wrong register and no check sees it.
+     - medium
+     - Both bounds take ``core_period``, the variable that sets the clock: 1000 ps unless the level sets ``CORE_PERIOD``, and 832 ps at the speed grade. The released levels rebuilt bit for bit.
+     - sign-off's constrained and exceptions checks at the speed grade (bounds of 0.832 ns), ``+test=crossing``

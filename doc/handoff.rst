@@ -2,19 +2,21 @@ Kampala-BDT hand-off views
 ==========================
 
 The slice goes to chip integration as a hard block named ``kampala_bdt``, which
-is also the name of its LEF macro and its Liberty cell. It is built at four
+is also the name of its LEF macro and its Liberty cell. It is built at five
 sign-off levels: the released four-lane slice (``kampala_bdt``), its six-lane
-derivative (``kampala_bdt_6lanes``), and ECO 1 made on the layout of each
+derivative (``kampala_bdt_6lanes``), ECO 1 made on the layout of each
 (``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``), which adds the
-per-event bin limit. Each level has its own hand-off with the same views under
-the same file names, in ``build/NAME/handoff/``. A chip takes the views of one
-level only, because the macro, the cell and the Liberty libraries have the same
-names at all four. Only the views of the ECO levels carry ECO 1.
+per-event bin limit, and the speed grade (``kampala_bdt_6lanes_1g2``), the
+six-lane slice with ECO 1 laid out anew at 832 ps in the six-lane slot. Each
+level has its own hand-off with the same views under the same file names, in
+``build/NAME/handoff/``. A chip takes the views of one level only, because the
+macro, the cell and the Liberty libraries have the same names at all five.
+Only the views of the ECO levels and the speed grade carry ECO 1.
 
 ``make LEVEL=NAME handoff`` writes the views below for one level from its final
 routed database and checks each of them. ``make handoff`` does this for every
-level, a base level and its ECO level in turn and the two such pairs side by
-side, and fails if any fails. The hand-off reads the level's final
+level, a base level and its ECO level in turn, the two such pairs and the
+speed grade side by side, and fails if any fails. The hand-off reads the level's final
 layout and the derived kit as they stand and never rebuilds them, so the layout
 must be built first. Every file in the hand-off folder can be read without the
 sign-off command and without this repository. The static drop is taken from a
@@ -305,8 +307,9 @@ Results
 
 The results below come from each level's hand-off build and are written by
 ``make handoff-doc`` into ``handoff_results.inc`` (released slice) and
-``handoff_results_6lanes.inc`` (derivative), and ``handoff_results_eco1.inc``
-and ``handoff_results_6lanes_eco1.inc`` (ECO levels), with the run's commit. In the
+``handoff_results_6lanes.inc`` (derivative), ``handoff_results_eco1.inc``
+and ``handoff_results_6lanes_eco1.inc`` (ECO levels) and
+``handoff_results_6lanes_1g2.inc`` (speed grade), with the run's commit. In the
 release run of 1.0, ``make handoff`` took 924 seconds on eight threads from an
 empty hand-off folder, most of it in the twelve sessions of the constraints. On
 four threads, while a sign-off run shared the machine, the released slice's
@@ -342,3 +345,11 @@ ECO 1 on the six-lane derivative
 The drop figures came from a |ir_source_6lanes_eco1|.
 
 .. include:: handoff_results_6lanes_eco1.inc
+
+Speed grade
+~~~~~~~~~~~
+
+The drop figures came from a |ir_source_6lanes_1g2|. The views carry the
+grade's clock of 832 ps, and its plain constraints set ``core_period`` to 832.
+
+.. include:: handoff_results_6lanes_1g2.inc

@@ -7,15 +7,24 @@ comes from the south, and the trigger output and register port leave to the
 north. The views that integration reads, and how each is made and checked, are
 listed in the Kampala-BDT hand-off views.
 
-The slice is built at two sign-off levels from the same RTL. The released slice
-(``kampala_bdt``) has four score lanes. Its six-lane derivative
+The slice is built at five sign-off levels from the same RTL. The released
+slice (``kampala_bdt``) has four score lanes. Its six-lane derivative
 (``kampala_bdt_6lanes``) scores six hits every 64 cycles (93.75 M hits/s) and
-has an outline of its own. Both levels are signed off. Both are a hard block named
-``kampala_bdt`` with the same ports, pin edges, link pairing, register map,
-resets and clocks, so what this note says without naming a level holds for
-both. The tables give each level's own figures. The eight copies in a chip must
-all be of one level, because the two outlines differ in height and their link
-pins do not lie level with each other.
+has an outline of its own. These are the two base levels. ECO 1 is made on the
+final layout of each, as ``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``
+(section ECO 1). The speed grade ``kampala_bdt_6lanes_1g2`` is the six-lane
+slice laid out anew for ``clk_core`` at 832 ps, with the function of ECO 1 and
+the six-lane derivative's pins (section Speed grade). The base and ECO levels
+are signed off, and the speed grade's sign-off run ended SIGNOFF PASS with
+every check of the project passing.
+
+Every level is a hard block named ``kampala_bdt`` with the same ports, pin
+edges, link pairing and resets, so what this note says without naming a level
+holds for all of them. The tables give each level's own figures, and the
+sections ECO 1 and Speed grade give what differs at those levels. The eight
+copies in a chip must all be of one level. The released slice's outline
+differs in height from the six-lane one, so their link pins do not lie level
+with each other, and the levels differ in register map or clock period.
 
 The figures in the tables come from each level's hand-off build and are written
 by ``make handoff-doc`` into ``integration_figures.inc`` (released slice) and
@@ -336,6 +345,121 @@ The total power at the workload is |power_eco1| for ``kampala_bdt_eco1`` and
 .. include:: integration_figures_6lanes_eco1.inc
    :start-after: .. power-begin
    :end-before: .. power-end
+
+Speed grade
+-----------
+
+``kampala_bdt_6lanes_1g2`` is the six-lane slice laid out anew for ``clk_core``
+at 832 ps (1.202 GHz), which raises the rate to six hits every 64 cycles at
+112.7 M hits/s. It has the register map and end word of the ECO 1 levels
+(``BIN_LIMIT`` at 0x0009, ``truncated`` in bit 15 of the end word), so the
+software steps of section ECO 1 apply to it. What this note says of the
+six-lane derivative holds for the speed grade, with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+   * - ``clk_core``
+     - 832 ps (1.202 GHz) in functional mode, 100 MHz in shift
+   * - outline, macros and grid
+     - those of the six-lane derivative, die 232.848 x 157.680 um
+   * - pins
+     - all 451 on the layer, place and shape of the six-lane derivative's
+   * - port budgets
+     - the same times as at 1.0 GHz (table Port budgets)
+   * - skew between neighbors
+     - 102 ps at most, against 270 ps at 1.0 GHz
+   * - register map and end word
+     - those of the ECO 1 levels
+   * - scan
+     - 15,385 scan flops in 17 chains: 16 on ``clk_core`` with 955 or 956 flops, and 93 on ``clk_reg``
+   * - spare cells
+     - 21 groups of nine cells, named ``spare_r{row}c{column}_*``, off the scan chains
+
+The figures of this section come from the speed grade's final layout, its
+sign-off run and the project's clock and link checks on it.
+
+With every pin where the derivative has it, the speed grade takes the
+derivative's slot in the chip, and the chip's wires to that slot stay as they
+are.
+
+Two neighbors close their link in one period of 832 ps. Each slice keeps its
+own link paths within the 350 ps that its neighbor assumes, so with 30 ps of
+uncertainty 832 - 350 - 350 - 30 = 102 ps remain for the skew between the
+``clk_core`` pins of two neighbors and the wire across the abutment. The chip
+must hold every two neighbors' clock pins within that skew. The block's own
+link paths measured 203.4 ps (output) and 201.3 ps (input) at SS, but the
+chip can count only on the 350 ps of each side. It still counts each slice as
+a sink with 350 ps of insertion and pads its own tree by the difference
+between 350 ps and the insertion below.
+
+.. rubric:: Clocks of ``kampala_bdt_6lanes_1g2``
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, latest sink (ps)
+     - skew (ps)
+     - mean arrival at the port registers (ps)
+   * - ``clk_core``
+     - SS
+     - 252.3
+     - 37.9
+     - 215.6
+   * - ``clk_core``
+     - FF
+     - 150.0
+     - 24.2
+     - 128.0
+   * - ``clk_reg``
+     - SS
+     - 124.4
+     - 3.7
+     - 112.4
+   * - ``clk_reg``
+     - FF
+     - 75.8
+     - 4.7
+     - 67.1
+
+At TT the mean arrival is 159.1 ps for ``clk_core`` and 83.3 ps for
+``clk_reg``. Every port register lies within 18.7 ps of the mean at every
+corner.
+
+The total power at the workload, with ``clk_core`` at 832 ps, is 70.9 mW, with
+the drops below.
+
+.. rubric:: Power of ``kampala_bdt_6lanes_1g2``
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - current at the workload (mA)
+     - static drop
+     - share of the 3% budget
+     - worst point
+   * - VDD
+     - 101.4
+     - 18.3 mV (2.62%)
+     - 87%
+     - ``clkbuf_leaf_172_clk_core`` at (146.232, 84.51) um
+   * - VSS
+     - 101.4
+     - 18.5 mV (2.64%)
+     - 88%
+     - ``u_tree_engine.leaf_delayed[375]$_DFF_P_`` at (156.87, 98.82) um
+
+The chip grid's own drop at the strap ends must therefore stay within 2.7 mV
+on ``VDD`` and 2.5 mV on ``VSS`` at this level.
+
+The spare cells are fixed, have every input tied low through a tie cell of
+their own and leave their outputs open. They serve later changes in metal
+alone, which leave the base layers of the block as they are.
 
 Estimates
 ---------

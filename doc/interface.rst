@@ -115,6 +115,8 @@ Ports
 
 ``scan_en`` and ``scan_mode`` must be 0 in functional mode.
 
+The speed grade ``kampala_bdt_6lanes_1g2`` runs ``clk_core`` at 832 ps (1.202 GHz) and has the register map and trigger word of the ECO 1 levels, with ``BIN_LIMIT`` and the ``truncated`` flag. What this document states for the ECO 1 levels holds for it too.
+
 Streams
 -------
 

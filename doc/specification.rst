@@ -829,8 +829,11 @@ The chip times the slices against each other through their timing views, so a
 port path must fit its budget wherever its register is placed within the
 allowed distance of the pin. Counted from the mean clock arrival, the path
 consists of the register's offset from that mean, its clock-to-output or setup
-time, the cells at the pin and the wire between register and pin. Sign-off
-holds every port register within 30 ps of the mean. At SS an
+time, the cells at the pin and the wire between register and pin. Sign-off's
+clock check allows each port register an offset from the mean of up to 5% of
+the period (50 ps at 1.0 GHz, 41.6 ps at 832 ps). The derivation counts a
+tighter 30 ps, which no check enforces but the measured offsets meet at every
+level. At SS an
 ``SDFHx1_ASAP7_75t_R`` takes about 105 ps from clock to ``QN`` and needs up to
 45 ps of setup. An output leaves through an inverter or buffer at the pin (about
 60 ps into 4 fF and 70 ps into 10 fF), and an input passes its port buffer (32
@@ -894,11 +897,12 @@ ps that the neighbor assumes, not the 620 ps of the constraints.
      - 315
      - 157
 
-Every port register of an interface must therefore lie within 65 um (links),
-125 um (hit input) or 155 um (trigger output) of its pin, measured from the pin
-to the centre of the register along x and y. The register port has 4 ns of
-budget, which no placement within the block can use up, and it has no such
-limit. The floorplan check holds the placed design to these figures.
+At 1.0 GHz every port register of an interface must therefore lie within 65
+um (links), 125 um (hit input) or 155 um (trigger output) of its pin, measured
+from the pin to the centre of the register along x and y. The register port
+has 4 ns of budget, which no placement within the block can use up, and it has
+no such limit. The floorplan check holds the placed design to these figures,
+and the speed grade to those derived for 832 ps in section Speed grade.
 
 The floorplan places the port registers by query. Every register that an input
 port drives, or that drives an output port, directly or through one buffer or
@@ -1192,6 +1196,519 @@ buffer tree. The ``clk_reg`` chain is left as it is.
    * - ``clk_reg`` chain 16
      - 93
      - 93
+
+Speed grade
+-----------
+
+The speed grade is the six-lane slice laid out anew for a ``clk_core`` period
+of 832 ps (1.202 GHz) at SS, so that six hits every 64 cycles give 112.7 M
+hits/s, inside the 62 to 125 M hits/s that the requirements accept. It has the
+six-lane slice's top module, ports, pin edges, link pairing, modes, port
+budgets and resets, and the register map and trigger word of the ECO 1 levels.
+Since it is a new layout of the product, it carries the function of ECO 1 and
+spare cells for later metal-only changes. The four released levels stay as
+released, and the same checkout rebuilds them with their released hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - six lanes (released)
+     - speed grade
+   * - sign-off level and build folder
+     - ``kampala_bdt_6lanes``
+     - ``kampala_bdt_6lanes_1g2``
+   * - design file
+     - ``designs/kampala_bdt_6lanes.json``
+     - ``designs/kampala_bdt_6lanes_1g2.json``
+   * - sources
+     - released RTL, ``LANES`` 6
+     - released RTL and testbench with ``eco/eco1.patch`` applied to a copy, ``LANES`` 6
+   * - settings
+     - ``flow/settings.tcl``, then ``flow/kampala_bdt_6lanes.tcl``
+     - the same, then ``flow/kampala_bdt_6lanes_1g2.tcl``
+   * - limits
+     - ``signoff/kampala_bdt_6lanes.limits.toml``
+     - ``signoff/kampala_bdt_6lanes_1g2.limits.toml``
+   * - ``clk_core`` in ``func``
+     - 1000 ps
+     - 832 ps, limit 0.8333 ns
+   * - synthesized cells
+     - 57,719
+     - 58,544
+   * - scan flops
+     - 15,374
+     - 15,385
+   * - cell area after the scan swap
+     - 10,362.6 um2
+     - 10,458.8 um2
+   * - die
+     - 232.848 x 157.680 um (36,715.5 um2)
+     - the same, with the same macro places, grid and pins
+   * - utilization at the floorplan
+     - 51.99%
+     - 52.26%
+   * - events held at most
+     - 18 + 3 x 6 = 36
+     - 18 + 3 x 6 = 36
+   * - bin memory port per pass
+     - 8 x 6 + 6 = 54 of 64 cycles
+     - 8 x 6 + 6 = 54 of 64 cycles
+   * - throughput goal
+     - at least 93.0 M hits/s, 15.5 a lane
+     - at least 111.6 M hits/s, 18.6 a lane, exactly 6 lanes
+   * - spare cells
+     - none
+     - 21 groups
+
+The level has no RTL change of its own. Make applies ECO 1's patch to a copy
+of the released RTL and testbench in the level's build folder, and after it a
+patch ``eco/speed_1g2.patch`` if one exists. None was needed, so latency, the
+port cycles of a pass and the events held are those of the six-lane slice. A
+change for the speed grade must stand in that patch and not as a define in
+the released sources, because a define would change the context lines of
+ECO 1's patch and the ECO levels would no longer rebuild.
+
+Clock and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The period is 832 ps and not the 833.3 ps that the limit allows, because the
+testbench makes ``clk_core`` from half periods at a time precision of 1 ps. A
+half period of 416.65 ps would round to 417 ps, so the simulated clock would
+run at 834 ps while the tests that convert time to cycles count 833.3 ps, and
+after the memory loads of ``+test=held+idle+crossing`` (over 100 us) the
+expected cycle would be off by about 100. The half period of 416 ps is exact.
+Every testbench run and gate simulation of the level passes
+``+period_ns=0.832``, from the design file and the make include.
+
+The constraints of both modes take the core period from one variable,
+``core_period``, which is ``CORE_PERIOD`` from the environment and 1000 ps when
+it is not set. The level's make include and its sign-off configuration set
+it to 832. It gives the period of ``clk_core`` and the ``set_max_delay`` bounds
+of the register port's crossings, in both directions, and of the reset pins.
+The core reads the held address and data one core period after the
+synchronized request at the earliest, so a bound left at 1000 ps would let an
+address bit settle after the core had read it, and no check would see the
+wrong access. Uncertainty, derates, the port budgets (absolute times),
+``clk_reg`` and the shift mode at 100 MHz are unchanged.
+
+With the variable unset the released levels rebuilt bit for bit. The
+synthesized netlists and final DEFs of ``kampala_bdt`` (``0421565...``,
+``0975f48...``) and ``kampala_bdt_6lanes`` (``104890b...``, ``2ee8488...``)
+and the final DEFs of the ECO levels (``0ad9c64...``, ``da39480...``) have the
+hashes of release 1.2.
+
+Throughput at 832 ps
+~~~~~~~~~~~~~~~~~~~~
+
+A pass of 64 cycles takes 53.248 ns at 832 ps, so six lanes score at most 6 x
+1000 / (64 x 0.832) = 112.7 M hits/s. The limits ask for at least 111.6 M
+hits/s and 18.6 a lane, with exactly six lanes, and the sustained workload
+of the testbench measured 112.84 M hits/s (error 0.65) in sign-off's bench
+check, 18.8 a lane. Short and empty events lose the cycles derived in section
+Throughput at six lanes, since the cycle counts do not change with the clock.
+
+Synthesis and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The released synthesis script and settings give 58,544 cells and 16,985.3 um2
+at 832 ps, against 57,610 cells and 16,886.8 um2 for the same patched RTL at
+1.0 GHz. The floorplan is the six-lane slice's: core 228.528 x 153.360 um,
+die 232.848 x 157.680 um, the same bands, tree channels, macro places and
+grid. With 10,458.8 um2 of cells after the scan swap and 7,858.5 um2 of macros
+the utilization is 52.26%, within 52 +- 0.5%, so the outline and the die-area
+goal of the limits stand.
+
+The speed grade takes the six-lane slice's slot in the chip, so every pin must
+lie where the six-lane slice has it. Left to itself, the pin placer put 161
+hit, trigger, register-port, clock, reset and scan pins in another order.
+The floorplan therefore places all 451 pins from the six-lane slice's pin
+table (``flow/kampala_bdt_6lanes_pins.txt``, the setting ``slot_pins``) after
+the pin placer has run, and every pin of the speed grade has the layer, place
+and shape of the six-lane slice's. ``make LEVEL=kampala_bdt_6lanes pin-table``
+writes the table from the six-lane floorplan.
+
+Timing plan and closure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 832 ps every path has 168 ps less than at 1.0 GHz, where the six-lane slice
+signed off at +92.1 ps with 1.8% SLVT. The paths that bind are the two that
+touch the bin memories, because they keep the 75 ps margin of the memories'
+typical-only view. The vote's write data into bin memory 1 stood at +90.3 ps
+and so needs 168 - 90.3 + 75 = 153 ps. The readout's paths from the bin
+memory read data carry ECO 1's send gate and stood at +94.5 ps at the six-lane
+ECO level (``bin_count[9]``), so they need about 149 ps. Both contain the
+240 ps timed memory read, which no flavor shortens. The lanes' S2 compares and
+the broadcast lose the same 168 ps.
+
+The time is found in this order: LVT as the default flavor of the logic, SLVT
+on the worst paths, sizing and placement, and only then a register. A trial
+placement at 832 ps, with scan flops, clock gates, OCV and uncertainty,
+decided the last step before the level's RTL was frozen (run record Speed
+grade trial placement). In its run B, with ideal clocks at placement, the
+worst path was a lane's S2 compare at -7.9 ps, within 5% of the period, with
+the readout from the bin memory read data at +42.1 ps, the broadcast at +22.7
+ps and the vote into bin memory 1 at +105.0 ps. After the clock tree and the
+repair at global routing every group met its margin. In run E, whose settings
+the level keeps, the votes into the bin memories stood at +115.4 and +98.2
+ps after global routing, the readouts at +98.2 and +114.9 ps, the broadcast
+at +27.2 ps and S2 at +23.5 ps. No broadcast copy register, no register in
+the vote loop or the readout, and no new outline was needed.
+
+The changes held in reserve would have cost the following. The broadcast copy
+register, the reserved S2 stage, adds one cycle, so the score is added in the
+sixth cycle after the tree address, and its 756 scan flops (about 276 um2)
+would have put the floorplan at about 52.8% in the fixed die, outside 52 +-
+0.5%, so the die would have been sized anew. A register in the vote's
+read-modify-write holds the bin memory port three cycles a vote, and a pass
+of six voting hits then needs 12 x 6 + 6 = 78 port cycles against 64, unless
+the read of one vote overlaps the write of the last, with a bypass where
+consecutive votes meet on one word. A register behind the read data in the
+readout adds one cycle of latency and needs the output queue to take one more
+word in flight.
+
+On the final layout the flow's timer gave +35.8 ps of setup at SS after the
+repair at global routing, and the figures below after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, final flow
+     - SS
+     - FF
+   * - worst setup slack
+     - +28.3 ps
+     - +189.9 ps
+   * - worst hold slack
+     - +27.4 ps
+     - +10.0 ps
+   * - ``clk_core`` insertion, registers
+     - 181.8 to 254.4 ps
+     - 108.1 to 150.3 ps
+   * - ``clk_core`` insertion, macros
+     - 194.0 to 252.0 ps
+     - 114.2 to 149.5 ps
+   * - ``clk_core`` port registers from the mean arrival
+     - 18.5 ps at most
+     - 9.6 ps at most
+
+Sign-off's slack check, with extracted parasitics and 5% OCV, gave +48.9 ps
+of setup at SS and +8.5 ps of hold at FF, and the project's clock check found
+the latest ``clk_core`` sink at 252.3 ps at SS and 150.0 ps at FF. Every
+insertion lies within the 350 ps cap, which the chip's balancing of the eight
+slices needs at every grade.
+
+Flavors
+~~~~~~~
+
+The floorplan stage gives every RVT cell its LVT twin after the scan swap
+(50,137 cells). The flavors share their footprints, so the area and the
+outline do not change. The placer's timing-driven sizing and the later
+repairs return cells with slack to RVT, and SLVT is used only by timing
+repair. The final netlist holds 10,013 LVT, 58,993 RVT and 1,600 SLVT cells,
+so SLVT is 2.3% of the 70,606 instances, below the 10% that this grade plans
+for and the 25% of the requirements.
+
+Repair margins at this level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories keep the 75 ps setup margin of section Repair margins, which
+stands for their typical-only view, and every other path is repaired to 20
+ps. In the trial placement, 75 ps on every path took SLVT to 11.2% of the
+instances (run C), against 4.3% with the margin on the memory paths alone
+(run E). During setup repair the extra 55 ps is added as setup uncertainty at
+the memory clock pins, for the paths into the memories, and as a late derate
+of 1.10 + 55/218 on the memories, for the paths out of them. Both are removed
+after the repair. The derate's extra share multiplies the 218 ps read of the
+memories' view (``memory_read``), so it adds the full 55 ps, and the paths
+out of the memories are repaired to 75 ps like those into them.
+
+The memory inputs are repaired to 25 ps of hold at FF, because sign-off's
+extraction reads up to 5 ps less than the flow's at these pins and 20 ps must
+remain at sign-off. The other endpoints keep 10 ps.
+
+The project's memory margin check (``make check-memory``) reads the final
+design with sign-off's parasitics. It holds every path from or to a memory
+to 75 ps of setup at SS in ``func`` and every memory input to 20 ps of hold at
+FF in both modes. At the released levels, whose flow repairs the memory
+inputs to 20 ps, it allows the 5 ps of extraction difference and checks 15 ps.
+On the speed grade's final layout it measured 101.1 ps of setup from the
+memories and 134.2 ps into them at SS, and 23.2 ps of hold at FF in both
+modes. Like every slack of a memory path, these are estimates.
+
+Port registers and links
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distances of the port registers from their pins follow from the method of
+section Port register distance with the budget of 832 ps less the outside
+delay and 30 ps of uncertainty. The links keep the 350 ps that the neighbor
+assumes, so their distance does not change. Each limit is the shortest
+distance of its interface, rounded down to 5 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 11 11 11 11 11 11
+
+   * - interface
+     - path
+     - budget (ps)
+     - offset (ps)
+     - register (ps)
+     - pin cells (ps)
+     - wire (ps)
+     - distance (um)
+   * - links
+     - output
+     - 350
+     - 30
+     - 105
+     - 60
+     - 155
+     - 77
+   * - links
+     - input
+     - 350
+     - 30
+     - 45
+     - 142
+     - 133
+     - 66
+   * - hit input
+     - input
+     - 302
+     - 30
+     - 45
+     - 142
+     - 85
+     - 42
+   * - hit input
+     - ``hit_ready``
+     - 302
+     - 30
+     - 105
+     - 70
+     - 97
+     - 48
+   * - trigger output
+     - output
+     - 352
+     - 30
+     - 105
+     - 70
+     - 147
+     - 73
+
+At the speed grade every port register must therefore lie within 65 um
+(links), 40 um (hit input) or 70 um (trigger output) of its pin. The placed
+registers lie at most 25.2 um, 15.2 um and 17.1 um from their pins.
+
+Sign-off's clock check found every ``clk_core`` port register within 18.7 ps
+of the mean arrival at SS, 13.1 ps at TT and 9.8 ps at FF, inside its own
+41.6 ps and the 30 ps that the derivation counts.
+
+Two abutted slices close their link when one slice's output path and the
+other's input path, with uncertainty and the skew between the slices, fit in
+one period. Each slice keeps its link paths within 350 ps (the project's link
+check), so 832 - 350 - 350 - 30 = 102 ps remain for the skew between the
+clock pins of two slices and the wire across the abutment, against 270 ps at
+1.0 GHz. The link check measured 203.4 ps for the worst output path and 201.3
+ps for the worst input path at SS.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, and LVT and SLVT cells leak more. With
+the memories at 1.5 mW each (13.5 mW) and the logic's 47.4 mW at 1.0 GHz
+raised by a fifth, the workload was estimated at 70 to 72 mW and the drop at
+about 2.5% against 3% per rail. Sign-off measured 70.9 mW at TT on the
+sustained workload at 832 ps (60.9 mW for the six-lane slice at 1.0 GHz), and
+a static drop of 2.62% on ``VDD`` and 2.64% on ``VSS`` (18.3 and 18.5 mV),
+within the 3% of each rail. Both figures rest on the memories' typical power
+and the 1.5 mW allowance of each, so they are estimates. The grid is that of
+the six-lane slice, 18.9% of the M5 to M7 tracks, with the supply feeds at the
+strap ends.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells so that a later functional change can be made
+in metal alone. The core is cut into a grid of regions near ``spare_region``
+(35 um) square, here 7 columns by 4 rows of 32.6 x 38.3 um. Every region in
+which at least half of the area lies outside the macros and their halos holds
+one group. A group is named ``spare_r{row}c{column}`` and holds the cells
+below, all LVT. The kit has no multiplexer cell, so an ``AO22x1`` with one of
+the group's inverters on its select serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 2
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 2
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 4
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 4
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 2
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 4
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 2 (``D`` and ``CLK``)
+
+Every input sits alone on a ``TIELOx1_ASAP7_75t_L`` of its own, 21 ties a
+group, because repair would split a shared tie net into one tie a pin anyway.
+The outputs are open. The groups are inserted after global placement at the
+free point nearest the region's centre, legalized with the other cells and
+then fixed. The flops are not on the scan chains and their clocks are tied
+low. No spare cell is marked dont_touch, which would stop the clock tree
+builder. The layout stage's own endpoint check sets apart a clock pin driven
+by a tie cell and fails on any other unclocked pin, and sign-off's
+constrained check passed with the spare clocks tied.
+
+Of the 28 regions, 21 hold a group, with 189 cells and 441 ties in all. Regions
+r0c0 and r1c0 (42% free) lie over the neighbor map, and regions r3c2 to r3c6
+(0 to 33% free) under the tree and bin memories, so they hold none. The table
+gives the point at which each group was inserted, in um from the south-west
+corner of the die. Legalization moves the cells of a group apart, and the
+floorplan check holds each of them inside its region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x (um)
+     - y (um)
+     - free share
+   * - ``spare_r0c1``
+     - 51.0
+     - 21.0
+     - 100%
+   * - ``spare_r0c2``
+     - 84.0
+     - 27.0
+     - 62%
+   * - ``spare_r0c3``
+     - 116.0
+     - 27.0
+     - 62%
+   * - ``spare_r0c4``
+     - 149.0
+     - 27.0
+     - 62%
+   * - ``spare_r0c5``
+     - 182.0
+     - 21.0
+     - 100%
+   * - ``spare_r0c6``
+     - 214.0
+     - 21.0
+     - 100%
+   * - ``spare_r1c1``
+     - 51.0
+     - 60.0
+     - 100%
+   * - ``spare_r1c2``
+     - 84.0
+     - 60.0
+     - 100%
+   * - ``spare_r1c3``
+     - 116.0
+     - 60.0
+     - 100%
+   * - ``spare_r1c4``
+     - 149.0
+     - 60.0
+     - 100%
+   * - ``spare_r1c5``
+     - 182.0
+     - 60.0
+     - 100%
+   * - ``spare_r1c6``
+     - 214.0
+     - 60.0
+     - 100%
+   * - ``spare_r2c0``
+     - 18.0
+     - 98.0
+     - 87%
+   * - ``spare_r2c1``
+     - 51.0
+     - 98.0
+     - 98%
+   * - ``spare_r2c2``
+     - 84.0
+     - 98.0
+     - 75%
+   * - ``spare_r2c3``
+     - 116.0
+     - 98.0
+     - 83%
+   * - ``spare_r2c4``
+     - 149.0
+     - 98.0
+     - 83%
+   * - ``spare_r2c5``
+     - 182.0
+     - 98.0
+     - 75%
+   * - ``spare_r2c6``
+     - 214.0
+     - 98.0
+     - 91%
+   * - ``spare_r3c0``
+     - 18.0
+     - 136.0
+     - 100%
+   * - ``spare_r3c1``
+     - 51.0
+     - 136.0
+     - 91%
+
+A metal-only change takes a spare cell by cutting its inputs from their ties
+and wiring its inputs and output in metal, and the base layers stay as they
+are. A spare flop then takes its clock from the nearest ``clk_core`` leaf,
+and its tie is cut in metal like the others.
+
+Checks
+~~~~~~
+
+Every check of the six-lane slice applies at this level, with the limits of
+the speed grade. The floorplan check holds the utilization, macros,
+keep-outs, pin sides, link pairs, port registers (65, 40 and 70 um), routing
+layers, grid tracks and scan chains (16 of 955 or 956 flops on ``clk_core``
+and 93 on ``clk_reg``). Its rule for the slot pins holds every pin to the
+layer, place and shape that the six-lane slice's pin table gives. It also
+counts the spare groups: one in every region at least half free, each cell
+of its planned kind, fixed in its region, every input alone on a tie of its
+group, outputs open and off the scan chains. Its bad inputs at this level are
+a hit-input register 60 um from its pin, a missing group, an unfixed spare
+cell and a pin moved along its edge, and the memory margin check fails on a
+slowed net at bin memory 1's read data.
+
+The level's whole sign-off run ended SIGNOFF PASS, and every check of the
+project passed on it: floorplan, SLVT share, clock, links, memory margins,
+layers, the four-state reset simulation and the scan shift through every
+chain.
+
+CI takes the level as a third chain beside the two chains of the base and
+ECO levels: the patch, the design and bench checks, the flow through detailed
+placement, equivalence, the early checks, the floorplan check, the reset
+check and the scan shift.
 
 Protocol models
 ---------------

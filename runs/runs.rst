@@ -436,3 +436,12 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,701
+   * - 45
+     - release run of the four released levels from a fresh clone of c5ee1ab, two chains side by side beside the speed grade's runs; both base levels rebuilt with the hashes of release 1.2, and the 21 and 16 checks that had ended passed before the run was stopped after 1.8 h, because the five levels' release could not end in the time left
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
