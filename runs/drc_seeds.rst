@@ -204,3 +204,60 @@ inside them.
 
 The cells that no draw reached were checked only by the router's own rule
 check at the finish stage, which found no violation at either level.
+
+Speed grade
+-----------
+
+On the speed grade's final layout (run 43, the layout of the recorded sign-off
+run 44) the check was run four more times with
+``signoff/kampala_bdt_6lanes_1g2.toml``, ``results=build/kampala_bdt_6lanes_1g2``
+and seeds 11 to 14, each with its own output folder, on two or three cores
+beside other runs. Every draw passed with no judged marker. The windows were
+found from the clip of each window's GDS as for the ECO levels, on the 24 by
+16 grid of the six-lane die, and the 630 spare cells and their ties
+(``reports/spare_cells.txt``) were counted inside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 16 36
+
+   * - draw
+     - windows
+     - judged markers
+     - stock markers
+     - spare cells and ties inside
+   * - sign-off run 44 (default)
+     - 77
+     - 0
+     - 111,743
+     - 118 of 630
+   * - ``--seed 11``
+     - 77
+     - 0
+     - 113,172
+     - 62 of 630
+   * - ``--seed 12``
+     - 77
+     - 0
+     - 114,422
+     - 160 of 630
+   * - ``--seed 13``
+     - 77
+     - 0
+     - 116,822
+     - 113 of 630
+   * - ``--seed 14``
+     - 77
+     - 0
+     - 116,345
+     - 113 of 630
+   * - all five
+     - 195 of 384
+     - 0
+     -
+     - 276 of 630
+
+The stock markers of every draw lie in 15 rules, two more than at the six-lane
+level (``LIG.LISD.S.7`` and ``V1.S.4``, see the closure record of the speed
+grade). The spare cells that no draw reached were checked only by the router's
+own rule check at the finish stage, which found no violation.
