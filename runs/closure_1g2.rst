@@ -166,6 +166,28 @@ set beside those of the six-lane ECO level at 1.0 GHz.
 At 832 ps the memory paths are no longer among the worst, because they keep
 the 75 ps margin while every other path was repaired to 20 ps.
 
+Release bars (run 46)
+---------------------
+
+The speed grade alone was then built and signed off from a fresh clone of
+commit dd82286 with an empty build folder, by
+``make signoff SIGNOFF_FLAGS=--release CHAINS=kampala_bdt_6lanes_1g2``. The
+flow gave the synthesized netlist and final DEF of run 43 bit for bit
+(``971a0e1...``, ``f9ae725...``), and the run ended ``SIGNOFF PASS`` with
+sign-off's release bars and its record check, and every own check passed, in
+3,691 s:
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS kampala_bdt_6lanes_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is not release 1.3, which needs all five levels from one clone. A run of
+the four released levels from a fresh clone of c5ee1ab (run 45) rebuilt both
+base layouts with their hashes and passed every check that had ended before
+it was stopped, because the five levels' release could not end within the
+time that was left.
+
 CI
 --
 

@@ -445,3 +445,12 @@ in the table above, from the derivative's own build.
      -
      -
      -
+   * - 46
+     - ``make signoff SIGNOFF_FLAGS=--release`` for the speed grade alone in a fresh clone of dd82286 with an empty build folder: layout rebuilt with the recorded final DEF (``f9ae725...``), SIGNOFF PASS, 29 passed with the record check, every own check passed, 3,691 s (closure_1g2.rst)
+     - sign-off
+     - +48.9 sign-off
+     - 0
+     - +8.5 sign-off
+     - 0
+     - 0
+     - 11,701
