@@ -182,6 +182,14 @@ sign-off's release bars and its record check, and every own check passed, in
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS kampala_bdt_6lanes_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+In the same clone, moved to commit 67427db (which changes the hand-off's
+constraint check and documents only), ``make handoff
+CHAINS=kampala_bdt_6lanes_1g2`` built and checked every view of the grade in
+1,136 s, each of its 17 checks and the layer check passing. In the working
+build, ``make LEVEL=kampala_bdt_6lanes handoff`` passed again with the changed
+hand-off scripts, so the released levels' plain constraints now set
+``core_period`` to 1000 where they named the number before.
+
 This is not release 1.3, which needs all five levels from one clone. A run of
 the four released levels from a fresh clone of c5ee1ab (run 45) rebuilt both
 base layouts with their hashes and passed every check that had ended before
