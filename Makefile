@@ -10,9 +10,14 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2
 
 # An ECO level starts from the final layout of its base level, so the two
-# run one after the other. The two such chains and the speed grade, which is
-# laid out anew, run side by side.
+# run one after the other. In CI the two such chains and the speed grade,
+# which is laid out anew, run side by side.
 CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2
+
+# Three whole sign-off runs side by side ran this 47 GB machine out of
+# memory, so sign-off and the hand-off run two chains, the speed grade ahead
+# of the six-lane pair.
+SIGNOFF_CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes_1g2,kampala_bdt_6lanes,kampala_bdt_6lanes_eco1
 
 ifndef LEVEL
 
@@ -27,10 +32,13 @@ model model-bad:
 
 # Each chain writes its own log, which is printed once both have ended. The
 # kit is made first, since every level reads it.
+ci: RUN_CHAINS = $(CHAINS)
+signoff handoff: RUN_CHAINS = $(SIGNOFF_CHAINS)
+
 ci signoff handoff:
 	@mkdir -p build/chains
 	@$(MAKE) --no-print-directory LEVEL=kampala_bdt kit
-	@pids=""; for chain in $(CHAINS); do \
+	@pids=""; for chain in $(RUN_CHAINS); do \
 	  ( failed=0; for level in $$(echo $$chain | tr , ' '); do \
 	      echo "level $$level: make $@"; \
 	      $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
@@ -38,7 +46,7 @@ ci signoff handoff:
 	  pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for chain in $(CHAINS); do cat build/chains/$@_$${chain%%,*}.log; done; \
+	for chain in $(RUN_CHAINS); do cat build/chains/$@_$${chain%%,*}.log; done; \
 	test $$failed = 0
 
 # The bad inputs of the own checks and of the bench are made from the base

@@ -15,8 +15,9 @@ Only the views of the ECO levels and the speed grade carry ECO 1.
 
 ``make LEVEL=NAME handoff`` writes the views below for one level from its final
 routed database and checks each of them. ``make handoff`` does this for every
-level, a base level and its ECO level in turn, the two such pairs and the
-speed grade side by side, and fails if any fails. The hand-off reads the level's final
+level in two chains side by side, the four-lane pair and the speed grade
+followed by the six-lane pair (a base level always ahead of its ECO level),
+and fails if any fails. The hand-off reads the level's final
 layout and the derived kit as they stand and never rebuilds them, so the layout
 must be built first. Every file in the hand-off folder can be read without the
 sign-off command and without this repository. The static drop is taken from a
