@@ -454,3 +454,12 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,701
+   * - 47
+     - release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` of all five levels from a fresh clone of 893c38a with an empty build folder, two chains side by side; every layout rebuilt with its recorded hashes, SIGNOFF PASS at each level (29 passed at the base levels and the speed grade, 30 at the ECO levels), every own check passed, ``make handoff`` passed at all five (release_1.3.rst)
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
