@@ -513,7 +513,7 @@ check-clock:
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
 	    $(call run_layout_script,scripts/check_clock.tcl,$(LOGS)/check_clock_$$corner.log) || failed=1; \
-	  grep -E "^(clock_|  latest|clock check|Error)" $(LOGS)/check_clock_$$corner.log; \
+	  grep -E "^(clock_|port_register|  latest|clock check|Error)" $(LOGS)/check_clock_$$corner.log; \
 	done; test $$failed = 0
 
 # link paths from the mean clock arrival, both corners before the verdict
@@ -667,6 +667,13 @@ endif
 	    $(call run_layout_script,scripts/check_clock.tcl,$(CASES)/long_clock_root.log); then \
 	  echo "long_clock_root.tcl: clock check passed, a failure was expected"; exit 1; \
 	else echo "long_clock_root.tcl: $$(grep 'over the limit' $(CASES)/long_clock_root.log)"; fi
+	@$(PYTHON) tests/cases/slow_port_clock.py $(CLOCK_PARASITICS)/SS.spef $(CASES)/slow_port_clock.spef > /dev/null
+	@if CLOCK_CORNER=SS CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CASES)/slow_port_clock.spef \
+	    $(call run_layout_script,scripts/check_clock.tcl,$(CASES)/slow_port_clock.log); then \
+	  echo "slow_port_clock.py: clock check passed, a failure was expected"; exit 1; \
+	elif grep -q "^clock check failed at SS: port register .* (west_out_valid) " $(CASES)/slow_port_clock.log; then \
+	  echo "slow_port_clock.py: $$(grep -h '(west_out_valid)' $(CASES)/slow_port_clock.log)"; \
+	else echo "slow_port_clock.py: clock check failed, but not on the register behind west_out_valid"; exit 1; fi
 	@$(PYTHON) tests/cases/slow_link_net.py $(CLOCK_PARASITICS)/SS.spef $(CASES)/slow_link_net.spef \
 	  --factor $(or $(SLOW_LINK_FACTOR_$(LEVEL)),20) > /dev/null
 	@if CLOCK_CORNER=SS CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CASES)/slow_link_net.spef \

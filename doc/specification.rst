@@ -822,6 +822,17 @@ SLVT share, the layer check, the scan chains, and the floorplan and pin-side
 targets. The sustained workload of the testbench prints the measured rate and
 lane count.
 
+The clock check also holds every ``clk_core`` port register to the offset from
+the mean clock arrival that section Port register distance counts, at SS and FF
+with the sign-off run's parasitics. A port register is one that an input port
+of the links, the hit input or the trigger output reaches through buffers and
+inverters alone, or one that reaches such an output port in the same way. Its
+offset is its late clock arrival, with the derates of the constraints, less the
+mean late arrival over every ``clk_core`` clock pin, the macros' included.
+Registers that a port reaches only through logic, such as the trigger queue
+behind ``trig_ready``, and the ends of the scan chains are left to sign-off's
+clock check and its limit.
+
 Port register distance
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -832,8 +843,8 @@ consists of the register's offset from that mean, its clock-to-output or setup
 time, the cells at the pin and the wire between register and pin. Sign-off's
 clock check allows each port register an offset from the mean of up to 5% of
 the period (50 ps at 1.0 GHz, 41.6 ps at 832 ps). The derivation counts a
-tighter 30 ps, which no check enforces but the measured offsets meet at every
-level. At SS an
+tighter 30 ps, which the own clock check holds at SS and FF at every level.
+At SS an
 ``SDFHx1_ASAP7_75t_R`` takes about 105 ps from clock to ``QN`` and needs up to
 45 ps of setup. An output leaves through an inverter or buffer at the pin (about
 60 ps into 4 fF and 70 ps into 10 fF), and an input passes its port buffer (32
