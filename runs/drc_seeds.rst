@@ -261,3 +261,223 @@ The stock markers of every draw lie in 15 rules, two more than at the six-lane
 level (``LIG.LISD.S.7`` and ``V1.S.4``, see the closure record of the speed
 grade). The spare cells that no draw reached were checked only by the router's
 own rule check at the finish stage, which found no violation.
+
+Stock markers of the speed grade
+--------------------------------
+
+The speed grade's release run (run 47, 77 windows and 111,743 stock markers,
+as in run 44) has markers of two stock classes that the six-lane level's run
+does not have. Each of them lies inside a kit cell of a spare group, a tie or
+the flop, at the same spot of the cell in every instance, so the cause is the
+cells' own layout and not their placement, abutment or wiring. The markers
+were read from the run's report databases (``drc/window*.lyrdb``) and placed
+on the die's 24 by 16 grid of windows of 9.70 by 9.86 um, by column and row
+from the lower left, and on the final DEF's instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 10 36
+
+   * - rule
+     - rule text, and what the deck measures
+     - markers
+     - where
+   * - ``LIG.LISD.S.7``
+     - corner to corner, LIG to LISD not on the same net, 15 nm. The deck
+       measures a Euclidean separation of any LIG and LISD edges and tests no
+       net.
+     - 558
+     - 140 ``TIELOx1_ASAP7_75t_L`` spare ties, four in each (one tie across a
+       window edge has two)
+   * - ``V1.S.4``
+     - corner to corner, a V1 with a 5 nm M2 end-cap to one without, 27 nm.
+       The deck measures a Euclidean separation of V1 edges on such an
+       end-cap from V1 edges on none.
+     - 8
+     - the 8 spare flops (``DFFHQNx1_ASAP7_75t_L``) in the drawn windows, one
+       in each
+
+The tie cell has two gate contacts (LIG, 54 nm long) whose edges face the
+source and drain contacts (LISD) above and below them at 14 nm, over 12 nm of
+common span. ``LIG.LISD.S.6`` accepts 14 nm. ``LIG.LISD.S.7`` is named as a
+corner rule, but the deck checks it in the Euclidean metric, which also
+catches facing edges, so each tie gives four markers. The flop holds two V1 of
+its own on its inner M2 (at 0.142 to 0.160 by 0.144 to 0.162 um and at 0.180
+to 0.198 by 0.180 to 0.198 um in cell coordinates), whose nearest corners are
+20 by 18 nm apart, 26.9 nm.
+
+Every marker of both rules falls on the same spot in cell coordinates once
+the orientation is undone, in all four orientations and beside any neighbor
+(other ties, spare cells, fill, and RVT and LVT logic). To confirm it, the
+run's deck was run on one core on a GDS that holds one instance each of
+``TIELOx1``, ``TIEHIx1``, ``DFFHQNx1`` and ``INVx1`` of each flavor (L, R
+and SL), taken from the kit's cell GDS:
+
+.. code-block:: text
+
+   klayout -b -r build/signoff/kampala_bdt_6lanes_1g2/drc/deck.drc \
+     -rd in_gds=lone_cells.gds -rd report_file=lone_cells.lyrdb \
+     -rd top_cell=kampala_bdt -rd threads=1
+
+It gave four ``LIG.LISD.S.7`` markers in each tie cell and one ``V1.S.4``
+marker in each flop, of every flavor, and none in the inverters, so the flavor
+plays no part. Each tie also holds one ``V0.S.1`` marker (140 of that class's
+253 in the run, the other 113 on ``ICGx1`` clock gates), a class that the
+six-lane level has too. Note that the layout's logic is mostly RVT (58,993
+RVT, 10,013 LVT and 1,600 SLVT instances, fill and taps left out). The
+floorplan stage swaps 50,137 cells to LVT, but ``4_place.def`` holds 50,515
+RVT cells again.
+
+The markers come from the ten drawn windows that hold spare cells, 2.6% of the
+die. Ten of the 21 spare groups reach into the draw, and a window that holds a
+whole group shows its 21 ties (84 markers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 20 12 12
+
+   * - window
+     - clip
+     - spare group
+     - ``LIG.LISD.S.7``
+     - ``V1.S.4``
+     - total
+   * - 5,6
+     - ``window11``
+     - ``r1c1``
+     - 84
+     - 1
+     - 85
+   * - 5,9
+     - ``window0``
+     - ``r2c1``
+     - 64
+     - 1
+     - 65
+   * - 5,13
+     - ``window60``
+     - ``r3c1``
+     - 84
+     - 1
+     - 85
+   * - 9,2
+     - ``window64``
+     - ``r0c2``
+     - 44
+     - 1
+     - 45
+   * - 15,10
+     - ``window56``
+     - ``r2c4``
+     - 16
+     - 1
+     - 17
+   * - 19,2
+     - ``window61``
+     - ``r0c5``
+     - 46
+     - 0 (flop across the west edge)
+     - 46
+   * - 19,9
+     - ``window66``
+     - ``r2c5``
+     - 40
+     - 1
+     - 41
+   * - 22,2
+     - ``window58``
+     - ``r0c6``
+     - 84
+     - 1
+     - 85
+   * - 22,6
+     - ``window32``
+     - ``r1c6``
+     - 84
+     - 1
+     - 85
+   * - 22,10
+     - ``window65``
+     - ``r2c6``
+     - 12
+     - 0 (flop outside)
+     - 12
+   * - 10 of 384
+     -
+     - 10 of 21
+     - 558
+     - 8
+     - 566
+
+Some of the markers in ``drc/violations.txt`` and the instances that hold them:
+
+.. code-block:: text
+
+   LIG.LISD.S.7 51.1865 98.064 51.2095 98.078     spare_r2c1_nand2_A_tie        TIELOx1_ASAP7_75t_L  S
+   LIG.LISD.S.7 53.1845 97.821 53.2075 97.835     spare_r2c1_aoi22_A1_tie       TIELOx1_ASAP7_75t_L  FN
+   LIG.LISD.S.7 56.4665 98.482 56.4895 98.496     spare_r2c1_multiplexer_B2_tie TIELOx1_ASAP7_75t_L  N
+   V1.S.4 57.184 98.09975 57.204 98.11825         spare_r2c1_flop               DFFHQNx1_ASAP7_75t_L FS
+   V1.S.4 219.778 60.10175 219.798 60.12025       spare_r1c6_flop               DFFHQNx1_ASAP7_75t_L N
+   V1.S.4 90.34 26.81975 90.36 26.83825           spare_r0c2_flop               DFFHQNx1_ASAP7_75t_L FS
+
+The six-lane level's run drew 68 of the same 77 windows, the ten above among
+them, and found neither class. That level has no spare cells, its flops are
+all scan flops (``SDFHx1`` to ``SDFHx4``), and its only tie cells are 57
+``TIELOx1`` on logic nets, in windows 0,10, 0,11, 11,8, 23,10 and 23,11, none
+of which its draw reached. The speed grade's own 57 logic ties also lie
+outside its draw. Any draw that reaches a tie cell will show the class, at any
+level. The base level's seeds 11, 12 and 14 above did show it, but the
+outputs of those runs are not kept, so their cells were not traced. Derived
+from the counts per cell and not run, the whole die of the speed grade would
+give 1,992 ``LIG.LISD.S.7`` markers (441 spare and 57 logic ties) and 21
+``V1.S.4`` markers.
+
+No fault of the flow causes these markers. The cells are the kit's, placed
+whole, and both rules are in sign-off's list of rules that stock blocks break.
+Their number follows from the spare groups as designed (a tie of its own for
+each of a group's 21 inputs), and nothing needs to change at the next layout.
+Counted on the same grid, the draw holds 191 of the 630 spare cells and ties
+wholly inside its windows. The section above gives 118 for run 44's draw,
+which the 140 marked ties alone exceed.
+
+A metal-only change moves no cell, so ECO 2 keeps the eight flop markers
+wherever their windows are drawn, and the 558 tie markers too. In this draw no
+``V1.S.4`` marker lies on a routed V1, so any change of the count in the same
+windows comes from ECO 2's own vias. ``scripts/drc_window_markers.py`` counts
+one rule's markers in each window of one or more sign-off DRC folders. It
+finds the window of each clip on the die's grid, counts the markers that touch
+the window, and fails unless its totals of the rule and of ``V0.S.1`` equal
+those in the run's ``violations.txt``, or if a log lacks the deck's last line.
+Given several runs it lists the windows that all of them drew, or those named
+with ``--window``, and fails if a run did not draw one of those. On the
+speed grade's run it took 8 s:
+
+.. code-block:: text
+
+   $ $PYTHON_EXE scripts/drc_window_markers.py build/signoff/kampala_bdt_6lanes_1g2/drc \
+       --def build/kampala_bdt_6lanes_1g2/final.def
+   die 232.848 x 157.680 um, 24 x 16 windows of 9.70 x 9.86 um; rule V1.S.4
+   run 0: build/signoff/kampala_bdt_6lanes_1g2/drc: 77 windows drawn, 8 markers in them
+   window   box (um)                              run 0
+     5,6      48.51   59.13   58.21   68.98         1
+     5,9      48.51   88.70   58.21   98.55         1
+     5,13     48.51  128.12   58.21  137.97         1
+     9,2      87.32   19.71   97.02   29.57         1
+    15,10    145.53   98.55  155.23  108.41         1
+    19,9     184.34   88.70  194.04   98.55         1
+    22,2     213.44   19.71  223.15   29.57         1
+    22,6     213.44   59.13  223.15   68.98         1
+   total in 77 windows (20.1% of the die):       8
+
+For ECO 2 the speed grade's folder and ECO 2's are given together, with the
+same DEF for the die. The draw can move with the wiring, so the count is
+compared on the windows that both runs drew, and the table names the rest.
+The ECO 1 levels' runs drew the same windows as their base levels' (all 74 at
+the four-lane level, 76 of 77 at the six-lane level). The script was seen to
+fail, with exit code 1, on a copy of the run with one ``V1.S.4`` item taken
+out of ``window0.lyrdb`` (7 counted against 8 listed), on one with a window's
+log cut short, and when asked for window 0,0, which the run did not draw.
+
+Not checked: the 307 windows that the draw did not reach, which hold the other
+11 spare groups, and the speed grade's draws with seeds 11 to 14, whose
+outputs are not kept.
