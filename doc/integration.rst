@@ -7,22 +7,24 @@ comes from the south, and the trigger output and register port leave to the
 north. The views that integration reads, and how each is made and checked, are
 listed in the Kampala-BDT hand-off views.
 
-The slice is built at five sign-off levels from the same RTL. The released
+The slice is built at six sign-off levels from the same RTL. The released
 slice (``kampala_bdt``) has four score lanes. Its six-lane derivative
 (``kampala_bdt_6lanes``) scores six hits every 64 cycles (93.75 M hits/s) and
 has an outline of its own. These are the two base levels. ECO 1 is made on the
 final layout of each, as ``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``
 (section ECO 1). The speed grade ``kampala_bdt_6lanes_1g2`` is the six-lane
 slice laid out anew for ``clk_core`` at 832 ps, with the function of ECO 1 and
-the six-lane derivative's pins (section Speed grade). The base and ECO levels
-are signed off, and the speed grade's sign-off run ended SIGNOFF PASS with
-every check of the project passing.
+the six-lane derivative's pins (section Speed grade). ECO 2
+(``kampala_bdt_6lanes_1g2_eco2``) adds the neighbor-off bits to the speed
+grade in metal alone (section ECO 2). The base and ECO 1 levels are signed
+off, and the speed grade's sign-off run ended SIGNOFF PASS with every check of
+the project passing. ECO 2 has no sign-off run yet.
 
 Every level is a hard block named ``kampala_bdt`` with the same ports, pin
 edges, link pairing and resets, so what this note says without naming a level
 holds for all of them. The tables give each level's own figures, and the
-sections ECO 1 and Speed grade give what differs at those levels. The eight
-copies in a chip must all be of one level. The released slice's outline
+sections ECO 1, Speed grade and ECO 2 give what differs at those levels. The
+eight copies in a chip must all be of one level. The released slice's outline
 differs in height from the six-lane one, so their link pins do not lie level
 with each other, and the levels differ in register map or clock period.
 
@@ -460,6 +462,75 @@ on ``VDD`` and 2.5 mV on ``VSS`` at this level.
 The spare cells are fixed, have every input tied low through a tie cell of
 their own and leave their outputs open. They serve later changes in metal
 alone, which leave the base layers of the block as they are.
+
+ECO 2
+-----
+
+``kampala_bdt_6lanes_1g2_eco2`` is the speed grade with two more bits in
+``CONTROL``, ``WEST_OFF`` (bit 1) and ``EAST_OFF`` (bit 2). While one is set,
+the slice treats the neighbor on that side as absent, so a slice on a test
+board, or beside a slice that is stopped or missing, can run. The bits and
+their outcomes are given in the Kampala-BDT interface under Registers,
+Neighbor-off bits. The level is made on the speed grade's final layout in metal
+alone. It keeps the speed grade's outline, pins, macros, grid, supply feeds,
+clock tree and every cell in place, so what this note says of the speed grade
+holds for it, with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO 2
+   * - register map
+     - ``CONTROL`` bit 1 ``WEST_OFF`` and bit 2 ``EAST_OFF``, reset 0, set only while ``IDLE`` is 1 and cleared only by the core reset. Bits 31:3 stay reserved
+   * - scan
+     - 15,387 scan flops, two more than the speed grade, one on each of two ``clk_core`` chains of 955 flops, so every ``clk_core`` chain still holds 955 or 956. The ``clk_reg`` chain is unchanged
+   * - cells
+     - none added, removed, resized or moved. The spare cells that the change takes are wired in metal, and the others stay tied as at the speed grade
+   * - masks
+     - the base layers, M1 and V4 to M7 are those of the speed grade. Only V1, M2, V2, M3, V3 and M4 differ
+   * - rate, latency and events held
+     - those of the speed grade, with a side off or not
+
+An off side acts as a neighbor that returns every credit and end mark at once,
+so it never slows the slice. The features on that side's edge wires read as
+zero, as beside a neighbor with no edge hits, so hits near that edge are scored
+without the neighbor's wires.
+
+The host sets the off bits once, after the chip's core reset and before it sets
+``RUN`` at any slice:
+
+#. Apply the shared core reset. Every off bit is then 0, and ``IDLE`` is 1 in
+   every slice.
+#. In each slice that is to run beside an absent neighbor, write ``CONTROL``
+   with ``WEST_OFF``, ``EAST_OFF`` or both set and ``RUN`` = 0, and read it
+   back.
+#. Load the memories and thresholds and set ``RUN`` in every slice, as in
+   section Starting, stopping and loading.
+
+The order matters because edge hits that a neighbor sent before the bit was
+set stay in the halo buffer and are used as features of their event.
+
+A slice with an off bit set sends nothing on that side. The facing bits of two
+slices that both run must therefore be set together. A running neighbor whose
+facing bit is left clear receives no credit and no end mark and stops, as
+beside a missing slice. It never scores with wrong halo entries, but it never
+becomes idle either, and only a core reset of all slices ends that state. A
+neighbor that does not run needs nothing, and only the live slice's facing bit
+is set.
+
+A written 0 leaves a set bit set, so the later writes of ``CONTROL`` in the
+reload of section Starting, stopping and loading keep the bits. Those writes
+must leave bits 2:1 at 0 unless they are meant to set a bit, since a bit set
+by mistake stays set until the next core reset. A write while ``IDLE`` is 0 leaves the bits unchanged and
+does not set ``ACCESS_ERROR``, so the read back of step 2 is the only sign
+that a write came too late. A register-domain reset keeps the bits. A neighbor
+that is to take part again needs the shared core reset, after which every slice
+sets its bits anew.
+
+The level's clock, power and drop figures are to come from its own sign-off
+run, which has not been made. The change adds no cell, and until then the
+speed grade's figures of section Speed grade stand for it as estimates.
 
 Estimates
 ---------

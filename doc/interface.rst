@@ -117,6 +117,8 @@ Ports
 
 The speed grade ``kampala_bdt_6lanes_1g2`` runs ``clk_core`` at 832 ps (1.202 GHz) and has the register map and trigger word of the ECO 1 levels, with ``BIN_LIMIT`` and the ``truncated`` flag. What this document states for the ECO 1 levels holds for it too.
 
+ECO 2 (``kampala_bdt_6lanes_1g2_eco2``) is the speed grade with two more bits in ``CONTROL``, ``WEST_OFF`` and ``EAST_OFF``, with which the slice treats the neighbor on that side as absent (Registers, Neighbor-off bits). Everything else that this document states for the speed grade holds for it.
+
 Streams
 -------
 
@@ -209,7 +211,7 @@ A link word is sent in one cycle with ``*_out_valid`` high. There is no ready: a
 
 A slice sends hits on wires 0 to 3 west and hits on wires 28 to 31 east, in the cycle order in which it writes them into its hit map. An accepted hit is sent only once. Where one word carries a hit and an end flag, the hit belongs before the end. A slice sends ``end`` for an event on both links once the event's ``event_end`` word has been processed, and ``release`` on both links once its builder has handed the event's last item to a lane (the last hit, or the end token of an empty event).
 
-The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. Link words that arrive while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together. Each slice synchronizes that reset on its own, so neighbors can leave reset one cycle apart, and no link word leaves a slice in the first two cycles after its core reset ends.
+The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. At ECO 2 a side whose off bit is set is treated as absent (Registers, Neighbor-off bits). Link words that arrive while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together. Each slice synchronizes that reset on its own, so neighbors can leave reset one cycle apart, and no link word leaves a slice in the first two cycles after its core reset ends.
 
 Scoring
 -------
@@ -233,7 +235,7 @@ The builder takes the hits of a ready event in order of layer and then wire, bot
    * - 7
      - ignored
 
-The feature is the selected field of the hit of the same event on layer ``L + layer offset`` and wire ``w + wire offset``. Wires -4 to -1 and 32 to 35 come from the halo buffer. The feature is 0 where that layer lies outside 0 to 23 or no hit of the event stands on that wire.
+The feature is the selected field of the hit of the same event on layer ``L + layer offset`` and wire ``w + wire offset``. Wires -4 to -1 and 32 to 35 come from the halo buffer. The feature is 0 where that layer lies outside 0 to 23 or no hit of the event stands on that wire. At ECO 2 the halo buffer of a side that is off takes no new hit (Registers, Neighbor-off bits).
 
 Trees
 ~~~~~
@@ -253,7 +255,7 @@ Throughput
 Registers
 ---------
 
-Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and writes to them are ignored. An address that is not listed reads 0 and ignores writes.
+Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and writes to them are ignored. At ECO 2 bits 2:1 of ``CONTROL`` are not reserved. An address that is not listed reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +270,7 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``RUN``: the intake starts new events while 1
+     - bit 0 ``RUN``: the intake starts new events while 1. At ECO 2 only, bit 1 ``WEST_OFF`` and bit 2 ``EAST_OFF`` (Neighbor-off bits)
    * - 0x0001
      - ``STATUS``
      - see text
@@ -333,7 +335,45 @@ The memories have no write mask. A tree word is stored as three rows of 256 bits
 
 ``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. A write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD``, or at the ECO 1 levels to ``BIN_LIMIT``, while ``IDLE`` is 0 is refused in the same way and leaves the register unchanged, while reads are performed at any time. Every event is therefore scored with one set of trees, one neighbor map, one pair of thresholds and one limit.
 
-An event taken by this slice is scored only once both neighbors have sent their ``end`` for it. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
+An event taken by this slice is scored only once both neighbors have sent their ``end`` for it, or at ECO 2 once the neighbor that is not off has. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
+
+Neighbor-off bits
+~~~~~~~~~~~~~~~~~
+
+At ECO 2 (``kampala_bdt_6lanes_1g2_eco2``) bits 2:1 of ``CONTROL`` are no longer reserved, and writes to them are no longer ignored. Bits 31:3 stay reserved. At the other levels bits 2:1 are reserved like the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - bit
+     - name
+     - reset
+     - function
+   * - 1
+     - ``WEST_OFF``
+     - 0
+     - the slice treats its west neighbor as absent while 1
+   * - 2
+     - ``EAST_OFF``
+     - 0
+     - the slice treats its east neighbor as absent while 1
+
+A write of ``CONTROL`` while ``IDLE`` is 1 sets each off bit whose written bit is 1, and a written 0 leaves a set bit set. A write of ``CONTROL`` while ``IDLE`` is 0 writes ``RUN`` alone and leaves both off bits unchanged, without setting ``ACCESS_ERROR``. Only a core reset clears the off bits. A register-domain reset leaves them as they are. Reads of ``CONTROL`` return them in bits 2:1 at any time.
+
+While the off bit of a side is 1, the slice acts as follows on that side:
+
+* Link words from that side are not taken. They write no halo entry, return no credit and bring no end mark.
+* The slice holds that side's credits for both parities and takes that side's end mark of every event as arrived.
+* The slice sends no link word to that side, and that side's ``*_out_valid`` stays 0.
+
+The write that sets an off bit takes effect at the edge that ends its access cycle. A link word that the pin register of that side samples at that edge or later is not taken, and that side's ``*_out_valid`` is 0 from the next edge on.
+
+The halo buffer of an off side then takes no new hit, and the features on that side's edge wires (-4 to -1 on the west, 32 to 35 on the east) read as zero, as beside a neighbor that sends no edge hits. Edge hits taken before the bit was set stay in the halo buffer of their parity until the builder releases that parity, and they are used as features of the event scored from that buffer. The off bits are therefore set after the core reset and before ``RUN`` is set at any slice.
+
+A neighbor whose facing bit is clear receives nothing from a slice that has it set, so it stops as beside a missing slice and never scores with overwritten halo entries. The facing bits of two running neighbors are set together, as the Kampala-BDT integration notes describe.
+
+An off side acts as a neighbor that returns every credit and end mark at once. The rate and the latency are those of the speed grade, and the slice still holds at most 18 + 3 ``LANES`` events (36).
 
 Register port
 ~~~~~~~~~~~~~
@@ -355,9 +395,9 @@ Resets
    * - event
      - outcome
    * - core reset alone
-     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state is synchronized into ``clk_reg``, and from the second ``clk_reg`` edge after the core reset takes effect until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset.
+     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. At ECO 2 ``WEST_OFF`` and ``EAST_OFF`` return to 0. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state is synchronized into ``clk_reg``, and from the second ``clk_reg`` edge after the core reset takes effect until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset.
    * - register reset alone
-     - The register side returns to idle and ``reg_ack`` is 0. The core and its registers keep running. If the core is performing an access, the register side waits until the core has finished it before it takes a new request, so that access is performed once and its acknowledge is not seen.
+     - The register side returns to idle and ``reg_ack`` is 0. The core and its registers keep running, and at ECO 2 the off bits keep their values. If the core is performing an access, the register side waits until the core has finished it before it takes a new request, so that access is performed once and its acknowledge is not seen.
    * - both
      - Both of the above.
 
@@ -384,6 +424,8 @@ Shared resources
      - Not performed, ``ACCESS_ERROR`` set, acknowledged. The hit threshold is otherwise read at every pass start, and the bin threshold and ``BIN_LIMIT`` at every readout word.
    * - votes of event E and readout of E-2 on one bin memory
      - The votes wait until the readout of E-2 has ended. The votes of E+1 go to the other bin memory and do not wait.
+   * - write of ``CONTROL`` with bit 1 or 2 set while ``IDLE`` is 0, at ECO 2
+     - ``RUN`` is written. The off bits are unchanged and ``ACCESS_ERROR`` is not set.
    * - ``RUN`` cleared inside an event
      - The intake takes the rest of the event, at most one word every two cycles. That event and all events before it are scored and read out, and ``IDLE`` rises after the last end word.
    * - ``RUN`` cleared while the trigger output stalls

@@ -12,7 +12,10 @@ six-lane derivative is built from the same RTL as a second sign-off level,
 ``kampala_bdt_6lanes`` (section Six-lane derivative). ECO 1, a per-event limit
 on the bin words sent, is made on the final layout of each as the levels
 ``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1`` (section ECO 1: bin limit
-per event).
+per event). ECO 2, a bit for each side that makes the slice treat that
+neighbor as absent, is made in metal alone on the final layout of the speed
+grade ``kampala_bdt_6lanes_1g2`` (section Speed grade) as the level
+``kampala_bdt_6lanes_1g2_eco2`` (section ECO 2: neighbor off).
 
 The ports, registers, word formats and the outcome of every request that can
 meet another are defined in the Kampala-BDT interface. This document describes
@@ -1720,6 +1723,179 @@ CI takes the level as a third chain beside the two chains of the base and
 ECO levels: the patch, the design and bench checks, the flow through detailed
 placement, equivalence, the early checks, the floorplan check, the reset
 check and the scan shift.
+
+ECO 2: neighbor off
+-------------------
+
+A slice starts an event only while it holds both neighbors' credits, and scores
+it only after both neighbors' end marks for it have arrived. Beside a neighbor
+that is stopped or missing it therefore stops as well, and with it the ring of
+eight slices, so a slice on a test board or beside a sector whose chamber is
+switched off cannot run. ECO 2 adds two bits to ``CONTROL``, ``WEST_OFF`` and
+``EAST_OFF``, with which the slice treats the neighbor on that side as absent
+(Kampala-BDT interface, Neighbor-off bits). It is made on the final layout of
+the speed grade in metal alone, from the spare cells of section Spare cells,
+and the five released levels stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - speed grade
+     - ECO 2
+   * - sign-off level and build folder
+     - ``kampala_bdt_6lanes_1g2``
+     - ``kampala_bdt_6lanes_1g2_eco2``
+   * - start
+     - new layout in the six-lane slice's outline
+     - final layout of ``kampala_bdt_6lanes_1g2``
+   * - design file
+     - ``designs/kampala_bdt_6lanes_1g2.json``
+     - ``designs/kampala_bdt_6lanes_1g2_eco2.json``
+   * - sources
+     - released RTL and testbench with ``eco/eco1.patch`` applied to a copy
+     - the same, then ``eco/eco2.patch``
+   * - limits
+     - ``signoff/kampala_bdt_6lanes_1g2.limits.toml``
+     - the same file, included unchanged
+   * - ``clk_core`` in ``func``
+     - 832 ps, testbench run with ``+period_ns=0.832``
+     - the same
+   * - cells
+     - 21 spare groups of nine cells
+     - none added, removed, resized or moved. About 40 of the 189 spare cells are taken, from six to eight groups
+   * - masks
+     - all
+     - those of the speed grade, except V1, M2, V2, M3, V3 and M4
+   * - scan flops
+     - 15,385
+     - 15,387
+   * - events held at most
+     - 18 + 3 x 6 = 36
+     - 18 + 3 x 6 = 36
+   * - throughput goal
+     - at least 111.6 M hits/s, 18.6 a lane, exactly 6 lanes
+     - the same
+
+Off bits
+~~~~~~~~
+
+The off bits are two flops of ``core_registers``, ``west_off`` and
+``east_off``, clocked by the settings clock gate like ``RUN`` and the
+thresholds. That gate opens in reset and in the cycle of an access, which is
+when the bits can change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - ``west_off`` and ``east_off``
+   * - core reset
+     - cleared to 0
+   * - register-domain reset
+     - unchanged, since the register block is on ``clk_core``
+   * - write of ``CONTROL`` while ``IDLE`` is 1
+     - each bit becomes its old value OR the written bit (bit 1 for ``west_off``, bit 2 for ``east_off``), so a written 1 sets it and a written 0 leaves it as it is
+   * - write of ``CONTROL`` while ``IDLE`` is 0
+     - unchanged. ``RUN`` is written as at the other levels, and the write is not refused, so ``ACCESS_ERROR`` is not set
+   * - read of ``CONTROL``
+     - bits 2:0 return ``{east_off, west_off, run}``
+
+An off bit cannot be cleared while the slice runs, because the credits that an
+absent neighbor never returned would then be missing. A neighbor that comes
+back must start from the chip's shared core reset anyway, since its credits and
+event numbers restart there. The bits are set only while the slice is idle, as
+the thresholds are written, so every event is scored with one setting. ``IDLE``
+is 1 in the first cycle after a core reset, so a request held across the reset
+is performed on the cleared bits and sets them as written.
+
+Links with a side off
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``neighbor_link`` takes the off bit of its side on its input ``off``
+(``west_off`` for ``u_west_link``, ``east_off`` for ``u_east_link``). The
+link changes in three places while the bit is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part
+     - while ``off`` is 1
+   * - received word
+     - The registered input valid is gated (``taken = received & ~off``), and ``taken`` stands for ``received`` in the halo write, the credit return and the end mark. A word from that side writes no halo entry and returns no credit or end mark.
+   * - credits and end marks
+     - The next state of both credit flops and both end-mark flops is ORed with the off bit. The intake holds that side's credits for both parities, since a spend is overridden at the same edge. The builder finds that side's end mark of every event as arrived, and a release that clears the mark has it set again at the same edge.
+   * - sent word
+     - The next state of ``out_valid`` is gated, so ``out_valid`` stays 0 and no link word leaves on that side. The data registers behind it load as before.
+
+The input registers at the pins, the registers of the sent word and the reset
+values (credits 2'b11, end marks 2'b00) are those of the speed grade.
+
+The halo of an off side then takes no new hit, and the features that read that
+side's edge wires (-4 to -1 on the west, 32 to 35 on the east) are zero, as
+beside a neighbor that sent no edge hits. Edge hits taken before the bit was
+set stay in the halo buffer of their parity and are used for their events until
+the builder releases that parity. The host therefore sets the off bits after
+the core reset and before it sets ``RUN`` at any slice (Kampala-BDT integration
+notes, ECO 2).
+
+A slice sends nothing to its off side, because it no longer waits for that
+neighbor's credits and could otherwise write edge hits into halo buffers that
+the neighbor is still reading. Take slice A with ``EAST_OFF`` set and its east
+neighbor B running with ``WEST_OFF`` clear. If A kept sending, it would run
+ahead to event n + 2 while B's builder still reads event n, its edge hits of
+n + 2 would overwrite B's halo entries of the same parity, and its end mark of
+n + 2 would land on the end mark of n that B's release then clears. B would
+score n with wrong features and then wait for an end mark that never comes.
+With A silent, B receives no credit and no end mark from A, so it stops as
+beside a missing slice and never scores with overwritten halo entries. The
+two facing bits of a pair of running slices are therefore set together.
+
+An off side acts as a neighbor that returns every credit and end mark at once,
+so it never holds the intake or the builder. The rate, the latency and the port
+cycles of a pass are those of the speed grade. The bound of 18 + 3 x ``LANES``
+events held (36 at six lanes) assumes neighbors that return their credits
+faster than the lanes take events, which an off side does at once, so the
+bound holds unchanged.
+
+Change in metal
+~~~~~~~~~~~~~~~
+
+The equivalence checker compares the final netlist with the patched RTL
+register by register, so the patch places each gate where the layout change
+places it. The input valid is gated behind the input register and the output
+valid on its next state, so the paths from and to the link pins keep their
+figures against the 350 ps that the neighbor assumes. The off bit is ORed into
+the next state of the credit and end-mark flops and not behind them, because
+the builder's event scan reads the end marks with +54.9 ps of setup at SS on
+the speed grade. In the speed grade's sign-off slack check at SS the paths into
+the flops had far more, at least +177.7 ps into the credits, +287.7 ps into
+the end marks and +170.8 ps into the output valid.
+
+Each off bit is one spare flop on the settings clock, with its set and hold
+logic and a scan multiplexer made of spare gates (an ``AO22x1`` with an
+inverter on its select, since the kit has no multiplexer cell). Two of the four
+``clk_core`` chains of 955 flops take one each, so the 16 chains still hold 955
+or 956 flops, and the ``clk_reg`` chain is left as it is. The read data of
+``CONTROL`` takes the two bits. The change takes about 40 of the 189 spare
+cells, from six to eight of the 21 groups. Every touched net keeps its existing
+wiring. A net is cut only where it runs on M2 to M4, at a pin's via stack, and
+new wiring has M4 as its top layer for signals and clocks alike, so the base
+layers, M1 and V4 to M7 stay those of the speed grade.
+
+Checks
+~~~~~~
+
+The released register test writes ones to the reserved bits of ``CONTROL``,
+which would now set both off bits. At this level the test must check the
+reserved bits of ``CONTROL`` on bits 31:3 alone, and the off bits are tested in
+runs of their own against the model: each side alone and both, beside a silent neighbor, beside a
+neighbor that keeps sending hits, end marks and releases, and with one facing
+bit of a running pair left clear. The floorplan check holds the spare cells
+that the change took to this section's list of cells, functions and nets, and
+the unused ones to the rules of the speed grade.
 
 Protocol models
 ---------------
