@@ -7,17 +7,22 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # sign-off levels: the released four-lane slice, its six-lane derivative,
 # ECO 1 on the layout of each, and the six-lane speed grade at 1.2 GHz, each
 # with its own design file and build folder
-LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2
+LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2 \
+          kampala_bdt_6lanes_1g2_eco2
 
 # An ECO level starts from the final layout of its base level, so the two
 # run one after the other. In CI the two such chains and the speed grade,
-# which is laid out anew, run side by side.
-CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2
+# which is laid out anew, run side by side, and ECO 2, whose CI steps need no
+# layout, beside them.
+CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2 \
+          kampala_bdt_6lanes_1g2_eco2
 
 # Three whole sign-off runs side by side ran this 47 GB machine out of
 # memory, so sign-off and the hand-off run two chains, the speed grade ahead
-# of the six-lane pair.
-SIGNOFF_CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes_1g2,kampala_bdt_6lanes,kampala_bdt_6lanes_eco1
+# of the six-lane pair. ECO 2 follows the four-lane pair, and waits there for
+# the speed grade's layout, which the other chain builds under a lock.
+SIGNOFF_CHAINS := kampala_bdt,kampala_bdt_eco1,kampala_bdt_6lanes_1g2_eco2 \
+                  kampala_bdt_6lanes_1g2,kampala_bdt_6lanes,kampala_bdt_6lanes_eco1
 
 ifndef LEVEL
 
@@ -41,7 +46,7 @@ ci signoff handoff:
 	@pids=""; for chain in $(RUN_CHAINS); do \
 	  ( failed=0; for level in $$(echo $$chain | tr , ' '); do \
 	      echo "level $$level: make $@"; \
-	      $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
+	      flock build/chains/$$level.lock $(MAKE) --no-print-directory LEVEL=$$level $@ || failed=1; \
 	    done; exit $$failed ) > build/chains/$@_$${chain%%,*}.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -83,6 +88,7 @@ DESIGN_FILE_kampala_bdt_6lanes := designs/kampala_bdt_6lanes.json
 DESIGN_FILE_kampala_bdt_eco1 := designs/kampala_bdt_eco1.json
 DESIGN_FILE_kampala_bdt_6lanes_eco1 := designs/kampala_bdt_6lanes_eco1.json
 DESIGN_FILE_kampala_bdt_6lanes_1g2 := designs/kampala_bdt_6lanes_1g2.json
+DESIGN_FILE_kampala_bdt_6lanes_1g2_eco2 := designs/kampala_bdt_6lanes_1g2_eco2.json
 DESIGN_FILE := $(DESIGN_FILE_$(LEVEL))
 ifeq ($(DESIGN_FILE),)
 $(error LEVEL is one of $(LEVELS))
@@ -93,7 +99,14 @@ RTL_DEFINES := $(shell $(PYTHON) scripts/design_defines.py $(DESIGN_FILE))
 # settings it keeps, and its patch on the RTL and bench
 BASE_LEVEL_kampala_bdt_eco1 := kampala_bdt
 BASE_LEVEL_kampala_bdt_6lanes_eco1 := kampala_bdt_6lanes
+BASE_LEVEL_kampala_bdt_6lanes_1g2_eco2 := kampala_bdt_6lanes_1g2
 BASE_LEVEL := $(BASE_LEVEL_$(LEVEL))
+
+# ECO 1 adds cells in every layer, ECO 2 takes spare cells in metal alone
+ECO_KIND_kampala_bdt_eco1 := eco1
+ECO_KIND_kampala_bdt_6lanes_eco1 := eco1
+ECO_KIND_kampala_bdt_6lanes_1g2_eco2 := eco2
+ECO_KIND := $(ECO_KIND_$(LEVEL))
 
 # patches on a copy of the released RTL and bench, in order: ECO 1 at its
 # levels, and ECO 1 and then the speed grade's own patch, if there is one,
@@ -101,6 +114,7 @@ BASE_LEVEL := $(BASE_LEVEL_$(LEVEL))
 PATCHES_kampala_bdt_eco1 := eco/eco1.patch
 PATCHES_kampala_bdt_6lanes_eco1 := eco/eco1.patch
 PATCHES_kampala_bdt_6lanes_1g2 := eco/eco1.patch $(wildcard eco/speed_1g2.patch)
+PATCHES_kampala_bdt_6lanes_1g2_eco2 := $(PATCHES_kampala_bdt_6lanes_1g2) eco/eco2.patch
 PATCHES := $(PATCHES_$(LEVEL))
 
 # settings after the released slice's: the derivative's, which its ECO level
@@ -108,10 +122,12 @@ PATCHES := $(PATCHES_$(LEVEL))
 LEVEL_SETTINGS_kampala_bdt_6lanes := flow/kampala_bdt_6lanes.tcl
 LEVEL_SETTINGS_kampala_bdt_6lanes_eco1 := flow/kampala_bdt_6lanes.tcl
 LEVEL_SETTINGS_kampala_bdt_6lanes_1g2 := flow/kampala_bdt_6lanes.tcl flow/kampala_bdt_6lanes_1g2.tcl
+LEVEL_SETTINGS_kampala_bdt_6lanes_1g2_eco2 := $(LEVEL_SETTINGS_kampala_bdt_6lanes_1g2)
 LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(LEVEL))
 
 # the core period in ps, which the constraints read
 CORE_PERIOD_kampala_bdt_6lanes_1g2 := 832
+CORE_PERIOD_kampala_bdt_6lanes_1g2_eco2 := 832
 CORE_PERIOD := $(or $(CORE_PERIOD_$(LEVEL)),1000)
 
 BUILD := build
@@ -155,6 +171,7 @@ SIM_FILES = $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(PATCHES),limit)
 # the bench's clock at the speed grade, from exact half periods of 416 ps
 SIM_ARGS_kampala_bdt_6lanes_1g2 := +period_ns=0.832
+SIM_ARGS_kampala_bdt_6lanes_1g2_eco2 := +period_ns=0.832
 SIM_ARGS := $(SIM_ARGS_$(LEVEL))
 
 export DESIGN LEVEL THREADS PLATFORM KIT RESULTS SDC_FILE TECH_LEF CELL_LEFS MACRO_LEFS LIBERTY_SLOW LIBERTY_FAST RTL_FILES \
@@ -270,8 +287,13 @@ else
 $(addprefix $(BASE_RESULTS)/final,.odb .def .v): base-final ;
 
 # The base level takes its own sources, not this level's from the environment.
+# Its lock keeps a chain that builds the base level at the same time out.
 base-final:
-	env -u RTL_FILES $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) $(BASE_RESULTS)/final.odb
+	@mkdir -p $(BUILD)/chains
+	flock $(BUILD)/chains/$(BASE_LEVEL).lock env -u RTL_FILES $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) \
+	  $(BASE_RESULTS)/final.odb
+
+ifeq ($(ECO_KIND),eco1)
 
 # The synthesized netlist of the patched RTL, given the scan flops and chains
 # of the base layout, is the netlist that the layout takes on.
@@ -308,6 +330,11 @@ $(eval $(call stage,eco1_netlist,$(RESULTS)/11_eco1_netlist.odb,$(BASE_RESULTS)/
 $(eval $(call stage,eco1_place,$(RESULTS)/12_eco1_place.odb,$(RESULTS)/11_eco1_netlist.odb $(ECO_COMMON)))
 $(eval $(call stage,eco1_route,$(RESULTS)/13_eco1_route.odb,$(RESULTS)/12_eco1_place.odb $(ECO_COMMON)))
 $(eval $(call stage,eco1_finish,$(RESULTS)/final.odb,$(RESULTS)/13_eco1_route.odb $(ECO_COMMON)))
+else
+
+# ECO 2: spare cells joined by the edit list, in metal alone
+ECO_COMMON := $(FLOW_TIMING)
+endif
 endif
 
 # GDS, with the kit's cell layouts kept as instances
@@ -536,6 +563,7 @@ check-links:
 .PHONY: check-memory
 MEMORY_CASES := func:SS func:FF shift:FF
 MEMORY_HOLD_MARGIN_kampala_bdt_6lanes_1g2 := 20
+MEMORY_HOLD_MARGIN_kampala_bdt_6lanes_1g2_eco2 := 20
 check-memory: export MEMORY_SETUP_MARGIN := 75
 check-memory: export MEMORY_HOLD_MARGIN := $(or $(MEMORY_HOLD_MARGIN_$(LEVEL)),15)
 
@@ -711,6 +739,7 @@ CI_FUNCTION_CHECKS_kampala_bdt_6lanes := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_eco1 := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_6lanes_eco1 := lock,design,bench
 CI_FUNCTION_CHECKS_kampala_bdt_6lanes_1g2 := lock,design,bench
+CI_FUNCTION_CHECKS_kampala_bdt_6lanes_1g2_eco2 := lock,design,bench
 
 ci-function: $(if $(PATCHES),source)
 	$(SIGNOFF) --only $(CI_FUNCTION_CHECKS_$(LEVEL)) --out $(BUILD)/signoff/ci_function_$(LEVEL)
