@@ -61,8 +61,9 @@ BASE_LEVELS := kampala_bdt kampala_bdt_6lanes
 
 # The speed grade is laid out anew, so its own layout has the bad inputs of
 # the checks as well.
+# ECO 2 has cases of its own on its final layout.
 LAID_OUT_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2
-checks-bad: LOOP_LEVELS := $(LAID_OUT_LEVELS)
+checks-bad: LOOP_LEVELS := $(LAID_OUT_LEVELS) kampala_bdt_6lanes_1g2_eco2
 bench-bad layers-case: LOOP_LEVELS := $(BASE_LEVELS)
 
 checks-bad bench-bad layers-case:
@@ -333,7 +334,47 @@ $(eval $(call stage,eco1_finish,$(RESULTS)/final.odb,$(RESULTS)/13_eco1_route.od
 else
 
 # ECO 2: spare cells joined by the edit list, in metal alone
-ECO_COMMON := $(FLOW_TIMING)
+# The cut stage applies the edit list to the base layout, cuts each pin that
+# leaves its net at its via stack, and writes the scratch layout in which
+# only the new connections are routed; the splice adds their wiring to the
+# patched layout, and the finish stage checks and writes it.
+ECO2_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+ECO2_CUT := $(addprefix $(RESULTS)/,eco2_patched.def eco2_scratch.def eco2_route_nets.txt eco2_removed.txt)
+
+$(ECO2_CUT) &: $(STAMPS)/eco2_cut.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(PYTHON) scripts/eco2_cut.py --def $(BASE_RESULTS)/final.def --edits eco/eco2_edits.txt --lefs $(ECO2_LEFS) \
+	  --patched $(RESULTS)/eco2_patched.def --scratch $(RESULTS)/eco2_scratch.def \
+	  --route-nets $(RESULTS)/eco2_route_nets.txt --removed $(RESULTS)/eco2_removed.txt \
+	  --report $(REPORTS)/eco2_cuts.txt > $(LOGS)/eco2_cut.log || { tail -5 $(LOGS)/eco2_cut.log; exit 1; }
+
+$(STAMPS)/eco2_cut.hash: scripts/eco2_cut.py scripts/eco2_layout.py eco/eco2_edits.txt $(BASE_RESULTS)/final.def FORCE
+	$(stamp)
+
+$(eval $(call stage,eco2_route,$(RESULTS)/eco2_routed.def,$(ECO2_CUT)))
+
+$(RESULTS)/eco2_restored.txt: $(RESULTS)/eco2_routed.def ;
+
+$(RESULTS)/eco2_spliced.def: $(STAMPS)/eco2_splice.hash
+	$(PYTHON) scripts/eco2_splice.py --patched $(RESULTS)/eco2_patched.def --routed $(RESULTS)/eco2_routed.def \
+	  --route-nets $(RESULTS)/eco2_route_nets.txt --removed $(RESULTS)/eco2_removed.txt \
+	  --restored $(RESULTS)/eco2_restored.txt --lefs $(ECO2_LEFS) -o $(RESULTS)/eco2_spliced.def \
+	  > $(LOGS)/eco2_splice.log || { tail -5 $(LOGS)/eco2_splice.log; exit 1; }
+
+$(STAMPS)/eco2_splice.hash: $(RESULTS)/eco2_routed.def $(RESULTS)/eco2_restored.txt scripts/eco2_splice.py scripts/eco2_layout.py FORCE
+	$(stamp)
+
+$(eval $(call stage,eco2_finish,$(RESULTS)/final.odb,$(RESULTS)/eco2_spliced.def $(RESULTS)/eco2_restored.txt $(FLOW_TIMING)))
+
+# the change against the start: held wiring untouched, every pin joined
+$(REPORTS)/eco2_changes.txt: $(STAMPS)/eco2_check.hash
+	$(PYTHON) scripts/eco2_check.py --start $(BASE_RESULTS)/final.def --final $(RESULTS)/final.def --lefs $(ECO2_LEFS) \
+	  -o $@ > $(LOGS)/eco2_check.log || { tail -20 $@; exit 1; }
+
+$(STAMPS)/eco2_check.hash: $(RESULTS)/final.odb scripts/eco2_check.py scripts/eco2_layout.py FORCE
+	$(stamp)
+
+$(RESULTS)/final.gds: $(REPORTS)/eco2_changes.txt
 endif
 endif
 
@@ -361,6 +402,7 @@ LAYOUT_PICTURE_kampala_bdt_6lanes := doc/layout_6lanes.png
 LAYOUT_PICTURE_kampala_bdt_eco1 := doc/layout_eco1.png
 LAYOUT_PICTURE_kampala_bdt_6lanes_eco1 := doc/layout_6lanes_eco1.png
 LAYOUT_PICTURE_kampala_bdt_6lanes_1g2 := doc/layout_6lanes_1g2.png
+LAYOUT_PICTURE_kampala_bdt_6lanes_1g2_eco2 := doc/layout_6lanes_1g2_eco2.png
 LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
 # an ECO level's picture marks the cells that the ECO added, and the speed
@@ -368,7 +410,8 @@ LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 ECO_CHANGES := $(REPORTS)/eco1_changes.txt
 ECO_CELLS := $(REPORTS)/eco1_cells.txt
 SPARE_CELLS := $(REPORTS)/spare_cells.txt
-MARKED_CELLS := $(if $(BASE_LEVEL),$(ECO_CELLS),$(if $(filter kampala_bdt_6lanes_1g2,$(LEVEL)),$(SPARE_CELLS)))
+ECO2_CELLS := $(REPORTS)/eco2_cells.txt
+MARKED_CELLS := $(if $(filter eco2,$(ECO_KIND)),$(ECO2_CELLS),$(if $(BASE_LEVEL),$(ECO_CELLS),$(if $(filter kampala_bdt_6lanes_1g2,$(LEVEL)),$(SPARE_CELLS))))
 PICTURES := $(if $(BASE_LEVEL),final,$(PICTURES))
 
 picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) $(LAYOUT_PICTURE)
@@ -383,6 +426,11 @@ $(SPARE_CELLS): $(RESULTS)/final.odb
 	@mkdir -p $(REPORTS)
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/\1/p' $(RESULTS)/final.def > $@
 	@test -s $@ || { echo "no spare cell in $(RESULTS)/final.def"; exit 1; }
+
+# the spare cells that ECO 2 takes, from its edit list
+$(ECO2_CELLS): eco/eco2_edits.txt
+	@mkdir -p $(REPORTS)
+	awk '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $< | sort -u > $@
 
 # the ECO's cells and nets against its start
 $(ECO_CHANGES) $(ECO_CELLS) &: $(RESULTS)/final.odb $(BASE_RESULTS)/final.def scripts/eco_route_changes.py
@@ -622,6 +670,18 @@ endef
 # must be scaled further before the link path passes 350 ps (318 ps at 60).
 SLOW_LINK_FACTOR_kampala_bdt_6lanes_1g2 := 200
 
+ifeq ($(ECO_KIND),eco2)
+# a taken spare cell on a net that the specification does not list
+checks-bad: $(RESULTS)/final.odb
+	@mkdir -p $(CASES)/eco2_spare_miswired
+	@$(PYTHON) tests/cases/eco2_spare_miswired.py $(RESULTS)/final.def $(CASES)/eco2_spare_miswired/final.def
+	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/eco2_spare_miswired \
+	     --base-results $(BASE_RESULTS) > $(CASES)/eco2_spare_miswired.log; then \
+	  echo "eco2_spare_miswired.py: floorplan check passed, a failure was expected"; exit 1; \
+	elif grep -q "^FAIL spare groups: .*spare_r2c2_nand2/B on net1418, listed on _022370_" $(CASES)/eco2_spare_miswired.log; then \
+	  echo "eco2_spare_miswired.py: $$(grep '^FAIL spare groups' $(CASES)/eco2_spare_miswired.log)"; \
+	else echo "eco2_spare_miswired.py: floorplan check failed, but not on the moved input"; exit 1; fi
+else
 checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)
 	$(call check_stage_cases,6_detail.odb,,$(STAGE_CASES),)
@@ -719,6 +779,7 @@ endif
 	  echo "slow_memory_net.py: $$(grep -h '^memory margin check' $(CASES)/slow_memory_net.log), from bin memory 1"; \
 	else echo "slow_memory_net.py: memory margin check failed, but not on bin memory 1's read data"; exit 1; fi
 
+endif
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
 # any failed. The flow's stages stop on their own checks (flow/checks.tcl).
@@ -843,6 +904,14 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v $(foreach corner,
                  $(HANDOFF)/derive_stack.py $(HANDOFF)/stack.diff $(HANDOFF)/layer_check.txt
 HANDOFF_CHECKS := abstract clock $(addprefix views_,$(HANDOFF_CORNERS)) $(addprefix constraints_,$(HANDOFF_PAIRS)) \
                   ir stack
+
+# the mask list of a metal-only ECO, from a layer by layer comparison of its
+# GDS with the base level's; it fails on a mask that may not change
+ECO_MASKS := V1 M2 V2 M3 V3 M4
+ifeq ($(ECO_KIND),eco2)
+HANDOFF_VIEWS += $(HANDOFF)/mask_list.txt
+HANDOFF_CHECKS += masks
+endif
 HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
@@ -989,6 +1058,14 @@ $(HANDOFF_WORK)/stack.passed: $(HANDOFF)/stack.diff scripts/check_handoff_stack.
 	  || { cat $(LOGS)/handoff_check_stack.log; exit 1; }
 	touch $@
 
+$(HANDOFF)/mask_list.txt $(HANDOFF_WORK)/masks.passed &: $(HANDOFF)/$(DESIGN).gds $(BASE_RESULTS)/final.gds scripts/mask_list.py
+	@mkdir -p $(HANDOFF_WORK) $(LOGS)
+	$(KLAYOUT_PYTHON) scripts/mask_list.py --base $(BASE_RESULTS)/final.gds --gds $(HANDOFF)/$(DESIGN).gds \
+	  --allowed $(ECO_MASKS) --threads $(THREADS) -o $(HANDOFF)/mask_list.txt > $(LOGS)/handoff_mask_list.log \
+	  || { tail -5 $(LOGS)/handoff_mask_list.log; exit 1; }
+	sed -n 's/^mask list passed: /check masks passed: /p' $(HANDOFF)/mask_list.txt > $(LOGS)/handoff_check_masks.log
+	touch $(HANDOFF_WORK)/masks.passed
+
 # figures of the layout in the documents, from the last hand-off
 handoff-doc: handoff
 	$(PYTHON) scripts/handoff_tables.py --level $(LEVEL) --handoff $(HANDOFF) --work $(HANDOFF_WORK) --logs $(LOGS) \
@@ -1023,6 +1100,15 @@ handoff-bad: $(HANDOFF)/func_SS.sdc $(HANDOFF_WORK)/ports_func_SS.txt $(HANDOFF)
 	elif grep -q ": adds " $(HANDOFF_CASES)/stack_added_line.log; then \
 	  echo "stack_added_line.diff: $$(grep -h ': adds ' $(HANDOFF_CASES)/stack_added_line.log | sed 's/^ *//'), $$(tail -1 $(HANDOFF_CASES)/stack_added_line.log)"; \
 	else echo "stack_added_line.diff: stack diff check failed, but not on the added line"; failed=1; fi; \
+	if test "$(ECO_KIND)" = eco2; then \
+	  $(KLAYOUT_PYTHON) tests/cases/mask_m5_shape.py $(BASE_RESULTS)/final.gds $(HANDOFF_CASES)/mask_m5_shape.gds; \
+	  if $(KLAYOUT_PYTHON) scripts/mask_list.py --base $(BASE_RESULTS)/final.gds --gds $(HANDOFF_CASES)/mask_m5_shape.gds \
+	       --allowed $(ECO_MASKS) --threads $(THREADS) -o $(HANDOFF_CASES)/mask_m5_shape.txt > $(HANDOFF_CASES)/mask_m5_shape.log; then \
+	    echo "mask_m5_shape.py: mask list passed, a failure was expected"; failed=1; \
+	  elif grep -q "^mask list failed: M5 " $(HANDOFF_CASES)/mask_m5_shape.txt; then \
+	    echo "mask_m5_shape.py: $$(tail -1 $(HANDOFF_CASES)/mask_m5_shape.txt)"; \
+	  else echo "mask_m5_shape.py: mask list failed, but not on M5 alone"; failed=1; fi; \
+	fi; \
 	test $$failed = 0
 
 endif

@@ -1874,16 +1874,281 @@ the speed grade. In the speed grade's sign-off slack check at SS the paths into
 the flops had far more, at least +177.7 ps into the credits, +287.7 ps into
 the end marks and +170.8 ps into the output valid.
 
-Each off bit is one spare flop on the settings clock, with its set and hold
-logic and a scan multiplexer made of spare gates (an ``AO22x1`` with an
-inverter on its select, since the kit has no multiplexer cell). Two of the four
-``clk_core`` chains of 955 flops take one each, so the 16 chains still hold 955
-or 956 flops, and the ``clk_reg`` chain is left as it is. The read data of
-``CONTROL`` takes the two bits. The change takes about 40 of the 189 spare
-cells, from six to eight of the 21 groups. Every touched net keeps its existing
-wiring. A net is cut only where it runs on M2 to M4, at a pin's via stack, and
-new wiring has M4 as its top layer for signals and clocks alike, so the base
-layers, M1 and V4 to M7 stay those of the speed grade.
+Each off bit is one spare flop (``DFFHQNx1``) on the settings clock, joined
+to the leaf ``clknet_leaf_0__016552_`` at its M4 segment above an existing
+sink, beside the register block. Its next state is the old bit ORed with the
+written bit of a ``CONTROL`` write while ``IDLE`` is 1, and 0 in reset. The kit
+has no multiplexer cell and the spare flop has no scan input, so an ``AO22x1``
+of the group serves as the scan multiplexer: ``scan_en`` and the previous flop
+of the chain on one pair, and on the other the next state and a capture select
+that is 1 while neither ``scan_en`` nor the core reset is asserted, which folds
+the reset into the multiplexer. ``WEST_OFF`` joins chain 6 between
+``bin_threshold[1]`` and ``bin_limit[9]``, and ``EAST_OFF`` joins chain 10
+between ``leaf_delayed[321]`` and ``leaf_delayed[354]``, which takes it from a
+buffered copy beside it. Both chains held 955 flops, so the 16 ``clk_core``
+chains hold 955 or 956, and the ``clk_reg`` chain is left as it is.
+
+The ``CONTROL`` decode and the read data of ``RUN`` share gates on the register
+port's slowest paths, so the change takes one local copy of the inverted
+decode for both of its selects. The gates that end the read data paths of bits
+1 and 2 (an ``OAI21`` and an ``AO32``) are replaced by spare gates, not
+followed by them, and each read term enters away from the address decode.
+
+Buffered copies of the inverted bits run, a repeater about every 33 um, to the
+links. The input valid is gated at each side's halo write enable, after the
+OR of valid, hit and reset that the speed grade already has, and the output
+valid's next state at the pins. Next to the credit and end-mark registers,
+which stand together near the intake for both links, each bit is first ANDed
+with the inverted core reset and then ORed into the next state of the four
+flops of its side. The reset term keeps an end mark from being set in the last
+cycle of a one-cycle core reset, before the off bit has cleared. Where the old
+next state comes from an inverter, the OR takes that inverter's input with a
+NAND and the inverter is left without a load. The credit and end-mark
+registers still take the ungated input valid for their own set terms, since
+the OR with the off bit overrides them.
+
+The change takes 50 of the 189 spare cells, from 12 of the 21 groups, more
+than the 40 cells from six to eight groups first estimated, because the long
+nets to the links and the read data need repeaters. The tables list every
+cell taken, with its function and the nets that it joins, and the cells left
+in each group. A net that the table names without the prefix ``eco2_`` is a
+net of the speed grade, and every other pin of a taken cell is on its own tie.
+The tie of every input that the change took is cut and left in place. The
+floorplan check holds the layout to these tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - cell
+     - function
+     - pins and nets
+   * - ``spare_r2c2_inverter_0``
+     - CONTROL select, local copy
+     - A ``_045265_``, Y ``eco2_control_select``
+   * - ``spare_r2c2_aoi22``
+     - CONTROL write, inverted (NAND)
+     - A1 ``eco2_control_select``, A2 ``net1418``, Y ``eco2_control_write_n``, B1 and B2 on their ties
+   * - ``spare_r2c2_nand2``
+     - CONTROL read, inverted
+     - A ``eco2_control_select``, B ``_022370_``, Y ``eco2_control_read_n``
+   * - ``spare_r2c2_oai22``
+     - WEST_OFF next state
+     - A1 ``eco2_control_set_n``, A2 ``_002710_``, B1 ``eco2_west_off_n``, B2 ``eco2_west_off_n``, Y ``eco2_west_off_next``
+   * - ``spare_r2c2_multiplexer``
+     - WEST_OFF scan multiplexer, chain 6
+     - A1 ``net113``, A2 ``_004976_``, B1 ``eco2_capture``, B2 ``eco2_west_off_next``, Y ``eco2_west_off_d``
+   * - ``spare_r2c2_flop``
+     - WEST_OFF register
+     - D ``eco2_west_off_d``, CLK ``clknet_leaf_0__016552_``, QN ``eco2_west_off_n``
+   * - ``spare_r2c2_buffer``
+     - WEST_OFF (inverted) trunk
+     - A ``eco2_west_off_n``, Y ``eco2_west_off_n_trunk``
+   * - ``spare_r2c3_nor2``
+     - set enable (CONTROL write while IDLE)
+     - A ``_044696_``, B ``eco2_control_write_n``, Y ``eco2_control_set``
+   * - ``spare_r2c3_inverter_0``
+     - set enable, inverted
+     - A ``eco2_control_set``, Y ``eco2_control_set_n``
+   * - ``spare_r2c3_oai22``
+     - EAST_OFF next state
+     - A1 ``eco2_control_set_n``, A2 ``_002711_``, B1 ``eco2_east_off_n``, B2 ``eco2_east_off_n``, Y ``eco2_east_off_next``
+   * - ``spare_r2c3_multiplexer``
+     - EAST_OFF scan multiplexer, chain 10
+     - A1 ``net92``, A2 ``_001940_``, B1 ``eco2_capture``, B2 ``eco2_east_off_next``, Y ``eco2_east_off_d``
+   * - ``spare_r2c3_flop``
+     - EAST_OFF register
+     - D ``eco2_east_off_d``, CLK ``clknet_leaf_0__016552_``, QN ``eco2_east_off_n``
+   * - ``spare_r2c3_nand2``
+     - EAST_OFF copy for the read term (inverter)
+     - A ``eco2_east_off_n``, B ``eco2_east_off_n``, Y ``eco2_east_off_copy``
+   * - ``spare_r2c3_aoi22``
+     - EAST_OFF copy for the read term, inverted (inverter)
+     - A1 ``eco2_east_off_copy``, A2 ``eco2_east_off_copy``, Y ``eco2_east_off_n_read``, B1 and B2 on their ties
+   * - ``spare_r2c3_inverter_1``
+     - WEST_OFF toward the mark registers
+     - A ``eco2_west_off_n_trunk``, Y ``eco2_west_off_east``
+   * - ``spare_r2c3_buffer``
+     - EAST_OFF (inverted) trunk
+     - A ``eco2_east_off_n``, Y ``eco2_east_off_n_trunk``
+   * - ``spare_r1c3_nor2``
+     - capture select (scan_en and core reset low)
+     - A ``net8``, B ``net4810``, Y ``eco2_capture``
+   * - ``spare_r2c1_nor2``
+     - WEST_OFF read term
+     - A ``eco2_control_read_n``, B ``eco2_west_off_n_trunk``, Y ``eco2_west_off_read``
+   * - ``spare_r2c1_aoi22``
+     - EAST_OFF read term (NOR)
+     - A1 ``eco2_control_read_n``, A2 ``eco2_control_read_n``, B1 ``eco2_east_off_n_read``, B2 ``eco2_east_off_n_read``, Y ``eco2_east_off_read_far``
+   * - ``spare_r2c1_inverter_0``
+     - EAST_OFF read term, inverted
+     - A ``eco2_east_off_read_far``, Y ``eco2_east_off_read_n``
+   * - ``spare_r2c1_buffer``
+     - WEST_OFF (inverted) toward the west pins
+     - A ``eco2_west_off_n_trunk``, Y ``eco2_west_off_n_link``
+   * - ``spare_r3c1_inverter_0``
+     - access valid
+     - A ``_015292_``, Y ``eco2_access_valid``
+   * - ``spare_r3c1_nor2``
+     - read data bit 1, hold terms (NOR)
+     - A ``_024801_``, B ``net4527``, Y ``eco2_read_hold_1_n``
+   * - ``spare_r3c1_aoi22``
+     - read data bit 1, hold and read terms
+     - A1 ``eco2_read_hold_1_n``, A2 ``eco2_read_hold_1_n``, B1 ``eco2_access_valid``, B2 ``eco2_west_off_read``, Y ``eco2_read_hold_1``
+   * - ``spare_r3c1_nand2``
+     - read data bit 1 next state
+     - A ``eco2_read_hold_1``, B ``net6778``, Y ``eco2_read_data_1``
+   * - ``spare_r3c1_oai22``
+     - read data bit 2, hold and read terms
+     - A1 ``_004871_``, A2 ``net4526``, B1 ``_015292_``, B2 ``eco2_east_off_read_n``, Y ``eco2_read_hold_2``
+   * - ``spare_r3c1_multiplexer``
+     - read data bit 2 next state
+     - A1 ``net4526``, A2 ``_057046_``, B1 ``eco2_read_hold_2``, B2 ``eco2_read_hold_2``, Y ``eco2_read_data_2``
+   * - ``spare_r1c2_inverter_0``
+     - WEST_OFF at the west halo write
+     - A ``eco2_west_off_n_trunk``, Y ``eco2_west_off_halo``
+   * - ``spare_r1c2_multiplexer``
+     - west halo write enable, inverted (OR with WEST_OFF)
+     - A1 ``eco2_west_halo_write_n``, A2 ``eco2_west_halo_write_n``, B1 ``eco2_west_off_halo``, B2 ``eco2_west_off_halo``, Y ``_039458_``
+   * - ``spare_r1c4_inverter_0``
+     - EAST_OFF at the east halo write
+     - A ``eco2_east_off_n_far``, Y ``eco2_east_off_halo``
+   * - ``spare_r1c4_multiplexer``
+     - east halo write enable, inverted (OR with EAST_OFF)
+     - A1 ``eco2_east_halo_write_n``, A2 ``eco2_east_halo_write_n``, B1 ``eco2_east_off_halo``, B2 ``eco2_east_off_halo``, Y ``_039463_``
+   * - ``spare_r2c4_inverter_0``
+     - WEST_OFF (inverted) at the mark registers
+     - A ``eco2_west_off_east``, Y ``eco2_west_off_n_marks``
+   * - ``spare_r2c4_buffer``
+     - EAST_OFF (inverted), chain 10 continues from it
+     - A ``eco2_east_off_n_trunk``, Y ``eco2_east_off_n_far``
+   * - ``spare_r2c5_buffer``
+     - EAST_OFF (inverted) toward the east pins and mark registers
+     - A ``eco2_east_off_n_far``, Y ``eco2_east_off_n_link``
+   * - ``spare_r2c5_nor2``
+     - WEST_OFF outside reset
+     - A ``eco2_west_off_n_marks``, B ``net4775``, Y ``eco2_west_off_live``
+   * - ``spare_r2c5_inverter_0``
+     - WEST_OFF outside reset, inverted
+     - A ``eco2_west_off_live``, Y ``eco2_west_off_live_n``
+   * - ``spare_r2c5_multiplexer``
+     - west credit 0 next state (OR)
+     - A1 ``_055266_``, A2 ``_055266_``, B1 ``eco2_west_off_live``, B2 ``eco2_west_off_live``, Y ``eco2_west_credit_0_d``
+   * - ``spare_r2c5_nand2``
+     - west credit 1 next state (OR)
+     - A ``_057039_``, B ``eco2_west_off_live_n``, Y ``eco2_west_credit_1_d``
+   * - ``spare_r2c5_oai22``
+     - east credit 0 next state, inverted (NOR)
+     - A1 ``_055261_``, A2 ``eco2_east_off_live``, B1 ``_055261_``, B2 ``eco2_east_off_live``, Y ``eco2_east_credit_0_d_n``
+   * - ``spare_r2c5_inverter_1``
+     - east credit 0 next state
+     - A ``eco2_east_credit_0_d_n``, Y ``eco2_east_credit_0_d``
+   * - ``spare_r2c5_aoi22``
+     - east credit 1 next state (OR)
+     - A1 ``_055263_``, A2 ``eco2_east_off_live_n``, Y ``eco2_east_credit_1_d``, B1 and B2 on their ties
+   * - ``spare_r1c5_nor2``
+     - EAST_OFF outside reset
+     - A ``eco2_east_off_n_link``, B ``net4775``, Y ``eco2_east_off_live``
+   * - ``spare_r1c5_inverter_0``
+     - EAST_OFF outside reset, inverted
+     - A ``eco2_east_off_live``, Y ``eco2_east_off_live_n``
+   * - ``spare_r1c5_multiplexer``
+     - west end mark 0 next state (OR)
+     - A1 ``_035871_``, A2 ``_035871_``, B1 ``eco2_west_off_live``, B2 ``eco2_west_off_live``, Y ``eco2_west_end_0_d``
+   * - ``spare_r1c5_nand2``
+     - west end mark 1 next state (OR)
+     - A ``_043965_``, B ``eco2_west_off_live_n``, Y ``eco2_west_end_1_d``
+   * - ``spare_r1c5_oai22``
+     - east end mark 0 next state, inverted (NOR)
+     - A1 ``_035870_``, A2 ``eco2_east_off_live``, B1 ``_035870_``, B2 ``eco2_east_off_live``, Y ``eco2_east_end_0_d_n``
+   * - ``spare_r1c5_inverter_1``
+     - east end mark 0 next state
+     - A ``eco2_east_end_0_d_n``, Y ``eco2_east_end_0_d``
+   * - ``spare_r1c5_aoi22``
+     - east end mark 1 next state (OR)
+     - A1 ``_043963_``, A2 ``eco2_east_off_live_n``, Y ``eco2_east_end_1_d``, B1 and B2 on their ties
+   * - ``spare_r2c0_multiplexer``
+     - west output valid next state (AND)
+     - A1 ``_057009_``, A2 ``eco2_west_off_n_link``, Y ``eco2_west_out_valid_d``, B1 and B2 on their ties
+   * - ``spare_r2c6_multiplexer``
+     - east output valid next state (AND)
+     - A1 ``_057008_``, A2 ``eco2_east_off_n_link``, Y ``eco2_east_out_valid_d``, B1 and B2 on their ties
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - group
+     - taken
+     - cells left
+   * - ``spare_r0c1``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r0c2``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r0c3``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r0c4``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r0c5``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r0c6``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r1c1``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r1c2``
+     - 2
+     - nand2, nor2, aoi22, oai22, inverter_1, buffer, flop
+   * - ``spare_r1c3``
+     - 1
+     - nand2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r1c4``
+     - 2
+     - nand2, nor2, aoi22, oai22, inverter_1, buffer, flop
+   * - ``spare_r1c5``
+     - 7
+     - buffer, flop
+   * - ``spare_r1c6``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r2c0``
+     - 1
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, flop
+   * - ``spare_r2c1``
+     - 4
+     - nand2, oai22, inverter_1, multiplexer, flop
+   * - ``spare_r2c2``
+     - 7
+     - nor2, inverter_1
+   * - ``spare_r2c3``
+     - 9
+     - none
+   * - ``spare_r2c4``
+     - 2
+     - nand2, nor2, aoi22, oai22, inverter_1, multiplexer, flop
+   * - ``spare_r2c5``
+     - 8
+     - flop
+   * - ``spare_r2c6``
+     - 1
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, flop
+   * - ``spare_r3c0``
+     - 0
+     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
+   * - ``spare_r3c1``
+     - 6
+     - inverter_1, buffer, flop
+
+Every touched net keeps its existing wiring. A net is cut only where it runs on
+M2 to M4, at a pin's via stack, and new wiring has M4 as its top layer for
+signals and clocks alike, so the base layers, M1 and V4 to M7 stay those of the
+speed grade.
 
 Checks
 ~~~~~~
