@@ -64,7 +64,8 @@ BASE_LEVELS := kampala_bdt kampala_bdt_6lanes
 # ECO 2 has cases of its own on its final layout.
 LAID_OUT_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2
 checks-bad: LOOP_LEVELS := $(LAID_OUT_LEVELS) kampala_bdt_6lanes_1g2_eco2
-bench-bad layers-case: LOOP_LEVELS := $(BASE_LEVELS)
+bench-bad: LOOP_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2_eco2
+layers-case: LOOP_LEVELS := $(BASE_LEVELS)
 
 checks-bad bench-bad layers-case:
 	@failed=0; for level in $(LOOP_LEVELS); do \
@@ -169,7 +170,8 @@ BENCH_TOP := kampala_bdt_tb
 BENCH_FILES := $(addprefix $(SOURCE),tb/kampala_model.sv tb/kampala_bench_pkg.sv tb/kampala_bdt_tb.sv)
 BENCH_MODELS := $(addprefix $(SOURCE),$(wildcard tb/cells/*.sv tb/macros/*.sv))
 SIM_FILES = $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
-TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(PATCHES),limit)
+TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(PATCHES),limit) \
+         $(if $(filter eco2,$(ECO_KIND)),off off_pair off_held off_workload)
 # the bench's clock at the speed grade, from exact half periods of 416 ps
 SIM_ARGS_kampala_bdt_6lanes_1g2 := +period_ns=0.832
 SIM_ARGS_kampala_bdt_6lanes_1g2_eco2 := +period_ns=0.832
@@ -483,10 +485,11 @@ bench-bad:
 	@failed=0; \
 	bench_case() { \
 	  folder=$(BENCH_CASES)/$${1%.patch}; \
-	  rm -rf $$folder; mkdir -p $$folder/logs; cp -r rtl tb $$folder/; \
+	  rm -rf $$folder; mkdir -p $$folder/logs; cp -r $(SOURCE)rtl $(SOURCE)tb $$folder/; \
 	  if ! patch -s -p1 -d $$folder < tests/cases/$$1; then echo "$$1: does not apply"; return 1; fi; \
 	  if $(MAKE) --no-print-directory sim TESTS=$$2 LOGS=$$folder/logs \
-	       RTL_FILES="$(addprefix $$folder/,$(RTL_FILES))" BENCH_FILES="$(addprefix $$folder/,$(BENCH_FILES))" \
+	       RTL_FILES="$(addprefix $$folder/,$(patsubst $(SOURCE)%,%,$(RTL_FILES)))" \
+	       BENCH_FILES="$(addprefix $$folder/,$(patsubst $(SOURCE)%,%,$(BENCH_FILES)))" \
 	       > $$folder/sim.log 2>&1; then \
 	    echo "$$1: $$2 passed, a failure was expected"; return 1; \
 	  elif grep -q -- "$$3" $$folder/logs/sim_$$2.log; then \
@@ -495,11 +498,23 @@ bench-bad:
 	    echo "$$1: $$2 failed, but not with \"$$3\""; tail -3 $$folder/logs/sim_$$2.log; return 1; \
 	  fi; \
 	}; \
+	$(BENCH_BAD_CASES) \
+	test $$failed = 0
+
+# the released cases act on the released sources, ECO 2's on its patched copy
+ifeq ($(ECO_KIND),eco2)
+BENCH_BAD_CASES = \
+	bench_case off_still_sends.patch off "sent with the side off" || failed=1; \
+	bench_case off_halo_taken.patch off "trigger word" || failed=1; \
+	bench_case off_set_while_busy.patch off "CONTROL after a write of WEST_OFF with RUN set" || failed=1; \
+	bench_case pass_gap.patch off_workload "is below the goal of" || failed=1;
+else
+BENCH_BAD_CASES = \
 	bench_case scored_twice.patch workload "M hits/s is above the" || failed=1; \
 	bench_case short_intake_fifo.patch held "a stalled output held at most" || failed=1; \
 	bench_case late_idle.patch idle "from the third cycle after the slice went quiet, IDLE must be 1" || failed=1; \
-	bench_case threshold_write_busy.patch stop "after a threshold write with events held" || failed=1; \
-	test $$failed = 0
+	bench_case threshold_write_busy.patch stop "after a threshold write with events held" || failed=1;
+endif
 
 # protocol models, outside CI; a model that runs past five minutes fails
 model:
@@ -509,7 +524,8 @@ model:
 # copies run on one thread, which keeps the search order and so the first
 # counterexample the same in every run.
 MODEL_CASES := ready_after_end idle_without_count idle_without_intake load_without_idle \
-               idle_same_cycle no_e2_wait end_marks_kept vote_waits_own_memory
+               idle_same_cycle no_e2_wait end_marks_kept vote_waits_own_memory \
+               links_off_sends links_off_end_marks links_off_credits
 MODEL_CASE_DIR := $(abspath $(RESULTS))/model/cases
 
 MODEL_MESSAGE_ready_after_end := event started after RUN was cleared
@@ -520,19 +536,25 @@ MODEL_MESSAGE_idle_same_cycle := IDLE still 0 three cycles after the slice stopp
 MODEL_MESSAGE_no_e2_wait := vote written into a bin memory that another event holds
 MODEL_MESSAGE_end_marks_kept := end marks of a parity before its buffer was released
 MODEL_MESSAGE_vote_waits_own_memory := liveness property "the slice can stop and drain with RUN toggling" violated
+MODEL_MESSAGE_links_off_sends := edge hit after the end mark of its event
+MODEL_MESSAGE_links_off_end_marks := deadlock
+MODEL_MESSAGE_links_off_credits := deadlock
+
+# the link model's cases are named for it, the others act on the pipeline model
+model_of = $(if $(filter links_%,$(1)),slice_links,slice_pipeline)
 
 define model_case
 dir=$(MODEL_CASE_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; \
-cp model/slice_pipeline.m $$dir/; \
-if ! patch -s --fuzz=0 --no-backup-if-mismatch $$dir/slice_pipeline.m tests/cases/model_$(1).patch; then \
+cp model/$(call model_of,$(1)).m $$dir/; \
+if ! patch -s --fuzz=0 --no-backup-if-mismatch $$dir/$(call model_of,$(1)).m tests/cases/model_$(1).patch; then \
   echo "model_$(1).patch: does not apply to the model"; failed=1; \
 elif $(MAKE) --no-print-directory -C $$dir -f $(abspath model/Makefile) BUILD=$$dir THREADS=1 \
-       $$dir/slice_pipeline.log > $$dir/make.log 2>&1; then \
+       $$dir/$(call model_of,$(1)).log > $$dir/make.log 2>&1; then \
   echo "model_$(1).patch: no error found, an error was expected"; failed=1; \
-elif grep -q 'error(s) found' $$dir/slice_pipeline.log.run \
-     && grep -q -F '$(2)' $$dir/slice_pipeline.log.run; then \
-  echo "model_$(1).patch: $$(grep -h -F '$(2)' $$dir/slice_pipeline.log.run | head -1 | sed 's/^[[:space:]]*//'), \
-$$(grep -h 'states, .* rules fired' $$dir/slice_pipeline.log.run | sed 's/^[[:space:]]*//')"; \
+elif grep -q 'error(s) found' $$dir/$(call model_of,$(1)).log.run \
+     && grep -q -F '$(2)' $$dir/$(call model_of,$(1)).log.run; then \
+  echo "model_$(1).patch: $$(grep -h -F '$(2)' $$dir/$(call model_of,$(1)).log.run | head -1 | sed 's/^[[:space:]]*//'), \
+$$(grep -h 'states, .* rules fired' $$dir/$(call model_of,$(1)).log.run | sed 's/^[[:space:]]*//')"; \
 else \
   echo "model_$(1).patch: failed without the expected error, see $$dir/make.log"; failed=1; \
 fi;

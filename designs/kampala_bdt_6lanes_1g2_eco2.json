@@ -62,7 +62,9 @@
       "+test=registers+reset+stop +period_ns=0.832",
       "+test=backpressure+burst+stall+random +seed=3 +period_ns=0.832",
       "+test=edges+neighbors+random +seed=1 +period_ns=0.832",
-      "+test=held+idle+crossing+limit +seed=5 +period_ns=0.832"
+      "+test=held+idle+crossing+limit +seed=5 +period_ns=0.832",
+      "+test=off+off_pair +seed=2 +period_ns=0.832",
+      "+test=off_workload+off_held +period_ns=0.832"
     ],
     "timescale": "1ns/1ps",
     "seconds": 60

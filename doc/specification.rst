@@ -2185,6 +2185,22 @@ and a release for a credit already held. When the builder takes an event, its
 halo buffers must hold exactly that event's edge hits. Every slice must be able
 to go on scoring from every state.
 
+The link model also checks ECO 2. A slice with a side off drops every word from
+that side, sends it none, and holds that side's credits and end marks for both
+parities. In one start state a pair of slices has both facing bits set from the
+start, and every slice must go on scoring. In another, one slice sets its bit
+alone while it is idle, its own last word has arrived and its event number is
+1. A shift of all event numbers by one, with the parities swapped, maps the
+reachable states onto themselves, so the other event numbers would only repeat
+the same cases. The live neighbor must then stop with no halo overwrite, no
+wrong or second end mark and no lost edge hit, and only a core reset of the
+ring starts it again. The model works on messages, so it leaves out the one
+cycle by which the OR on the credit and end-mark registers follows the bit, and
+it counts hit words still on the link when the bit is set as arrived. With a
+slice that still sends to its off side, the model fails on an edge hit after
+the end mark of its event, and without the held credits or the forced end marks
+it fails on a deadlock (``make model-bad``).
+
 Pipeline model
 ~~~~~~~~~~~~~~
 

@@ -2,6 +2,12 @@
 -- is the west or east neighbor of both others, so the slices are a scalarset and
 -- all state is indexed by the neighbor's id. A word may take any number of steps
 -- to arrive, and the words on one link stay in order.
+--
+-- A slice can ignore a neighbor (WEST_OFF or EAST_OFF). It then drops every
+-- word from that side, sends it none, and holds that side's credits and end
+-- marks for both parities. A pair with both facing sides off must keep
+-- scoring. Where one slice turns its side off alone, while it is idle, the
+-- live neighbor must stop without an error until the core reset.
 
 const
   TAGS: 4;
@@ -13,6 +19,7 @@ type
   tag_t: 0..TAGS-1;
 
   kind_t: enum { END_MARK, RELEASE };
+  mode_t: enum { ALL_LIVE, PAIR_OFF, ONE_OFF };
 
   -- the tag is not sent on the link, it only checks the data
   word_t: record
@@ -47,6 +54,15 @@ var
   slice: array[slice_t] of slice_state_t;
   link: array[slice_t] of array[slice_t] of link_t;
 
+  mode: mode_t;
+
+  -- off[s][n]: slice s ignores neighbor n
+  off: array[slice_t] of array[slice_t] of boolean;
+
+  -- one side off: the slice that turns it off and its live neighbor
+  off_slice: slice_t;
+  live_side: slice_t;
+
 -- the event of parity p that the builder of r reads next
 function expected_tag(r: slice_t; p: parity_t): tag_t;
 begin
@@ -59,6 +75,9 @@ end;
 
 procedure send(s: slice_t; r: slice_t; k: kind_t; p: parity_t; t: tag_t);
 begin
+  if off[s][r] then
+    return;
+  endif;
   assert link[s][r].count < LINK_DEPTH "more link words in flight than the model holds";
   alias w: link[s][r].word[link[s][r].count] do
     w.kind := k;
@@ -112,6 +131,21 @@ begin
   slice[r].halo[s][p].tag := t;
 end;
 
+-- An edge hit reaches the neighbor only while neither side ignores the other.
+-- A slice turns a side off only while idle, and the hits of that side already
+-- in its halo stay there for their events.
+procedure send_hit(s: slice_t; r: slice_t; p: parity_t; t: tag_t);
+begin
+  if !off[s][r] & !off[r][s] then
+    write_halo(s, r, p, t);
+  endif;
+end;
+
+function idle(s: slice_t): boolean;
+begin
+  return !slice[s].writing & !slice[s].building & slice[s].intake_tag = slice[s].build_tag;
+end;
+
 function holds_credits(s: slice_t; p: parity_t): boolean;
 begin
   for n: slice_t do
@@ -132,7 +166,7 @@ begin
   return true;
 end;
 
-startstate
+procedure start();
 begin
   undefine slice;
   undefine link;
@@ -158,6 +192,43 @@ begin
       endfor;
     end;
   endfor;
+  mode := ALL_LIVE;
+  for s: slice_t do
+    for n: slice_t do
+      off[s][n] := false;
+    endfor;
+  endfor;
+  undefine off_slice;
+  undefine live_side;
+end;
+
+-- a = b leaves every slice live
+ruleset a: slice_t; b: slice_t do
+
+  startstate "a pair with both facing sides off"
+  begin
+    start();
+    if a != b then
+      mode := PAIR_OFF;
+      off[a][b] := true;
+      off[b][a] := true;
+      for p: parity_t do
+        slice[a].end_seen[b][p] := true;
+        slice[b].end_seen[a][p] := true;
+      endfor;
+    endif;
+  end;
+
+  startstate "one side to be turned off"
+  begin
+    start();
+    if a != b then
+      mode := ONE_OFF;
+      off_slice := a;
+      live_side := b;
+    endif;
+  end;
+
 end;
 
 ruleset s: slice_t do
@@ -175,8 +246,8 @@ ruleset s: slice_t do
     slice[s].released[p] := false;
     for n: slice_t do
       if n != s then
-        slice[s].credit[n][p] := false;
-        write_halo(s, n, p, slice[s].intake_tag);
+        slice[s].credit[n][p] := off[s][n];
+        send_hit(s, n, p, slice[s].intake_tag);
       endif;
     endfor;
   end;
@@ -204,8 +275,10 @@ ruleset s: slice_t do
     p := slice[s].build_tag % 2;
     for n: slice_t do
       if n != s then
-        assert slice[s].halo[n][p].valid "edge hit lost";
-        assert slice[s].halo[n][p].tag = slice[s].build_tag "halo holds another event";
+        assert slice[s].halo[n][p].valid | off[s][n] "edge hit lost";
+        if slice[s].halo[n][p].valid then
+          assert slice[s].halo[n][p].tag = slice[s].build_tag "halo holds another event";
+        endif;
       endif;
     endfor;
     slice[s].building := true;
@@ -223,7 +296,7 @@ ruleset s: slice_t do
       if n != s then
         slice[s].halo[n][p].valid := false;
         undefine slice[s].halo[n][p].tag;
-        slice[s].end_seen[n][p] := false;
+        slice[s].end_seen[n][p] := off[s][n];
       endif;
     endfor;
     slice[s].written[p] := false;
@@ -242,6 +315,9 @@ ruleset s: slice_t do
     begin
       w := link[s][r].word[0];
       pop(s, r);
+      if off[r][s] then
+        return;
+      endif;
       switch w.kind
       case END_MARK:
         if slice[r].end_seen[s][w.parity] then
@@ -258,6 +334,40 @@ ruleset s: slice_t do
     end;
   end;
 
+end;
+
+-- The credits and end marks of the side read as held from the step that sets
+-- the bit, and the words from it that are still on the link are dropped. The
+-- bit is written a register access after the slice went idle, long after its
+-- own last word has arrived. It is set only at event number 1, because a shift
+-- of every event number by one, with the parities swapped, maps the reachable
+-- states onto themselves, so the other numbers add copies of the same cases.
+rule "turn one side off"
+  mode = ONE_OFF & !off[off_slice][live_side] & idle(off_slice)
+  & slice[off_slice].intake_tag = 1 & link[off_slice][live_side].count = 0
+==>
+begin
+  off[off_slice][live_side] := true;
+  for p: parity_t do
+    slice[off_slice].credit[live_side][p] := true;
+    slice[off_slice].end_seen[live_side][p] := true;
+  endfor;
+end;
+
+-- With one side off the ring stops, and only the shared core reset, which
+-- clears the bit, starts it again.
+rule "core reset of the ring"
+  mode = ONE_OFF & off[off_slice][live_side]
+==>
+var a: slice_t;
+var b: slice_t;
+begin
+  a := off_slice;
+  b := live_side;
+  start();
+  mode := ONE_OFF;
+  off_slice := a;
+  live_side := b;
 end;
 
 ruleset s: slice_t do
