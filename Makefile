@@ -872,10 +872,21 @@ check-reset: $(if $(PATCHES),source)
 	  $(SOURCE)tb/kampala_reset_tb.sv,$(VERIF)/reset.log) || { tail -20 $(VERIF)/reset.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/reset.log "RESET CHECK PASS"
 
-check-scan: $(SCAN_NETLIST)
+# ECO 2 stitches two spare flops into chains 6 and 10 through spare gates,
+# so its chain report is the speed grade's with those two chains one longer.
+ECO2_CHAINS := 6 10
+ECO2_CHAIN_FLOPS := spare_r2c2_flop spare_r2c3_flop
+
+ifeq ($(ECO_KIND),eco2)
+$(SCAN_REPORT): $(BASE_RESULTS)/reports/scan_chains.rpt Makefile
+	@mkdir -p $(@D)
+	awk -v chains=" $(ECO2_CHAINS) " '$$1 == "chain" && index(chains, " " $$2 + 0 " ") {sub(/ +[0-9]+ flops/, sprintf(" %5d flops", $$4 + 1))} {print}' $< > $@
+endif
+
+check-scan: $(SCAN_NETLIST) $(if $(filter eco2,$(ECO_KIND)),$(SCAN_REPORT))
 	@mkdir -p $(VERIF)/scan
 	$(PYTHON) scripts/prepare_scan.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
-	  --library $(PLATFORM)/verilog/stdcell --out $(VERIF)/scan
+	  --library $(PLATFORM)/verilog/stdcell --out $(VERIF)/scan $(if $(filter eco2,$(ECO_KIND)),--chain-flops $(ECO2_CHAIN_FLOPS))
 	$(call simulate_netlist,kampala_scan_tb,$(VERIF)/scan/cells.v $(filter $(SOURCE)tb/macros/%,$(BENCH_MODELS)) $(SCAN_NETLIST) \
 	  $(SOURCE)tb/kampala_scan_tb.sv -f $(VERIF)/scan/chains.f,$(VERIF)/scan.log) || { tail -20 $(VERIF)/scan.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/scan.log "SCAN CHECK PASS"

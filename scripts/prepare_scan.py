@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--library", required=True, type=pathlib.Path, help="the kit's verilog/stdcell folder")
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--chain-flops", nargs="*", default=[],
+                        help="plain flops that a metal-only ECO stitched into the chains through multiplexers")
     args = parser.parse_args()
 
     for path in (args.netlist, args.report):
@@ -106,6 +108,11 @@ def main():
     cells = netlist_cells(args.netlist)
     models = write_models(cells, args.library, args.out / "cells.v")
     scan_flops = sum(count for cell, count in cells.items() if cell.startswith("SDFH"))
+    text = args.netlist.read_text()
+    for flop in args.chain_flops:
+        if not re.search(rf"^\s*DFF\w+\s+\\?{re.escape(flop)}\s*\(", text, re.M):
+            fail(f"{flop} is no flop of {args.netlist}")
+    scan_flops += len(args.chain_flops)
 
     chains = chain_lengths(args.report)
     if sorted(chains) != list(range(CHAINS)):
