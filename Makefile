@@ -648,6 +648,19 @@ check-memory:
 	  grep -E "^(memory_margin|memory margin check|Error)" $(LOGS)/check_memory_$${mode}_$$corner.log; \
 	done; test -z "$$failed"
 
+# the worst path through each spare cell that ECO 2 takes, setup at SS and
+# hold at FF in both modes, with the sign-off run's parasitics
+.PHONY: eco2-paths
+
+eco2-paths: $(ECO2_CELLS)
+	@mkdir -p $(LOGS)
+	@failed=0; for mode in $(WORST_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner WORST_MODE=$$mode ECO2_CELLS=$(ECO2_CELLS) WORST_OUT=$(REPORTS)/eco2_paths_$${mode}_$$corner.txt \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
+	    $(call run_layout_script,scripts/eco2_paths.tcl,$(LOGS)/eco2_paths_$${mode}_$$corner.log) || failed=1; \
+	  grep -v " none " $(REPORTS)/eco2_paths_$${mode}_$$corner.txt | sort -n -k4 | head -1; \
+	done; done; test $$failed = 0
+
 # the 20 worst endpoints of each mode, setup at SS and hold at FF, on the
 # final design with the sign-off run's parasitics
 .PHONY: worst-paths
