@@ -258,3 +258,53 @@ released levels' hashes with every new option off consistent.
      - medium
      - Both bounds take ``core_period``, the variable that sets the clock: 1000 ps unless the level sets ``CORE_PERIOD``, and 832 ps at the speed grade. The released levels rebuilt bit for bit.
      - sign-off's constrained and exceptions checks at the speed grade (bounds of 0.832 ns), ``+test=crossing``
+
+ECO 2
+-----
+
+ECO 2, the neighbor-off bits made in metal on the speed grade (Kampala-BDT
+specification, ECO 2: neighbor off), was reviewed once, before it was built,
+by one reviewer with no part in it, from the requirements, the plan, the
+released interface, specification and RTL of the links, intake, halo, builder
+and register block, ECO 1's patch and sign-off configurations, across
+operation, limits and mode changes, and budgets. The review also found these
+consistent: two of the four 955-flop chains take the new flops, so the lengths
+stay within 955 and 956; held credits act as a very fast neighbor, so the bound
+of 18 + 3 x 6 events held stands; ``IDLE`` is 1 in the first cycle after a
+core reset, so a request held across the reset sets the off bits as specified;
+and spare groups lie within reach of the link registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - N1
+     - Slice A sets ``EAST_OFF`` while its live east neighbor B leaves ``WEST_OFF`` clear. A no longer waits for B's credits and runs ahead to event n+2 (parity 0) while B's builder still reads n. A's edge hits for n+2 overwrite B's parity-0 halo rows under n, and A's end mark for n+2 lands on B's end mark of n, which B's release then clears, so B scores n with wrong features and later waits for an end mark that never comes.
+     - high
+     - An off slice sends no link word to that side: the next state of the output valid register is gated too, so the paths from the pins keep their figures. A live neighbor whose facing bit is clear then stops as beside a missing slice. The facing bits of a running pair are set together, as the integration notes state.
+     - ``+test=off_pair`` (the neighbor stops after the two events that its credits allow, and nothing is sent to it), the link model's off case (no halo overwrite, no lost or second end mark in 1,747,867 states) and its broken copy that still sends
+   * - N2
+     - The route of ECO 1 destroys and reroutes every net whose pins change, on M2 to M7 for signals and M4 to M7 for clocks. ECO 2 touches ``clk_core`` leaves, the valid, credit and end-mark nets of both links, and taps on ``scan_en`` and the core reset, so their V4 to M7 wiring would be rewritten, the held masks would change, and every sink of a rerouted leaf would get a new arrival.
+     - high
+     - Every net keeps its existing wiring, touched nets included. Cuts are made only on V1 to M4 at a pin's via stack, new wiring has M4 as its top layer, and each new flop joins its leaf at an M4 segment above an existing sink. The bound on nets rerouted counts the nets that the edit list names.
+     - the ECO stage's own check (no held wire moved, 200 nets changed), sign-off's frozen check with the held masks, the mask list of the hand-off, the clock and port-register checks at this level
+   * - N3
+     - The speed grade's floorplan check holds every spare cell to inputs tied alone, outputs open and off the chains. At ECO 2 about 40 spare cells break these rules, two flops among them on the chains, so the check fails at this level.
+     - medium
+     - At this level the check holds the cells that the change took to the specification's table of cells, functions and nets, and the unused ones to the speed grade's rules.
+     - the floorplan check at ECO 2 (50 cells taken as listed), its bad input ``eco2_spare_miswired.py``
+   * - N4
+     - The released register test writes 0xffff_fffe and 0xffff_ffff to ``CONTROL`` while idle to check its reserved bits. With ECO 2 the first write sets both off bits, the reserved-bit check reads 0x6 and fails, and the test runs on with both neighbors ignored until the next core reset.
+     - medium
+     - The patch keeps the reserved-bit check on bits 31:3 and tests the off bits in runs of their own. The interface states that bits 2:1 of ``CONTROL`` are no longer ignored at ECO 2.
+     - ``+test=registers`` and ``+test=off`` on the patched bench
+   * - N5
+     - The speed grade's CI chain took 1,861 s, 1,080 s of it in its bench step. ECO 2's steps after it would make it the longest chain at about 3,600 s, and in the release ECO 2 behind the speed grade on the chain that set 4 h 21 min would take it to about 5 h 45 min.
+     - medium
+     - ECO 2's CI steps run as a chain of their own beside the speed grade's, since none needs its layout. In ``make signoff`` it runs on the four-lane chain after ``kampala_bdt_eco1``, and waits there under a lock for the speed grade's layout.
+     - the CI run of the landing; the next release's record

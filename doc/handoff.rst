@@ -6,12 +6,14 @@ is also the name of its LEF macro and its Liberty cell. It is built at five
 sign-off levels: the released four-lane slice (``kampala_bdt``), its six-lane
 derivative (``kampala_bdt_6lanes``), ECO 1 made on the layout of each
 (``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``), which adds the
-per-event bin limit, and the speed grade (``kampala_bdt_6lanes_1g2``), the
-six-lane slice with ECO 1 laid out anew at 832 ps in the six-lane slot. Each
-level has its own hand-off with the same views under the same file names, in
-``build/NAME/handoff/``. A chip takes the views of one level only, because the
-macro, the cell and the Liberty libraries have the same names at all five.
-Only the views of the ECO levels and the speed grade carry ECO 1.
+per-event bin limit, the speed grade (``kampala_bdt_6lanes_1g2``), the
+six-lane slice with ECO 1 laid out anew at 832 ps in the six-lane slot, and
+ECO 2 (``kampala_bdt_6lanes_1g2_eco2``), the neighbor-off bits made on the
+speed grade's layout in metal alone. Each level has its own hand-off with the
+same views under the same file names, in ``build/NAME/handoff/``. A chip takes
+the views of one level only, because the macro, the cell and the Liberty
+libraries have the same names at all six. Only the views of the ECO levels and
+the speed grade carry ECO 1, and only ECO 2's carry the off bits.
 
 ``make LEVEL=NAME handoff`` writes the views below for one level from its final
 routed database and checks each of them. ``make handoff`` does this for every
@@ -87,6 +89,11 @@ Views
        diff against the kit's files
      - copies of ``flow/kit/derive_stack.py`` and of the diff that it writes
      - stack
+   * - ``mask_list.txt`` (ECO 2)
+     - every GDS layer and datatype, and whether ECO 2's GDS differs there
+       from the speed grade's, with the polygons and area of the difference
+     - ``scripts/mask_list.py``, a layer by layer XOR of the two GDS files
+     - masks
 
 Constraints
 -----------
@@ -282,6 +289,11 @@ Checks
    * - layers
      - ``scripts/check_layers.py``
      - ``kampala_bdt.gds`` has no shape on V7, M8, V8 or M9
+   * - masks (ECO 2)
+     - ``scripts/mask_list.py``
+     - every layer on which ECO 2's GDS differs from the speed grade's is one
+       of V1, M2, V2, M3, V3 and M4, so the base layers and M1, V4, M5, V5,
+       M6, V6 and M7 are the speed grade's masks
 
 ``make handoff-bad`` shows each new check failing on its bad input, at each
 level in turn:
@@ -302,6 +314,9 @@ level in turn:
    * - ``stack_added_line.diff``
      - a stack diff that changes a via resistance; the stack check must find
        the added line
+   * - ``mask_m5_shape.py`` (ECO 2)
+     - a copy of the speed grade's GDS with one M5 rectangle added; the mask
+       list against the speed grade's GDS must fail on M5
 
 Results
 -------
