@@ -17,8 +17,8 @@ slice laid out anew for ``clk_core`` at 832 ps, with the function of ECO 1 and
 the six-lane derivative's pins (section Speed grade). ECO 2
 (``kampala_bdt_6lanes_1g2_eco2``) adds the neighbor-off bits to the speed
 grade in metal alone (section ECO 2). The base and ECO 1 levels are signed
-off, and the speed grade's sign-off run ended SIGNOFF PASS with every check of
-the project passing. ECO 2 has no sign-off run yet.
+off, and the sign-off runs of the speed grade and of ECO 2 ended SIGNOFF PASS
+with every check of the project passing. ECO 2 is not yet part of a release.
 
 Every level is a hard block named ``kampala_bdt`` with the same ports, pin
 edges, link pairing and resets, so what this note says without naming a level
@@ -528,9 +528,14 @@ that a write came too late. A register-domain reset keeps the bits. A neighbor
 that is to take part again needs the shared core reset, after which every slice
 sets its bits anew.
 
-The level's clock, power and drop figures are to come from its own sign-off
-run, which has not been made. The change adds no cell, and until then the
-speed grade's figures of section Speed grade stand for it as estimates.
+The level's own sign-off run gives its clock, power and drop figures. The two
+new flops load one leaf of the settings clock inside the register block, whose
+sinks now arrive about 13 ps later at SS, and the insertion rises from 252.3
+to 256.4 ps at SS. No port register is on that leaf, the port registers stay
+within 20.3 ps of the mean arrival, and the link paths and the skew that the
+chip must hold between slices are those of the speed grade. The power rises
+from 70.9 to 71.0 mW on the workload and the drop stays at 2.62% on ``VDD``
+and 2.64% on ``VSS``.
 
 Estimates
 ---------

@@ -463,3 +463,21 @@ in the table above, from the derivative's own build.
      -
      -
      -
+   * - 48
+     - ECO 2, ten trial layouts of the edit list on the speed grade's final layout in metal alone (cut at pin via stacks, new wiring up to M4, every other wire held), each in about two minutes: the first gated the input valid at the pins and lost 262 ps on the halo enables; the tenth takes 50 spare cells from 12 groups (eco2.rst)
+     - ECO route
+     - +28.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 11,701
+   * - 49
+     - ECO 2 sign-off with ``--record`` on trial 10 (commit 4276dad): SIGNOFF PASS, 29 passed, goals 0 cells added, removed, resized and moved and 200 nets rerouted, frozen V4 to M7 and base layers, every own check passed, 5,270 s; DRC seeds 11 and 12 passed; the mask list finds only V1 to M4 changed (eco2.rst)
+     - sign-off
+     - +49.0 sign-off
+     - 0
+     - +5.7 sign-off
+     - 0
+     - 0
+     - 11,701

@@ -77,6 +77,32 @@ kampala_bdt_6lanes_1g2,setup_slack_ns,0.048909
 kampala_bdt_6lanes_1g2,synth_cells,58535
 kampala_bdt_6lanes_1g2,timed_endpoints,65164
 kampala_bdt_6lanes_1g2,wire_length_um,720546
+kampala_bdt_6lanes_1g2_eco2,bench_cycles,316554
+kampala_bdt_6lanes_1g2_eco2,bench_events_held_max,3
+kampala_bdt_6lanes_1g2_eco2,bench_events_held_stall_10,25
+kampala_bdt_6lanes_1g2_eco2,bench_events_held_stall_60,26
+kampala_bdt_6lanes_1g2_eco2,bench_lanes,6
+kampala_bdt_6lanes_1g2_eco2,bench_mhits_per_s,112.84
+kampala_bdt_6lanes_1g2_eco2,bench_mhits_per_s_error,0.65
+kampala_bdt_6lanes_1g2_eco2,bench_pass_fill,1.0014
+kampala_bdt_6lanes_1g2_eco2,bench_rate_from_ns,242746
+kampala_bdt_6lanes_1g2_eco2,bench_rate_to_ns,260346
+kampala_bdt_6lanes_1g2_eco2,bench_traffic_from_ns,240673
+kampala_bdt_6lanes_1g2_eco2,bench_traffic_to_ns,262573
+kampala_bdt_6lanes_1g2_eco2,cell_area_um2,11701.1
+kampala_bdt_6lanes_1g2_eco2,core_area_um2,35047.1
+kampala_bdt_6lanes_1g2_eco2,die_area_um2,36715.5
+kampala_bdt_6lanes_1g2_eco2,excepted_endpoints,340
+kampala_bdt_6lanes_1g2_eco2,exceptions,13
+kampala_bdt_6lanes_1g2_eco2,hold_slack_ns,0.005688
+kampala_bdt_6lanes_1g2_eco2,max_delays_ns,0.832
+kampala_bdt_6lanes_1g2_eco2,mhits_per_s_per_lane,18.8067
+kampala_bdt_6lanes_1g2_eco2,period_ns,0.832
+kampala_bdt_6lanes_1g2_eco2,power_mw,70.9551
+kampala_bdt_6lanes_1g2_eco2,setup_slack_ns,0.049011
+kampala_bdt_6lanes_1g2_eco2,synth_cells,58618
+kampala_bdt_6lanes_1g2_eco2,timed_endpoints,65168
+kampala_bdt_6lanes_1g2_eco2,wire_length_um,722188
 kampala_bdt_6lanes_eco1,bench_cycles,267873
 kampala_bdt_6lanes_eco1,bench_events_held_max,3
 kampala_bdt_6lanes_eco1,bench_events_held_stall_10,25
