@@ -325,7 +325,8 @@ The results below come from each level's hand-off build and are written by
 ``make handoff-doc`` into ``handoff_results.inc`` (released slice) and
 ``handoff_results_6lanes.inc`` (derivative), ``handoff_results_eco1.inc``
 and ``handoff_results_6lanes_eco1.inc`` (ECO levels) and
-``handoff_results_6lanes_1g2.inc`` (speed grade), with the run's commit. In the
+``handoff_results_6lanes_1g2.inc`` (speed grade) and
+``handoff_results_6lanes_1g2_eco2.inc`` (ECO 2), with the run's commit. In the
 release run of 1.0, ``make handoff`` took 924 seconds on eight threads from an
 empty hand-off folder, most of it in the twelve sessions of the constraints. On
 four threads, while a sign-off run shared the machine, the released slice's
@@ -369,3 +370,13 @@ The drop figures came from a |ir_source_6lanes_1g2|. The views carry the
 grade's clock of 832 ps, and its plain constraints set ``core_period`` to 832.
 
 .. include:: handoff_results_6lanes_1g2.inc
+
+ECO 2
+~~~~~
+
+The drop figures came from a |ir_source_6lanes_1g2_eco2|. The views carry the
+speed grade's clock of 832 ps, and the mask list compares the level's GDS with
+the speed grade's. The hand-off was built after run 49 in its working build,
+in 1,887 seconds on eight threads beside two DRC runs.
+
+.. include:: handoff_results_6lanes_1g2_eco2.inc

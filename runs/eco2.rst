@@ -288,11 +288,12 @@ exceptions.
 DRC
 ---
 
-Sign-off's draw (77 windows, 20.1% of the die) and the draws of seeds 11 and
-12 passed, each with its own output folder (``--only drc --seed N -j 2``,
-about 65 minutes each beside the sign-off run). ``scripts/eco2_drawn.py``
-counts the change's 3,162 new wire and via elements inside each draw's
-windows, and ``scripts/drc_window_markers.py`` the ``V1.S.4`` markers:
+Sign-off's draw (77 windows, 20.1% of the die) and the draws of seeds 11 to
+14 passed, each with its own output folder (``--only drc --seed N -j 2``,
+about 65 minutes each beside the sign-off run and the hand-off).
+``scripts/eco2_drawn.py`` counts the change's 3,162 new wire and via elements
+inside each draw's windows, and the ``V1.S.4`` markers are counted in each
+run's ``violations.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +307,24 @@ windows, and ``scripts/drc_window_markers.py`` the ``V1.S.4`` markers:
      - 8, in the same 77 windows as the speed grade's 8, at the same places
    * - seed 11
      - 966 (481 vias, 485 wires)
-     - 8
+     - 4
    * - seed 12
      - 1,008 (496 vias, 512 wires)
      - 7
+   * - seed 13
+     - 1,237 (605 vias, 632 wires)
+     - 4
+   * - seed 14
+     - 1,193 (591 vias, 602 wires)
+     - 6
 
-Every ``V1.S.4`` marker lies in a spare flop (the DRC record, Stock markers of
-the speed grade), so the change's 172 new V1 vias add none in the windows that
-were drawn. No marker outside the stock rules was found.
+In sign-off's draw, ``scripts/drc_window_markers.py`` places the 8 markers in
+the same windows as the speed grade's 8, each inside a spare flop (the DRC
+record, Stock markers of the speed grade), so the change's 172 new V1 vias add
+none there. The seeds' draws were not made at the speed grade, so they have no
+count to compare with, and the script could not place seed 14's windows (two of
+its clips fall on one cell of its grid). No marker outside the stock rules was
+found in any draw.
 
 Masks
 -----
@@ -332,7 +343,7 @@ by the frozen check.
 Not done
 --------
 
-The level's hand-off views were not built in this session, apart from the
-mask list. The DRC draws of seeds 13 and 14 were started after seeds 11 and 12
-and their results are in the runs table if they ended before the commit. The
-union of the windows that the draws reach was not computed.
+The union of the windows that the five draws reach was not computed. The
+level's hand-off was built and checked in the working build after run 49
+(every check passed, the mask list among them), and ``make handoff-bad`` was
+not run at this level apart from its mask case.

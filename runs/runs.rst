@@ -473,7 +473,7 @@ in the table above, from the derivative's own build.
      - 0
      - 11,701
    * - 49
-     - ECO 2 sign-off with ``--record`` on trial 10 (commit 4276dad): SIGNOFF PASS, 29 passed, goals 0 cells added, removed, resized and moved and 200 nets rerouted, frozen V4 to M7 and base layers, every own check passed, 5,270 s; DRC seeds 11 and 12 passed; the mask list finds only V1 to M4 changed (eco2.rst)
+     - ECO 2 sign-off with ``--record`` on trial 10 (commit 4276dad): SIGNOFF PASS, 29 passed, goals 0 cells added, removed, resized and moved and 200 nets rerouted, frozen V4 to M7 and base layers, every own check passed, 5,270 s; DRC seeds 11 to 14 passed; the hand-off passed every check; the mask list finds only V1 to M4 changed (eco2.rst)
      - sign-off
      - +49.0 sign-off
      - 0
