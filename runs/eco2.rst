@@ -333,8 +333,8 @@ Masks
 by layer (6 min 51 s): V1, M2, V2, M3, V3 and M4 differ (324, 1,184, 507,
 2,223, 962 and 1,463 polygons of difference), and every other layer, the base
 layers and M1 among them, is the same. A copy of the speed grade's GDS with
-one M5 rectangle added (``tests/cases/mask_m5_shape.py``, the case of
-``make handoff-bad`` at this level, run here by hand) fails it on M5. Sign-off's
+one M5 rectangle added (``tests/cases/mask_m5_shape.py``, a case of
+``make handoff-bad`` at this level) fails it on M5. Sign-off's
 frozen check holds V4 to M7 and the base layers. It counts each V1 via's
 landing pad on a cell pin as an M1 change, 185 such changes here, although
 the pads lie inside the pins' own M1, so M1 is held by the mask list and not
@@ -345,5 +345,7 @@ Not done
 
 The union of the windows that the five draws reach was not computed. The
 level's hand-off was built and checked in the working build after run 49
-(every check passed, the mask list among them), and ``make handoff-bad`` was
-not run at this level apart from its mask case.
+(every check passed, the mask list among them), and ``make handoff-bad`` at
+this level failed each check on its bad input, the mask list on M5. The
+whole ``make ci`` of four chains was not run; the level's own CI steps passed
+in the working build.
