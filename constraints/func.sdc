@@ -92,9 +92,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # register port crossings
-# the request crosses into clk_core through sync_cell, and the held address,
-# write flag and data are read only once the synchronized request is seen,
-# at least one core period later
+# the request crosses into clk_core through sync_cell. The held address,
+# write flag and data are loaded at the clk_reg edge that raises the request
+# and keep their value until a later request is taken, and clk_core copies
+# them only once the synchronized request is seen, at least one core period
+# later
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 

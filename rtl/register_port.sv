@@ -29,7 +29,12 @@ module register_port
   logic [15:0] address_pin;
   logic [31:0] write_data_pin;
 
+  logic write_held;
+  logic [15:0] address_held;
+  logic [31:0] write_data_held;
+
   logic request_level;
+  logic take_request;
   logic port_done;
   logic ack_seen;
   logic ack_seen_before;
@@ -73,6 +78,9 @@ module register_port
   // the core then performs the access again after its reset
   assign confirm = ack_seen & ack_seen_before & ~core_reset_seen;
 
+  // a request is taken once the acknowledge of an earlier one has fallen
+  assign take_request = request_pin & ~request_level & ~port_done & ~ack_seen & ~core_reset_seen;
+
   // register-side handshake
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
@@ -80,21 +88,35 @@ module register_port
       port_done <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-    end else if (request_level) begin
-      // reg_reset_next keeps reg_ack low on the edge where the register
-      // reset takes effect, so it is 0 in every cycle of that reset
-      if (confirm & ~reg_reset_next) begin
-        request_level <= 1'b0;
-        port_done <= 1'b1;
-        reg_ack <= 1'b1;
-        reg_rdata <= access_read_data;
+    end else begin
+      if (request_level) begin
+        if (confirm & ~reg_reset_next) begin
+          request_level <= 1'b0;
+          port_done <= 1'b1;
+          reg_ack <= 1'b1;
+          reg_rdata <= access_read_data;
+        end
+      end else if (port_done) begin
+        port_done <= request_pin;
+        reg_ack <= reg_ack & request_pin & ~core_reset_seen;
+      end else if (take_request) begin
+        request_level <= 1'b1;
       end
-    end else if (port_done) begin
-      port_done <= request_pin;
-      reg_ack <= reg_ack & request_pin & ~core_reset_seen & ~reg_reset_next;
-    end else if (request_pin & ~ack_seen & ~core_reset_seen) begin
-      // a new request waits for the acknowledge of an earlier one to fall
-      request_level <= 1'b1;
+
+      // reg_ack is 0 from the edge where the register reset takes effect
+      if (reg_reset_next) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // the access is held from the sample that raises request_level, since the
+  // pins are free again once reg_req falls, until a later request is taken
+  always_ff @(posedge clk_reg) begin
+    if (~reg_reset & take_request) begin
+      write_held <= write_pin;
+      address_held <= address_pin;
+      write_data_held <= write_data_pin;
     end
   end
 
@@ -108,13 +130,13 @@ module register_port
   assign start_access = request_seen & ~access_busy & ~ack_level;
   assign finish_access = access_busy & access_done & request_seen & ~withdrawn;
 
-  // the pins hold the request from before its level rises until the
-  // acknowledge, so the copy taken here is stable
+  // the held access is stable from before the request's level rises until
+  // the core has started or dropped it
   always_ff @(posedge clk_core) begin
     if (start_access) begin
-      access_write <= write_pin;
-      access_address <= address_pin;
-      access_write_data <= write_data_pin;
+      access_write <= write_held;
+      access_address <= address_held;
+      access_write_data <= write_data_held;
     end
   end
 

@@ -117,8 +117,8 @@ reason = "the register port's request and acknowledge levels and the core's rese
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.address_pin", "u_register_port.write_data_pin", "u_register_port.write_pin", "u_core_registers.access_read_data"]
-reason = "the held address, write flag and write data are taken in clk_core after the synchronized request, and the read data in clk_reg after the synchronized acknowledge"
+from = ["u_register_port.address_held", "u_register_port.write_data_held", "u_register_port.write_held", "u_core_registers.access_read_data"]
+reason = "the address, write flag and write data are loaded into their held registers at the clk_reg edge that raises the request level and not again until a later request is taken, and clk_core copies them after the synchronized request; the read data is taken in clk_reg after the synchronized acknowledge"
 
 # structure
 [[allow]]
