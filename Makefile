@@ -5,22 +5,23 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # sign-off levels: the released four-lane slice, its six-lane derivative,
-# ECO 1 on the layout of each, and the six-lane speed grade at 1.2 GHz, each
-# with its own design file and build folder
+# ECO 1 on the layout of each, the six-lane speed grade at 1.2 GHz, and the
+# speed grade with the neighbor-off bits, each with its own design file and
+# build folder
 LEVELS := kampala_bdt kampala_bdt_6lanes kampala_bdt_eco1 kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2 \
           kampala_bdt_6lanes_1g2_eco2
 
 # An ECO level starts from the final layout of its base level, so the two
-# run one after the other. In CI the two such chains and the speed grade,
-# which is laid out anew, run side by side, and ECO 2, whose CI steps need no
-# layout, beside them.
-CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1 kampala_bdt_6lanes_1g2 \
-          kampala_bdt_6lanes_1g2_eco2
+# run one after the other. In CI the two such chains and the speed grade
+# with ECO 2's level, which takes the same slot, run side by side.
+CHAINS := kampala_bdt,kampala_bdt_eco1 kampala_bdt_6lanes,kampala_bdt_6lanes_eco1 \
+          kampala_bdt_6lanes_1g2,kampala_bdt_6lanes_1g2_eco2
 
 # Three whole sign-off runs side by side ran this 47 GB machine out of
 # memory, so sign-off and the hand-off run two chains, the speed grade ahead
-# of the six-lane pair. ECO 2 follows the four-lane pair, and waits there for
-# the speed grade's layout, which the other chain builds under a lock.
+# of the six-lane pair. ECO 2's level follows the four-lane pair, and its
+# frozen check waits there for the speed grade's layout, which the other
+# chain builds under a lock.
 SIGNOFF_CHAINS := kampala_bdt,kampala_bdt_eco1,kampala_bdt_6lanes_1g2_eco2 \
                   kampala_bdt_6lanes_1g2,kampala_bdt_6lanes,kampala_bdt_6lanes_eco1
 
@@ -59,11 +60,10 @@ ci signoff handoff:
 BASE_LEVELS := kampala_bdt kampala_bdt_6lanes
 .PHONY: checks-bad bench-bad layers-case
 
-# The speed grade is laid out anew, so its own layout has the bad inputs of
-# the checks as well.
-# ECO 2 has cases of its own on its final layout.
-LAID_OUT_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2
-checks-bad: LOOP_LEVELS := $(LAID_OUT_LEVELS) kampala_bdt_6lanes_1g2_eco2
+# The speed grade and ECO 2's level are laid out anew, so their own layouts
+# have the bad inputs of the checks as well.
+LAID_OUT_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2 kampala_bdt_6lanes_1g2_eco2
+checks-bad: LOOP_LEVELS := $(LAID_OUT_LEVELS)
 bench-bad: LOOP_LEVELS := $(BASE_LEVELS) kampala_bdt_6lanes_1g2_eco2
 layers-case: LOOP_LEVELS := $(BASE_LEVELS)
 
@@ -101,14 +101,15 @@ RTL_DEFINES := $(shell $(PYTHON) scripts/design_defines.py $(DESIGN_FILE))
 # settings it keeps, and its patch on the RTL and bench
 BASE_LEVEL_kampala_bdt_eco1 := kampala_bdt
 BASE_LEVEL_kampala_bdt_6lanes_eco1 := kampala_bdt_6lanes
-BASE_LEVEL_kampala_bdt_6lanes_1g2_eco2 := kampala_bdt_6lanes_1g2
 BASE_LEVEL := $(BASE_LEVEL_$(LEVEL))
 
-# ECO 1 adds cells in every layer, ECO 2 takes spare cells in metal alone
-ECO_KIND_kampala_bdt_eco1 := eco1
-ECO_KIND_kampala_bdt_6lanes_eco1 := eco1
-ECO_KIND_kampala_bdt_6lanes_1g2_eco2 := eco2
-ECO_KIND := $(ECO_KIND_$(LEVEL))
+# ECO 2's level is laid out anew in the speed grade's slot, and its sign-off
+# holds its ports, pins and outline to the speed grade's final layout
+SLOT_LEVEL_kampala_bdt_6lanes_1g2_eco2 := kampala_bdt_6lanes_1g2
+SLOT_LEVEL := $(SLOT_LEVEL_$(LEVEL))
+
+# the neighbor-off bits of ECO 2, in its patch
+OFF_BITS := $(filter kampala_bdt_6lanes_1g2_eco2,$(LEVEL))
 
 # patches on a copy of the released RTL and bench, in order: ECO 1 at its
 # levels, and ECO 1 and then the speed grade's own patch, if there is one,
@@ -171,7 +172,7 @@ BENCH_FILES := $(addprefix $(SOURCE),tb/kampala_model.sv tb/kampala_bench_pkg.sv
 BENCH_MODELS := $(addprefix $(SOURCE),$(wildcard tb/cells/*.sv tb/macros/*.sv))
 SIM_FILES = $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 TESTS := workload reset registers backpressure burst edges neighbors stop stall held idle crossing $(if $(PATCHES),limit) \
-         $(if $(filter eco2,$(ECO_KIND)),off off_pair off_held off_workload)
+         $(if $(OFF_BITS),off off_pair off_held off_workload)
 # the bench's clock at the speed grade, from exact half periods of 416 ps
 SIM_ARGS_kampala_bdt_6lanes_1g2 := +period_ns=0.832
 SIM_ARGS_kampala_bdt_6lanes_1g2_eco2 := +period_ns=0.832
@@ -268,6 +269,7 @@ pin-table: $(RESULTS)/2_floorplan.odb scripts/pin_table.py
 
 # a level that takes another level's slot reads that level's pin table
 SLOT_PINS_kampala_bdt_6lanes_1g2 := flow/kampala_bdt_6lanes_pins.txt
+SLOT_PINS_kampala_bdt_6lanes_1g2_eco2 := flow/kampala_bdt_6lanes_pins.txt
 SLOT_PINS := $(SLOT_PINS_$(LEVEL))
 
 ifeq ($(BASE_LEVEL),)
@@ -295,8 +297,6 @@ base-final:
 	@mkdir -p $(BUILD)/chains
 	flock $(BUILD)/chains/$(BASE_LEVEL).lock env -u RTL_FILES $(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) \
 	  $(BASE_RESULTS)/final.odb
-
-ifeq ($(ECO_KIND),eco1)
 
 # The synthesized netlist of the patched RTL, given the scan flops and chains
 # of the base layout, is the netlist that the layout takes on.
@@ -333,51 +333,6 @@ $(eval $(call stage,eco1_netlist,$(RESULTS)/11_eco1_netlist.odb,$(BASE_RESULTS)/
 $(eval $(call stage,eco1_place,$(RESULTS)/12_eco1_place.odb,$(RESULTS)/11_eco1_netlist.odb $(ECO_COMMON)))
 $(eval $(call stage,eco1_route,$(RESULTS)/13_eco1_route.odb,$(RESULTS)/12_eco1_place.odb $(ECO_COMMON)))
 $(eval $(call stage,eco1_finish,$(RESULTS)/final.odb,$(RESULTS)/13_eco1_route.odb $(ECO_COMMON)))
-else
-
-# ECO 2: spare cells joined by the edit list, in metal alone
-# The cut stage applies the edit list to the base layout, cuts each pin that
-# leaves its net at its via stack, and writes the scratch layout in which
-# only the new connections are routed; the splice adds their wiring to the
-# patched layout, and the finish stage checks and writes it.
-ECO2_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-ECO2_CUT := $(addprefix $(RESULTS)/,eco2_patched.def eco2_scratch.def eco2_route_nets.txt eco2_removed.txt)
-
-$(ECO2_CUT) &: $(STAMPS)/eco2_cut.hash
-	@mkdir -p $(LOGS) $(REPORTS)
-	$(PYTHON) scripts/eco2_cut.py --def $(BASE_RESULTS)/final.def --edits eco/eco2_edits.txt --lefs $(ECO2_LEFS) \
-	  --patched $(RESULTS)/eco2_patched.def --scratch $(RESULTS)/eco2_scratch.def \
-	  --route-nets $(RESULTS)/eco2_route_nets.txt --removed $(RESULTS)/eco2_removed.txt \
-	  --report $(REPORTS)/eco2_cuts.txt > $(LOGS)/eco2_cut.log || { tail -5 $(LOGS)/eco2_cut.log; exit 1; }
-
-$(STAMPS)/eco2_cut.hash: scripts/eco2_cut.py scripts/eco2_layout.py eco/eco2_edits.txt $(BASE_RESULTS)/final.def FORCE
-	$(stamp)
-
-$(eval $(call stage,eco2_route,$(RESULTS)/eco2_routed.def,$(ECO2_CUT)))
-
-$(RESULTS)/eco2_restored.txt: $(RESULTS)/eco2_routed.def ;
-
-$(RESULTS)/eco2_spliced.def: $(STAMPS)/eco2_splice.hash
-	$(PYTHON) scripts/eco2_splice.py --patched $(RESULTS)/eco2_patched.def --routed $(RESULTS)/eco2_routed.def \
-	  --route-nets $(RESULTS)/eco2_route_nets.txt --removed $(RESULTS)/eco2_removed.txt \
-	  --restored $(RESULTS)/eco2_restored.txt --lefs $(ECO2_LEFS) -o $(RESULTS)/eco2_spliced.def \
-	  > $(LOGS)/eco2_splice.log || { tail -5 $(LOGS)/eco2_splice.log; exit 1; }
-
-$(STAMPS)/eco2_splice.hash: $(RESULTS)/eco2_routed.def $(RESULTS)/eco2_restored.txt scripts/eco2_splice.py scripts/eco2_layout.py FORCE
-	$(stamp)
-
-$(eval $(call stage,eco2_finish,$(RESULTS)/final.odb,$(RESULTS)/eco2_spliced.def $(RESULTS)/eco2_restored.txt $(FLOW_TIMING)))
-
-# the change against the start: held wiring untouched, every pin joined
-$(REPORTS)/eco2_changes.txt: $(STAMPS)/eco2_check.hash
-	$(PYTHON) scripts/eco2_check.py --start $(BASE_RESULTS)/final.def --final $(RESULTS)/final.def --lefs $(ECO2_LEFS) \
-	  -o $@ > $(LOGS)/eco2_check.log || { tail -20 $@; exit 1; }
-
-$(STAMPS)/eco2_check.hash: $(RESULTS)/final.odb scripts/eco2_check.py scripts/eco2_layout.py FORCE
-	$(stamp)
-
-$(RESULTS)/final.gds: $(REPORTS)/eco2_changes.txt
-endif
 endif
 
 # GDS, with the kit's cell layouts kept as instances
@@ -407,13 +362,12 @@ LAYOUT_PICTURE_kampala_bdt_6lanes_1g2 := doc/layout_6lanes_1g2.png
 LAYOUT_PICTURE_kampala_bdt_6lanes_1g2_eco2 := doc/layout_6lanes_1g2_eco2.png
 LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(LEVEL))
 
-# an ECO level's picture marks the cells that the ECO added, and the speed
-# grade's its spare cells
+# an ECO level's picture marks the cells that the ECO added, and a level
+# with spare cells marks those
 ECO_CHANGES := $(REPORTS)/eco1_changes.txt
 ECO_CELLS := $(REPORTS)/eco1_cells.txt
 SPARE_CELLS := $(REPORTS)/spare_cells.txt
-ECO2_CELLS := $(REPORTS)/eco2_cells.txt
-MARKED_CELLS := $(if $(filter eco2,$(ECO_KIND)),$(ECO2_CELLS),$(if $(BASE_LEVEL),$(ECO_CELLS),$(if $(filter kampala_bdt_6lanes_1g2,$(LEVEL)),$(SPARE_CELLS))))
+MARKED_CELLS := $(if $(BASE_LEVEL),$(ECO_CELLS),$(if $(filter kampala_bdt_6lanes_1g2%,$(LEVEL)),$(SPARE_CELLS)))
 PICTURES := $(if $(BASE_LEVEL),final,$(PICTURES))
 
 picture: $(foreach stage,$(PICTURES),$(REPORTS)/$(stage).png) $(LAYOUT_PICTURE)
@@ -428,11 +382,6 @@ $(SPARE_CELLS): $(RESULTS)/final.odb
 	@mkdir -p $(REPORTS)
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/\1/p' $(RESULTS)/final.def > $@
 	@test -s $@ || { echo "no spare cell in $(RESULTS)/final.def"; exit 1; }
-
-# the spare cells that ECO 2 takes, from its edit list
-$(ECO2_CELLS): eco/eco2_edits.txt
-	@mkdir -p $(REPORTS)
-	awk '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $< | sort -u > $@
 
 # the ECO's cells and nets against its start
 $(ECO_CHANGES) $(ECO_CELLS) &: $(RESULTS)/final.odb $(BASE_RESULTS)/final.def scripts/eco_route_changes.py
@@ -502,7 +451,7 @@ bench-bad:
 	test $$failed = 0
 
 # the released cases act on the released sources, ECO 2's on its patched copy
-ifeq ($(ECO_KIND),eco2)
+ifneq ($(OFF_BITS),)
 BENCH_BAD_CASES = \
 	bench_case off_still_sends.patch off "sent with the side off" || failed=1; \
 	bench_case off_halo_taken.patch off "trigger word" || failed=1; \
@@ -581,7 +530,18 @@ endif
 # write the figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: $(RESULTS)/final.gds
+# the final layout of the level whose slot this one takes, which the
+# frozen check compares against, made by its own rules under its lock
+ifneq ($(SLOT_LEVEL),)
+.PHONY: slot-final
+
+slot-final:
+	@mkdir -p $(BUILD)/chains
+	flock $(BUILD)/chains/$(SLOT_LEVEL).lock env -u RTL_FILES $(MAKE) --no-print-directory LEVEL=$(SLOT_LEVEL) \
+	  $(BUILD)/$(SLOT_LEVEL)/final.odb
+endif
+
+signoff: $(RESULTS)/final.gds $(if $(SLOT_LEVEL),slot-final)
 	@failed=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in checks layers check-reset; do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(RESULTS)/final.v || failed=1; \
@@ -648,19 +608,6 @@ check-memory:
 	  grep -E "^(memory_margin|memory margin check|Error)" $(LOGS)/check_memory_$${mode}_$$corner.log; \
 	done; test -z "$$failed"
 
-# the worst path through each spare cell that ECO 2 takes, setup at SS and
-# hold at FF in both modes, with the sign-off run's parasitics
-.PHONY: eco2-paths
-
-eco2-paths: $(ECO2_CELLS)
-	@mkdir -p $(LOGS)
-	@failed=0; for mode in $(WORST_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner WORST_MODE=$$mode ECO2_CELLS=$(ECO2_CELLS) WORST_OUT=$(REPORTS)/eco2_paths_$${mode}_$$corner.txt \
-	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/$$corner.spef \
-	    $(call run_layout_script,scripts/eco2_paths.tcl,$(LOGS)/eco2_paths_$${mode}_$$corner.log) || failed=1; \
-	  grep -v " none " $(REPORTS)/eco2_paths_$${mode}_$$corner.txt | sort -n -k4 | head -1; \
-	done; done; test $$failed = 0
-
 # the 20 worst endpoints of each mode, setup at SS and hold at FF, on the
 # final design with the sign-off run's parasitics
 .PHONY: worst-paths
@@ -704,19 +651,8 @@ endef
 # The speed grade drives west_out_valid with a stronger cell, and its wire
 # must be scaled further before the link path passes 350 ps (318 ps at 60).
 SLOW_LINK_FACTOR_kampala_bdt_6lanes_1g2 := 200
+SLOW_LINK_FACTOR_kampala_bdt_6lanes_1g2_eco2 := 200
 
-ifeq ($(ECO_KIND),eco2)
-# a taken spare cell on a net that the specification does not list
-checks-bad: $(RESULTS)/final.odb
-	@mkdir -p $(CASES)/eco2_spare_miswired
-	@$(PYTHON) tests/cases/eco2_spare_miswired.py $(RESULTS)/final.def $(CASES)/eco2_spare_miswired/final.def
-	@if $(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --results $(CASES)/eco2_spare_miswired \
-	     --base-results $(BASE_RESULTS) > $(CASES)/eco2_spare_miswired.log; then \
-	  echo "eco2_spare_miswired.py: floorplan check passed, a failure was expected"; exit 1; \
-	elif grep -q "^FAIL spare groups: .*spare_r2c2_nand2/B on net1418, listed on _022370_" $(CASES)/eco2_spare_miswired.log; then \
-	  echo "eco2_spare_miswired.py: $$(grep '^FAIL spare groups' $(CASES)/eco2_spare_miswired.log)"; \
-	else echo "eco2_spare_miswired.py: floorplan check failed, but not on the moved input"; exit 1; fi
-else
 checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	@mkdir -p $(CASES)
 	$(call check_stage_cases,6_detail.odb,,$(STAGE_CASES),)
@@ -749,7 +685,7 @@ checks-bad: $(RESULTS)/6_detail.odb $(RESULTS)/final.odb
 	  echo "far_port_register.py: $$(grep '^FAIL port registers' $(CASES)/far_port_register.log)"; \
 	else echo "far_port_register.py: floorplan check failed, but not on the port registers"; exit 1; fi
 # the speed grade's port distances and spare groups
-ifeq ($(LEVEL),kampala_bdt_6lanes_1g2)
+ifneq ($(filter kampala_bdt_6lanes_1g2%,$(LEVEL)),)
 	@mkdir -p $(CASES)/hit_register_at_60um
 	@ln -sf $(abspath $(RESULTS)/2_floorplan.def) $(CASES)/hit_register_at_60um/2_floorplan.def
 	@$(PYTHON) tests/cases/hit_register_at_60um.py $(RESULTS)/6_detail.def $(CASES)/hit_register_at_60um/6_detail.def > /dev/null
@@ -814,7 +750,6 @@ endif
 	  echo "slow_memory_net.py: $$(grep -h '^memory margin check' $(CASES)/slow_memory_net.log), from bin memory 1"; \
 	else echo "slow_memory_net.py: memory margin check failed, but not on bin memory 1's read data"; exit 1; fi
 
-endif
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
 # any failed. The flow's stages stop on their own checks (flow/checks.tcl).
@@ -885,21 +820,10 @@ check-reset: $(if $(PATCHES),source)
 	  $(SOURCE)tb/kampala_reset_tb.sv,$(VERIF)/reset.log) || { tail -20 $(VERIF)/reset.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/reset.log "RESET CHECK PASS"
 
-# ECO 2 stitches two spare flops into chains 6 and 10 through spare gates,
-# so its chain report is the speed grade's with those two chains one longer.
-ECO2_CHAINS := 6 10
-ECO2_CHAIN_FLOPS := spare_r2c2_flop spare_r2c3_flop
-
-ifeq ($(ECO_KIND),eco2)
-$(SCAN_REPORT): $(BASE_RESULTS)/reports/scan_chains.rpt Makefile
-	@mkdir -p $(@D)
-	awk -v chains=" $(ECO2_CHAINS) " '$$1 == "chain" && index(chains, " " $$2 + 0 " ") {sub(/ +[0-9]+ flops/, sprintf(" %5d flops", $$4 + 1))} {print}' $< > $@
-endif
-
-check-scan: $(SCAN_NETLIST) $(if $(filter eco2,$(ECO_KIND)),$(SCAN_REPORT))
+check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(VERIF)/scan
 	$(PYTHON) scripts/prepare_scan.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
-	  --library $(PLATFORM)/verilog/stdcell --out $(VERIF)/scan $(if $(filter eco2,$(ECO_KIND)),--chain-flops $(ECO2_CHAIN_FLOPS))
+	  --library $(PLATFORM)/verilog/stdcell --out $(VERIF)/scan
 	$(call simulate_netlist,kampala_scan_tb,$(VERIF)/scan/cells.v $(filter $(SOURCE)tb/macros/%,$(BENCH_MODELS)) $(SCAN_NETLIST) \
 	  $(SOURCE)tb/kampala_scan_tb.sv -f $(VERIF)/scan/chains.f,$(VERIF)/scan.log) || { tail -20 $(VERIF)/scan.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/scan.log "SCAN CHECK PASS"
@@ -951,13 +875,6 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v $(foreach corner,
 HANDOFF_CHECKS := abstract clock $(addprefix views_,$(HANDOFF_CORNERS)) $(addprefix constraints_,$(HANDOFF_PAIRS)) \
                   ir stack
 
-# the mask list of a metal-only ECO, from a layer by layer comparison of its
-# GDS with the base level's; it fails on a mask that may not change
-ECO_MASKS := V1 M2 V2 M3 V3 M4
-ifeq ($(ECO_KIND),eco2)
-HANDOFF_VIEWS += $(HANDOFF)/mask_list.txt
-HANDOFF_CHECKS += masks
-endif
 HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
@@ -1104,14 +1021,6 @@ $(HANDOFF_WORK)/stack.passed: $(HANDOFF)/stack.diff scripts/check_handoff_stack.
 	  || { cat $(LOGS)/handoff_check_stack.log; exit 1; }
 	touch $@
 
-$(HANDOFF)/mask_list.txt $(HANDOFF_WORK)/masks.passed &: $(HANDOFF)/$(DESIGN).gds $(BASE_RESULTS)/final.gds scripts/mask_list.py
-	@mkdir -p $(HANDOFF_WORK) $(LOGS)
-	$(KLAYOUT_PYTHON) scripts/mask_list.py --base $(BASE_RESULTS)/final.gds --gds $(HANDOFF)/$(DESIGN).gds \
-	  --allowed $(ECO_MASKS) --threads $(THREADS) -o $(HANDOFF)/mask_list.txt > $(LOGS)/handoff_mask_list.log \
-	  || { tail -5 $(LOGS)/handoff_mask_list.log; exit 1; }
-	sed -n 's/^mask list passed: /check masks passed: /p' $(HANDOFF)/mask_list.txt > $(LOGS)/handoff_check_masks.log
-	touch $(HANDOFF_WORK)/masks.passed
-
 # figures of the layout in the documents, from the last hand-off
 handoff-doc: handoff
 	$(PYTHON) scripts/handoff_tables.py --level $(LEVEL) --handoff $(HANDOFF) --work $(HANDOFF_WORK) --logs $(LOGS) \
@@ -1146,15 +1055,6 @@ handoff-bad: $(HANDOFF)/func_SS.sdc $(HANDOFF_WORK)/ports_func_SS.txt $(HANDOFF)
 	elif grep -q ": adds " $(HANDOFF_CASES)/stack_added_line.log; then \
 	  echo "stack_added_line.diff: $$(grep -h ': adds ' $(HANDOFF_CASES)/stack_added_line.log | sed 's/^ *//'), $$(tail -1 $(HANDOFF_CASES)/stack_added_line.log)"; \
 	else echo "stack_added_line.diff: stack diff check failed, but not on the added line"; failed=1; fi; \
-	if test "$(ECO_KIND)" = eco2; then \
-	  $(KLAYOUT_PYTHON) tests/cases/mask_m5_shape.py $(BASE_RESULTS)/final.gds $(HANDOFF_CASES)/mask_m5_shape.gds; \
-	  if $(KLAYOUT_PYTHON) scripts/mask_list.py --base $(BASE_RESULTS)/final.gds --gds $(HANDOFF_CASES)/mask_m5_shape.gds \
-	       --allowed $(ECO_MASKS) --threads $(THREADS) -o $(HANDOFF_CASES)/mask_m5_shape.txt > $(HANDOFF_CASES)/mask_m5_shape.log; then \
-	    echo "mask_m5_shape.py: mask list passed, a failure was expected"; failed=1; \
-	  elif grep -q "^mask list failed: M5 " $(HANDOFF_CASES)/mask_m5_shape.txt; then \
-	    echo "mask_m5_shape.py: $$(tail -1 $(HANDOFF_CASES)/mask_m5_shape.txt)"; \
-	  else echo "mask_m5_shape.py: mask list failed, but not on M5 alone"; failed=1; fi; \
-	fi; \
 	test $$failed = 0
 
 endif

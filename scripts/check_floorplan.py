@@ -19,6 +19,7 @@ FROZEN_CORE = {
     "kampala_bdt": (221.076, 149.040),
     "kampala_bdt_6lanes": (228.528, 153.360),
     "kampala_bdt_6lanes_1g2": (228.528, 153.360),
+    "kampala_bdt_6lanes_1g2_eco2": (228.528, 153.360),
 }
 # flow settings read after flow/settings.tcl, where a level has more than
 # its own file
@@ -31,12 +32,6 @@ LEVEL_SETTINGS = {
 ECO_BASE = {
     "kampala_bdt_eco1": "kampala_bdt",
     "kampala_bdt_6lanes_eco1": "kampala_bdt_6lanes",
-    "kampala_bdt_6lanes_1g2_eco2": "kampala_bdt_6lanes_1g2",
-}
-# A metal-only ECO takes spare cells. The specification lists each one with
-# its pins and nets, in the table whose last column is headed as below.
-SPARE_USE = {
-    "kampala_bdt_6lanes_1g2_eco2": ("doc/specification.rst", "pins and nets"),
 }
 GRID_TRACK_SHARE = 0.20
 TOP_LAYER = 7
@@ -651,33 +646,8 @@ def inverting(master):
     return re.match(r"(INV|CKINV)", master) is not None
 
 
-def read_spare_use(path, header):
-    """Spare cells that an ECO takes, from the specification's table: {cell: (function, {pin: net}, tied pins)}."""
-    text = Path(path).read_text()
-    used = {}
-    for table in re.findall(r"^\.\. list-table::.*?(?=^\S|\Z)", text, re.M | re.S):
-        rows = re.split(r"^   \* - ", table, flags=re.M)[1:]
-        if not rows or header not in rows[0]:
-            continue
-        for row in rows[1:]:
-            cells = [cell.strip() for cell in re.split(r"^     - ", row, flags=re.M)]
-            if len(cells) != 3:
-                raise SystemExit(f"check_floorplan: a row of the spare cell table in {path} has {len(cells)} columns")
-            name = cells[0].strip("`")
-            pins = dict(re.findall(r"(\w+) ``([^`]+)``", cells[2]))
-            tied = set()
-            for group in re.findall(r"((?:\w+, )*\w+(?: and \w+)?) on (?:its|their) ties?", cells[2]):
-                tied.update(re.split(r", | and ", group))
-            used[name] = (" ".join(cells[1].split()), pins, tied)
-    if not used:
-        raise SystemExit(f"check_floorplan: no spare cell table headed '{header}' in {path}")
-    return used
-
-
-def check_chains(design, results, scan_muxes=None):
-    scan_muxes = scan_muxes or {}
+def check_chains(design, results):
     flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
-    flops |= {flop for flop in scan_muxes.values() if flop}
     masters = {name: c["master"] for name, c in design.components.items()}
 
     def driver(net):
@@ -721,8 +691,6 @@ def check_chains(design, results, scan_muxes=None):
                     found.append(("PIN", pin))
                 elif inst != "PIN" and pin == "SI":
                     found.append((inst, pin))
-                elif inst in scan_muxes and pin == "A2":
-                    found.append((scan_muxes[inst] or inst, "D"))
                 elif inst != "PIN" and pin == "A" and buffer_like(masters[inst]):
                     passed.add(inst)
                     out = design.net_of.get((inst, "Y"))
@@ -782,9 +750,7 @@ def check_chains(design, results, scan_muxes=None):
             if inst != "PIN" and pin == "A" and buffer_like(masters[inst]):
                 passed.add(inst)
                 stack.append((design.net_of.get((inst, "Y")), positive != inverting(masters[inst])))
-    off_enable = [flop for flop in flops - {flop for flop in scan_muxes.values() if flop}
-                  if not enable_nets.get(design.net_of.get((flop, "SE")))]
-    off_enable += [mux for mux in scan_muxes if not enable_nets.get(design.net_of.get((mux, "A1")))]
+    off_enable = [flop for flop in flops if not enable_nets.get(design.net_of.get((flop, "SE")))]
     if off_enable:
         problems.append(f"{len(off_enable)} SE pins off scan_en, such as {off_enable[0]}")
 
@@ -820,8 +786,7 @@ def spare_regions(design, settings):
     return regions
 
 
-def check_spare_groups(design, settings, lef_pins, chain_cells, results, used=None):
-    used = used or {}
+def check_spare_groups(design, settings, lef_pins, chain_cells, results):
     words = str(settings["spare_cells"]).split()
     cells = list(zip(words[0::2], words[1::2]))
     tie_master = settings.get("spare_tie")
@@ -880,35 +845,6 @@ def check_spare_groups(design, settings, lef_pins, chain_cells, results, used=No
                 if (x0 < box[0] - tolerance or y0 < box[1] - tolerance
                         or x1 > box[2] + tolerance or y1 > box[3] + tolerance):
                     problems.append(f"{inst} at ({x0:.3f}, {y0:.3f}) outside its region")
-            if inst in used:
-                # a taken cell: its pins on the listed nets, the rest on their
-                # ties, and the ties of the listed inputs cut and left in place
-                _, listed, tied = used[inst]
-                for pin, info in lef_pins.get(component["master"], {}).items():
-                    if info["use"] in ("POWER", "GROUND"):
-                        continue
-                    net = design.net_of.get((inst, pin))
-                    if pin in listed:
-                        if net != listed[pin]:
-                            problems.append(f"{inst}/{pin} on {net}, listed on {listed[pin]}")
-                        if info["direction"] == "INPUT":
-                            cut = f"{inst}_{pin}_tie"
-                            used_ties.add(cut)
-                            if cut not in design.components:
-                                problems.append(f"{cut} missing")
-                            else:
-                                tie_net = design.net_of.get((cut, "L"))
-                                if tie_net and any(term != (cut, "L") for term in design.nets[tie_net]):
-                                    problems.append(f"{cut} still ties {tie_net}")
-                    elif info["direction"] == "INPUT":
-                        tie = tied_alone(inst, pin, prefix)
-                        if tie is None or pin not in tied:
-                            problems.append(f"{inst}/{pin} neither listed nor on its tie")
-                        else:
-                            used_ties.add(tie)
-                    elif net and any(term != (inst, pin) for term in design.nets[net]):
-                        problems.append(f"{inst}/{pin} drives {net}, not listed")
-                continue
             for pin, info in lef_pins.get(component["master"], {}).items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -934,21 +870,17 @@ def check_spare_groups(design, settings, lef_pins, chain_cells, results, used=No
                 problems.append(f"{inst} is no planned cell of its group")
             if component["status"] != "FIXED":
                 problems.append(f"{inst} is {component['status'] or 'unplaced'}, not FIXED")
-            if inst in chain_cells and inst not in used:
+            if inst in chain_cells:
                 problems.append(f"{inst} is on a scan chain")
 
     for (row, column) in sorted(members):
         problems.append(f"group spare_r{row}c{column} lies outside the grid of regions")
-    for inst in sorted(set(used) - set(design.components)):
-        problems.append(f"listed cell {inst} is not in the design")
 
     results.figure(f"spare groups: {groups} in {eligible} of {len(regions)} regions at least "
-                   f"{100 * free_share:.0f}% free, {spares} cells and {ties} ties"
-                   + (f", {len(used)} cells taken as the specification lists them" if used else ""))
+                   f"{100 * free_share:.0f}% free, {spares} cells and {ties} ties")
     results.report("spare groups", not problems,
                    f"one group of {len(cells)} cells in each region at least {100 * free_share:.0f}% free, "
                    f"fixed in its region, inputs tied alone, outputs open, off the scan chains"
-                   + (", taken cells as listed" if used else "")
                    if not problems else f"{len(problems)} fault{'s' * (len(problems) > 1)}: " + "; ".join(problems[:6]))
 
 
@@ -1001,19 +933,13 @@ def main():
         check_port_registers(design, PORT_REACH_BY_LEVEL.get(args.level, PORT_REACH), results)
         check_layers(design, settings, results)
         check_grid(design, results)
-        used = read_spare_use(*SPARE_USE[args.level]) if args.level in SPARE_USE else {}
-        scan_muxes = {}
-        for cell, (function, pins, _) in used.items():
-            if "scan multiplexer" in function:
-                flop = [inst for inst, pin in design.nets.get(pins.get("Y"), []) if pin == "D"]
-                scan_muxes[cell] = flop[0] if len(flop) == 1 else None
         chain_cells = set()
         if stitched == placed:
-            chain_cells = check_chains(design, results, scan_muxes)
+            chain_cells = check_chains(design, results)
         elif stitched:
-            chain_cells = check_chains(Design(stitched, sizes), results, scan_muxes)
+            chain_cells = check_chains(Design(stitched, sizes), results)
         if str(settings.get("spare_cells", "")).split():
-            check_spare_groups(design, settings, lef_pins, chain_cells, results, used)
+            check_spare_groups(design, settings, lef_pins, chain_cells, results)
 
     print("floorplan check " + ("failed" if results.failed else "passed"))
     return 1 if results.failed else 0

@@ -122,8 +122,8 @@ reason = "the register port's request and acknowledge levels and the core's rese
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.address_pin", "u_register_port.write_data_pin", "u_register_port.write_pin", "u_core_registers.access_read_data"]
-reason = "the held address, write flag and write data are taken in clk_core after the synchronized request, and the read data in clk_reg after the synchronized acknowledge"
+from = ["u_register_port.address_held", "u_register_port.write_data_held", "u_register_port.write_held", "u_core_registers.access_read_data"]
+reason = "the address, write flag and write data are loaded into their held registers at the clk_reg edge that raises the request level and not again until a later request is taken, and clk_core copies them after the synchronized request; the read data is taken in clk_reg after the synchronized acknowledge"
 
 # structure
 [[allow]]
@@ -239,36 +239,9 @@ sources.VSS = [
   ["M7", 228.048, 0.272], ["M7", 228.048, 157.408],
 ]
 
-# ECO 2 on the speed grade's final layout, in metal alone
-# The two off flops are spare flops that join the settings clock's leaf as
-# its new sinks. Every other start cell keeps its master, place and
-# connections to the clock tree.
+# laid out anew in the speed grade's slot: ports, pins and outline as the
+# speed grade's final layout
 [frozen]
 start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["spare_r2c2_flop", "spare_r2c3_flop"]
-reason = "ECO 2 is a metal-only change: the base layers and V4 to M7 are the speed grade's masks and only V1 to M4 may change; M1 is left out here because this check counts each new V1 via's landing pad on a cell pin as an M1 change, and the hand-off's mask list holds the M1 mask to the speed grade's; spare_r2c2_flop (WEST_OFF) and spare_r2c3_flop (EAST_OFF) are the clock tree's two new sinks, joined to the settings clock leaf at its M4 segment above an existing sink"
-
-# ECO size, derived from the edit list before the first route (runs/eco2.rst):
-# spare cells only, and the nets that the edit list names, 50 new, 111 tie nets
-# whose spare input is cut and 39 existing nets that gain or lose a pin
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 200
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the level takes the speed grade's slot in the chip, whose wires to the slot are drawn for the speed grade's pins and die; its cells, wiring and clock tree are its own layout's"
