@@ -206,11 +206,32 @@ foreach {function output} $replacement {
   dict set cuts $function [cut_nets $function]
   dict set port_net $output [odb::dbNet_create $block eco_$output]
 }
+# Where synthesis left a function only in complement, an inverter of its own
+# at that net's driver gives the new logic its input, and stays on the
+# complement net when that net's other loads move.
+set source_inverters {}
 foreach function {over_low over_high} {
-  set cut [lindex [dict get $cuts $function] 0]
+  lassign [dict get $cuts $function] cut others
   if {$cut eq ""} {
-    error "no net of its own carries $function in true polarity"
+    foreach item $others {
+      lassign $item polarity net
+      if {$polarity eq "complement"} {
+        set cut [odb::dbNet_create $block eco_${function}]
+        set inverter [odb::dbInst_create $block [$db findMaster $eco_isolation_inverter] eco_${function}_inverter]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $cut
+        $inverter setLocation {*}[[[driver_of $net] getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+        lappend source_inverters $inverter
+        puts "eco readout logic: $function taken from [$net getName] through [$inverter getName]"
+        break
+      }
+    }
   }
+  if {$cut eq ""} {
+    error "no net of its own carries $function"
+  }
+  dict set cuts $function [list $cut $others]
   dict set port_net $function $cut
 }
 set over_low [dict get $port_net over_low]
@@ -280,7 +301,7 @@ foreach {function send} $replacement {
         $inverter setLocation {*}$send_place
         $inverter setPlacementStatus PLACED
       }
-      move_loads $net $inverted {}
+      move_loads $net $inverted $source_inverters
     }
     puts "eco readout logic: loads of [$net getName] ($polarity $function) moved to $send"
   }

@@ -243,18 +243,49 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_core_registers.bin_limit*",
   "u_ring_accumulator.truncated*",
-  "_053964_",
-  "_053969_",
-  "_075518_",
-  "_075522_",
-  "_075531_",
-  "_075532_",
-  "_075535_",
-  "_075549_",
-  "_075550_",
-  "_075567_",
-  "_075570_",
-  "_075571_",
+  "_054191_",
+  "_054389_",
+  "_075728_",
+  "_075732_",
+  "_075747_",
+  "_075751_",
+  "_075758_",
+  "_075765_",
+  "_075766_",
+  "_075780_",
+  "_075781_",
+  "_075782_",
+  "_075783_",
+  "_075785_",
+  "_075786_",
+  "_075787_",
+  "_075788_",
+  "_075790_",
+  "_075791_",
+  "_075792_",
+  "_075793_",
+  "_075795_",
+  "_075796_",
+  "_075797_",
+  "_075798_",
+  "_075800_",
+  "_075801_",
+  "_075802_",
+  "_075803_",
+  "_075805_",
+  "_075806_",
+  "_075807_",
+  "_075808_",
+  "_079575_",
+  "_079576_",
+  "_079578_",
+  "rebuffer1660",
+  "rebuffer3637",
+  "rebuffer4960",
+  "rebuffer4961",
+  "rebuffer4962",
+  "rebuffer4963",
+  "rebuffer4964",
 ]
 reason = "ECO 1 adds eleven flops on the existing clock leaves and removes the gates of the released readout and register read data that its new logic replaces; no start cell moves and no clock cell changes"
 
