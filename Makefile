@@ -447,6 +447,20 @@ bench-bad:
 	    echo "$$1: $$2 failed, but not with \"$$3\""; tail -3 $$folder/logs/sim_$$2.log; return 1; \
 	  fi; \
 	}; \
+	port_case() { \
+	  folder=$(BENCH_CASES)/$${1%.patch}; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(SOURCE)rtl $$folder/; \
+	  if ! patch -s -p1 -d $$folder < tests/cases/$$1; then echo "$$1: does not apply"; return 1; fi; \
+	  $(call simulate_check,kampala_port_tb,$(addprefix $$folder/,$(patsubst $(SOURCE)%,%,$(RTL_FILES))) $(BENCH_MODELS) \
+	    tests/kampala_port_tb.sv +period_ns=8.0,$$folder/port.log); \
+	  if $(PYTHON) scripts/check_verdict.py $$folder/port.log "BENCH PASS" > /dev/null; then \
+	    echo "$$1: the register port bench passed, a failure was expected"; return 1; \
+	  elif grep -q -- "$$2" $$folder/port.log; then \
+	    echo "$$1: the register port bench failed: $$(grep -m1 -- "$$2" $$folder/port.log)"; \
+	  else \
+	    echo "$$1: the register port bench failed, but not with \"$$2\""; tail -3 $$folder/port.log; return 1; \
+	  fi; \
+	}; \
 	$(BENCH_BAD_CASES) \
 	test $$failed = 0
 
@@ -459,6 +473,8 @@ BENCH_BAD_CASES = \
 	bench_case pass_gap.patch off_workload "is below the goal of" || failed=1;
 else
 BENCH_BAD_CASES = \
+	port_case port_idle_bus_taken.patch "BIN_THRESHOLD after the reset reads 00005a5a" || failed=1; \
+	port_case port_ack_in_reset.patch "reg_ack is x after clk_reg edge 3 of the register reset" || failed=1; \
 	bench_case scored_twice.patch workload "M hits/s is above the" || failed=1; \
 	bench_case short_intake_fifo.patch held "a stalled output held at most" || failed=1; \
 	bench_case late_idle.patch idle "from the third cycle after the slice went quiet, IDLE must be 1" || failed=1; \
@@ -543,7 +559,7 @@ endif
 
 signoff: $(RESULTS)/final.gds $(if $(SLOT_LEVEL),slot-final)
 	@failed=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || failed=1; \
-	for check in checks layers check-reset; do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	for check in checks layers check-reset check-port; do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(RESULTS)/final.v || failed=1; \
 	test $$failed = 0
 
@@ -753,13 +769,13 @@ endif
 # continuous integration
 # Every step runs and prints its verdict and time, and the target fails if
 # any failed. The flow's stages stop on their own checks (flow/checks.tcl).
-.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-reset ci-scan ci-source ci-synth
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-reset ci-port ci-scan ci-source ci-synth
 
 # An ECO level's layout needs its base level's, so CI takes it only to its
 # synthesized netlist: the patch applied, synthesis, the proof of that
 # netlist against the patched RTL, the design and bench checks and the early
 # checks on the netlist. Its mutants run in the whole sign-off run.
-CI_STEPS := $(if $(BASE_LEVEL),source synth equiv function early,$(if $(PATCHES),source) function flow equiv early floorplan reset scan)
+CI_STEPS := $(if $(BASE_LEVEL),source synth equiv function early port,$(if $(PATCHES),source) function flow equiv early floorplan reset port scan)
 CI_LOGS := $(BUILD)/ci/$(LEVEL)
 
 # mutants since the bench passed, coverage since RTL freeze; the derivative
@@ -795,6 +811,8 @@ ci-floorplan: check-floorplan
 
 ci-reset: check-reset
 
+ci-port: check-port
+
 ci-scan: check-scan
 
 ci:
@@ -808,7 +826,7 @@ ci:
 
 # own function checks: no control output is unknown after reset (four-state
 # RTL), and every scan chain shifts its length and data through the netlist
-.PHONY: check-reset check-scan
+.PHONY: check-reset check-port check-scan
 
 VERIF := $(RESULTS)/verif
 SCAN_NETLIST ?= $(RESULTS)/6_detail.v
@@ -819,6 +837,21 @@ check-reset: $(if $(PATCHES),source)
 	$(call simulate_check,kampala_reset_tb,$(RTL_FILES) $(BENCH_MODELS) \
 	  $(SOURCE)tb/kampala_reset_tb.sv,$(VERIF)/reset.log) || { tail -20 $(VERIF)/reset.log; exit 1; }
 	$(PYTHON) scripts/check_verdict.py $(VERIF)/reset.log "RESET CHECK PASS"
+
+# The register port through the ports, four-state: reg_ack in the power-up
+# reset, and a register reset swept across a request while the free bus
+# carries a write, at the level's core clock and at the slowest one that the
+# interface allows. Every period runs before the verdict.
+PORT_PERIODS := $(or $(patsubst +period_ns=%,%,$(filter +period_ns=%,$(SIM_ARGS))),1.0) 8.0
+
+check-port: $(if $(PATCHES),source)
+	@mkdir -p $(VERIF)
+	@failed=0; for period in $(PORT_PERIODS); do \
+	  $(call simulate_check,kampala_port_tb,$(RTL_FILES) $(BENCH_MODELS) tests/kampala_port_tb.sv +period_ns=$$period,$(VERIF)/port_$$period.log) \
+	    || { tail -20 $(VERIF)/port_$$period.log; failed=1; }; \
+	  grep -h "^register reset sweep\|^minimum register reset" $(VERIF)/port_$$period.log | sed "s/^/$$period ns: /"; \
+	  $(PYTHON) scripts/check_verdict.py $(VERIF)/port_$$period.log "BENCH PASS" || failed=1; \
+	done; test $$failed = 0
 
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(VERIF)/scan
