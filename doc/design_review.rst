@@ -39,7 +39,7 @@ and the credit start-up between slices.
    * - R2
      - The core reset falls one cycle after the core performs a register write and raises its acknowledge. The register side catches the 1 ns pulse about one time in ten, so ``reg_ack`` may rise while the core is in reset, or the access is performed twice, or the port hangs.
      - high
-     - The core's reset state is synchronized into ``clk_reg``. ``reg_ack`` stays low while either domain is in reset, the core detects a request by its level, and a pending access is performed once after the reset.
+     - The core's reset state is synchronized into ``clk_reg``, and ``reg_ack`` is held at 0 from the third ``clk_reg`` edge after the core reset takes effect, the first edge at which that synchronizer can show it, until the core is out of reset. An acknowledge at the first or second edge belongs to an access performed before the reset, which the core may perform again after it. ``reg_ack`` is 0 in every cycle of a register reset. The register side takes an acknowledge only when two samples in a row show it, the core detects a request by its level, and a pending access is performed once after the reset.
      - ``+test=reset``
    * - R3
      - ``hit_valid`` and a registered ``hit_ready`` are high in cycle n, and the core reset falls within that cycle. The source retires the word at edge n+1, where the intake resets, so the word is taken by logic in reset and lost.
@@ -272,7 +272,10 @@ consistent: two of the four 955-flop chains take the new flops, so the lengths
 stay within 955 and 956; held credits act as a very fast neighbor, so the bound
 of 18 + 3 x 6 events held stands; ``IDLE`` is 1 in the first cycle after a
 core reset, so a request held across the reset sets the off bits as specified;
-and spare groups lie within reach of the link registers.
+and spare groups lie within reach of the link registers. Rows N2 and N3
+concern the change in metal alone, which is kept outside the build and CI
+(Kampala-BDT specification, ECO 2: neighbor off), and the checks that cover
+them run with it.
 
 .. list-table::
    :header-rows: 1
@@ -306,5 +309,5 @@ and spare groups lie within reach of the link registers.
    * - N5
      - The speed grade's CI chain took 1,861 s, 1,080 s of it in its bench step. ECO 2's steps after it would make it the longest chain at about 3,600 s, and in the release ECO 2 behind the speed grade on the chain that set 4 h 21 min would take it to about 5 h 45 min.
      - medium
-     - ECO 2's CI steps run as a chain of their own beside the speed grade's, since none needs its layout. In ``make signoff`` it runs on the four-lane chain after ``kampala_bdt_eco1``, and waits there under a lock for the speed grade's layout.
+     - ECO 2's level is now laid out anew, so its CI steps include the flow through detailed placement, and they run after the speed grade's on one chain to keep CI at three chains. That chain is the longest. In ``make signoff`` the level runs on the four-lane chain after ``kampala_bdt_eco1``, and its frozen check waits there under a lock for the speed grade's layout.
      - the CI run of the landing; the next release's record

@@ -2,14 +2,14 @@ Kampala-BDT hand-off views
 ==========================
 
 The slice goes to chip integration as a hard block named ``kampala_bdt``, which
-is also the name of its LEF macro and its Liberty cell. It is built at five
+is also the name of its LEF macro and its Liberty cell. It is built at six
 sign-off levels: the released four-lane slice (``kampala_bdt``), its six-lane
 derivative (``kampala_bdt_6lanes``), ECO 1 made on the layout of each
 (``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``), which adds the
 per-event bin limit, the speed grade (``kampala_bdt_6lanes_1g2``), the
 six-lane slice with ECO 1 laid out anew at 832 ps in the six-lane slot, and
-ECO 2 (``kampala_bdt_6lanes_1g2_eco2``), the neighbor-off bits made on the
-speed grade's layout in metal alone. Each level has its own hand-off with the
+ECO 2 (``kampala_bdt_6lanes_1g2_eco2``), the speed grade with the
+neighbor-off bits, laid out anew in the same slot. Each level has its own hand-off with the
 same views under the same file names, in ``build/NAME/handoff/``. A chip takes
 the views of one level only, because the macro, the cell and the Liberty
 libraries have the same names at all six. Only the views of the ECO levels and
@@ -89,11 +89,6 @@ Views
        diff against the kit's files
      - copies of ``flow/kit/derive_stack.py`` and of the diff that it writes
      - stack
-   * - ``mask_list.txt`` (ECO 2)
-     - every GDS layer and datatype, and whether ECO 2's GDS differs there
-       from the speed grade's, with the polygons and area of the difference
-     - ``scripts/mask_list.py``, a layer by layer XOR of the two GDS files
-     - masks
 
 Constraints
 -----------
@@ -289,11 +284,6 @@ Checks
    * - layers
      - ``scripts/check_layers.py``
      - ``kampala_bdt.gds`` has no shape on V7, M8, V8 or M9
-   * - masks (ECO 2)
-     - ``scripts/mask_list.py``
-     - every layer on which ECO 2's GDS differs from the speed grade's is one
-       of V1, M2, V2, M3, V3 and M4, so the base layers and M1, V4, M5, V5,
-       M6, V6 and M7 are the speed grade's masks
 
 ``make handoff-bad`` shows each new check failing on its bad input, at each
 level in turn:
@@ -314,9 +304,6 @@ level in turn:
    * - ``stack_added_line.diff``
      - a stack diff that changes a via resistance; the stack check must find
        the added line
-   * - ``mask_m5_shape.py`` (ECO 2)
-     - a copy of the speed grade's GDS with one M5 rectangle added; the mask
-       list against the speed grade's GDS must fail on M5
 
 Results
 -------
@@ -375,8 +362,7 @@ ECO 2
 ~~~~~
 
 The drop figures came from a |ir_source_6lanes_1g2_eco2|. The views carry the
-speed grade's clock of 832 ps, and the mask list compares the level's GDS with
-the speed grade's. The hand-off was built after run 49 in its working build,
-in 1,887 seconds on eight threads beside two DRC runs.
+speed grade's clock of 832 ps, and its plain constraints set ``core_period``
+to 832.
 
 .. include:: handoff_results_6lanes_1g2_eco2.inc

@@ -15,10 +15,11 @@ final layout of each, as ``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``
 (section ECO 1). The speed grade ``kampala_bdt_6lanes_1g2`` is the six-lane
 slice laid out anew for ``clk_core`` at 832 ps, with the function of ECO 1 and
 the six-lane derivative's pins (section Speed grade). ECO 2
-(``kampala_bdt_6lanes_1g2_eco2``) adds the neighbor-off bits to the speed
-grade in metal alone (section ECO 2). The base and ECO 1 levels are signed
-off, and the sign-off runs of the speed grade and of ECO 2 ended SIGNOFF PASS
-with every check of the project passing. ECO 2 is not yet part of a release.
+(``kampala_bdt_6lanes_1g2_eco2``) is the speed grade with the neighbor-off
+bits, laid out anew in the speed grade's slot (section ECO 2). The base and
+ECO 1 levels are signed off, and the sign-off run of the speed grade ended
+SIGNOFF PASS with every check of the project passing. ECO 2 is not yet part of
+a release.
 
 Every level is a hard block named ``kampala_bdt`` with the same ports, pin
 edges, link pairing and resets, so what this note says without naming a level
@@ -207,8 +208,9 @@ Resets
      - Every core register, counter, FIFO, credit and event number returns to
        its reset value, and words held in the slice are lost. The memories keep
        their contents. ``hit_ready``, ``trig_valid`` and both link valids are 0,
-       and link words that arrive are dropped. ``reg_ack`` stays low and a
-       pending request is performed once after the reset.
+       and link words that arrive are dropped. ``reg_ack`` is 0 from the
+       third ``clk_reg`` edge after the reset takes effect until its end, and
+       a pending request is performed once after the reset.
    * - ``rst_reg_n``
      - The register side returns to idle with ``reg_ack`` low. The core and all
        traffic go on.
@@ -219,8 +221,9 @@ slice synchronizes it on its own, so neighbors can leave reset one cycle apart,
 and no link word leaves a slice in the first two cycles after its reset ends. A
 core reset of one slice alone is not supported, because its neighbors would
 keep the credits and halo contents of the old events. ``rst_reg_n`` may be
-applied to any slice alone. The outcomes at the pins, including the first cycle
-after each reset, are given in the Resets section of the Kampala-BDT interface.
+applied to any slice alone, held low for at least the width that the interface
+gives. That width and the outcomes at the pins, including the first cycle after
+each reset, are given in the Resets section of the Kampala-BDT interface.
 
 Starting, stopping and loading
 ------------------------------
@@ -471,9 +474,10 @@ ECO 2
 the slice treats the neighbor on that side as absent, so a slice on a test
 board, or beside a slice that is stopped or missing, can run. The bits and
 their outcomes are given in the Kampala-BDT interface under Registers,
-Neighbor-off bits. The level is made on the speed grade's final layout in metal
-alone. It keeps the speed grade's outline, pins, macros, grid, supply feeds,
-clock tree and every cell in place, so what this note says of the speed grade
+Neighbor-off bits. The level is laid out anew with the speed grade's
+settings, die, pin table, macro places and spare groups, and its sign-off holds
+its ports, pins, pin order and outline to the speed grade's final layout, so
+it takes the same slot in the chip. What this note says of the speed grade
 holds for it, with the differences below.
 
 .. list-table::
@@ -484,11 +488,9 @@ holds for it, with the differences below.
    * - register map
      - ``CONTROL`` bit 1 ``WEST_OFF`` and bit 2 ``EAST_OFF``, reset 0, set only while ``IDLE`` is 1 and cleared only by the core reset. Bits 31:3 stay reserved
    * - scan
-     - 15,387 scan flops, two more than the speed grade, one on each of two ``clk_core`` chains of 955 flops, so every ``clk_core`` chain still holds 955 or 956. The ``clk_reg`` chain is unchanged
-   * - cells
-     - none added, removed, resized or moved. The spare cells that the change takes are wired in metal, and the others stay tied as at the speed grade
-   * - masks
-     - the base layers, M1 and V4 to M7 are those of the speed grade. Only V1, M2, V2, M3, V3 and M4 differ
+     - two more scan flops than the speed grade, the off bits, on the ``clk_core`` chains. The ``clk_reg`` chain has the speed grade's length
+   * - spare cells
+     - the speed grade's 21 groups, all unused and tied as at the speed grade
    * - rate, latency and events held
      - those of the speed grade, with a side off or not
 
@@ -528,14 +530,8 @@ that a write came too late. A register-domain reset keeps the bits. A neighbor
 that is to take part again needs the shared core reset, after which every slice
 sets its bits anew.
 
-The level's own sign-off run gives its clock, power and drop figures. The two
-new flops load one leaf of the settings clock inside the register block, whose
-sinks now arrive about 13 ps later at SS, and the insertion rises from 252.3
-to 256.4 ps at SS. No port register is on that leaf, the port registers stay
-within 20.3 ps of the mean arrival, and the link paths and the skew that the
-chip must hold between slices are those of the speed grade. The power rises
-from 70.9 to 71.0 mW on the workload and the drop stays at 2.62% on ``VDD``
-and 2.64% on ``VSS``.
+The level has a clock tree of its own, so its clock, power and drop figures
+come from its own layout and sign-off run.
 
 Estimates
 ---------

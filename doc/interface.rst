@@ -211,7 +211,7 @@ A link word is sent in one cycle with ``*_out_valid`` high. There is no ready: a
 
 A slice sends hits on wires 0 to 3 west and hits on wires 28 to 31 east, in the cycle order in which it writes them into its hit map. An accepted hit is sent only once. Where one word carries a hit and an end flag, the hit belongs before the end. A slice sends ``end`` for an event on both links once the event's ``event_end`` word has been processed, and ``release`` on both links once its builder has handed the event's last item to a lane (the last hit, or the end token of an empty event).
 
-The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. At ECO 2 a side whose off bit is set is treated as absent (Registers, Neighbor-off bits). Link words that arrive while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together. Each slice synchronizes that reset on its own, so neighbors can leave reset one cycle apart, and no link word leaves a slice in the first two cycles after its core reset ends.
+The halo buffer keeps the neighbors' edge wires: from the west neighbor its wires 28 to 31 as wires -4 to -1, and from the east neighbor its wires 0 to 3 as wires 32 to 35. Each slice holds one credit for each parity from each neighbor, and all four are held after a core reset. A slice starts to write an event of parity p only when it holds both neighbors' credits for p and its own builder has released its buffers of parity p, and starting the event spends both credits. A release word from a neighbor returns its credit. An event becomes ready for scoring once its ``event_end`` word has been processed and both neighbors' ``end`` for its parity have arrived. At ECO 2 a side whose off bit is set is treated as absent (Registers, Neighbor-off bits). Link words that the pin registers sample while the core is in reset are dropped. The eight slices of a chip share one core reset, so their credits start together. Each slice synchronizes that reset on its own, so neighbors can leave reset one cycle apart, and no link word leaves a slice in the first two cycles after its core reset ends.
 
 Scoring
 -------
@@ -327,11 +327,11 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
      -
      - row r (0 to 255), word k (0 to 3) holds row bits 32k+31 to 32k
 
-Words 24 to 31 of a tree are not mapped. Rows 0 to 191 hold the descriptors of layers 0 to 23, and row 192 + L holds the ring offsets of layer L. Rows 216 to 255 are free.
+Words 24 to 31 of a tree are not mapped. They read 0, ignore writes and never set ``ACCESS_ERROR``, also while ``IDLE`` is 0. Rows 0 to 191 hold the descriptors of layers 0 to 23, and row 192 + L holds the ring offsets of layer L. Rows 216 to 255 are free.
 
 The memories have no write mask. A tree word is stored as three rows of 256 bits (words 0 to 7, 8 to 15 and 16 to 23) and a map row as 128 bits. A write goes into a staging register, and the write of the last word of a row (k = 7, 15 or 23 for trees, k = 3 for the map) stores the whole staged row. Write every word of a row, the last one last. A read returns the stored row's word, not the staged one.
 
-``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it, and it rises before the acknowledge of that write. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
+``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Setting ``RUN`` again inside such an event restores one word a cycle. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it. ``hit_ready`` rises before the acknowledge of every write that sets ``RUN`` while ``IDLE`` is 1. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
 
 ``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. A write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD``, or at the ECO 1 levels to ``BIN_LIMIT``, while ``IDLE`` is 0 is refused in the same way and leaves the register unchanged, while reads are performed at any time. Every event is therefore scored with one set of trees, one neighbor map, one pair of thresholds and one limit.
 
@@ -380,9 +380,9 @@ Register port
 
 The port is four-phase on ``clk_reg``. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and it holds them while ``reg_req`` is high. The block performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_rdata`` is 0 after a write.
 
-The block registers ``reg_req`` at the pins and passes the request to ``clk_core`` at the second rising edge of ``clk_reg`` at which ``reg_req`` is high. It reaches the core through a two-flop synchronizer, so the access is performed in the ``clk_core`` cycle after the third rising edge of ``clk_core`` that follows that ``clk_reg`` edge, or after the fourth where the synchronizer resolves a cycle late. A register read returns the value that the register holds in that cycle, and a register write takes effect at the edge that ends it. Outside resets, the cycle in which an access is performed is therefore known to within one ``clk_core`` cycle from the edges of the two clocks.
+The block registers ``reg_req`` at the pins and passes the request to ``clk_core`` at the second rising edge of ``clk_reg`` at which ``reg_req`` is high. At that edge it also keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` as the pin registers sampled them together with ``reg_req``, and the core performs the access from this copy. The request reaches the core through a two-flop synchronizer, so the access is performed in the ``clk_core`` cycle after the third rising edge of ``clk_core`` that follows that ``clk_reg`` edge, or after the fourth where the synchronizer resolves a cycle late. A register read returns the value that the register holds in that cycle, and a register write takes effect at the edge that ends it. Outside resets, the cycle in which an access is performed is therefore known to within one ``clk_core`` cycle from the edges of the two clocks.
 
-The crossing assumes that ``clk_core`` is much faster than ``clk_reg``. The outcomes stated here, those across a reset of either domain included, hold for a ``clk_core`` period of at most 8 ns at 100 MHz on ``clk_reg``. With a slower core clock an acknowledge left over from an access cut by a register-domain reset can be taken for the next request's, which then reads 0.
+The crossing assumes that ``clk_core`` is much faster than ``clk_reg``. The outcomes stated here, those across a reset of either domain included, hold for a ``clk_core`` period of at most 8 ns at 100 MHz on ``clk_reg``.
 
 Resets
 ------
@@ -395,13 +395,21 @@ Resets
    * - event
      - outcome
    * - core reset alone
-     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. At ECO 2 ``WEST_OFF`` and ``EAST_OFF`` return to 0. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state is synchronized into ``clk_reg``, and from the second ``clk_reg`` edge after the core reset takes effect until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset.
+     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. At ECO 2 ``WEST_OFF`` and ``EAST_OFF`` return to 0. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state reaches ``clk_reg`` through a two-flop synchronizer. From the third ``clk_reg`` edge after the core reset takes effect, or the fourth where that synchronizer resolves a cycle late, until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. An access acknowledged at an earlier edge after the core reset took effect was performed before the reset, and the core may perform it again after the reset. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset. If the host still holds ``reg_req`` after the acknowledge and the core reset lasts at least one ``clk_reg`` period, ``reg_ack`` falls at that edge and stays 0 until ``reg_req`` falls, and an access acknowledged before the core reset took effect is not performed again.
    * - register reset alone
-     - The register side returns to idle and ``reg_ack`` is 0. The core and its registers keep running, and at ECO 2 the off bits keep their values. If the core is performing an access, the register side waits until the core has finished it before it takes a new request, so that access is performed once and its acknowledge is not seen.
+     - The register side returns to idle, and ``reg_ack`` is 0 in every cycle of the register reset, the first one included. The core and its registers keep running, and at ECO 2 the off bits keep their values. A request that is still unacknowledged when the reset takes effect is either not performed or performed once, with the ``reg_write``, ``reg_addr`` and ``reg_wdata`` sampled with its ``reg_req``, never with what the bus carried after ``reg_req`` fell. Its acknowledge is not seen.
    * - both
      - Both of the above.
 
-No stream transfer is accepted while the logic behind it is in reset. After a core reset ``RUN`` is 0, so no hit is taken until ``RUN`` is set, while a link word that arrives in the first cycle after the reset ends is taken. In the first ``clk_reg`` cycle after the register reset ends, a request is taken, unless an access from before the reset is still being finished.
+No stream transfer is accepted while the logic behind it is in reset. After a core reset ``RUN`` is 0, so no hit is taken until ``RUN`` is set. A link word that the pin registers sample at the edge where the core reset ends is taken. In the first ``clk_reg`` cycle after the register reset ends, a request is taken, unless the acknowledge of an access cut by the reset has not yet fallen.
+
+``rst_reg_n`` is held low across at least five rising edges of ``clk_reg``. A host withdraws a request only by a register reset. It lowers ``reg_req`` while ``rst_reg_n`` is low and raises its next request after ``rst_reg_n`` has risen, because until the register reset takes effect the acknowledge of the cut access can still reach ``reg_ack``. The minimum follows from the crossing at a ``clk_core`` period of 8 ns, with every synchronizer resolving a cycle late:
+
+* The reset synchronizer delays both ends of the reset alike, so the register reset lasts at least five ``clk_reg`` cycles, and the request level of a cut request stays low for that long before a new request can be taken.
+* The core can still finish the cut access and raise its acknowledge until its two-flop synchronizer shows the level low, at the third ``clk_core`` edge after the level fell, and the acknowledge falls at the next edge, 4 x 8 = 32 ns after the level fell.
+* The register side takes a new request once its own two-flop synchronizer shows the acknowledge low, and it takes an acknowledge only when two samples in a row show it. The last sample that shows it can come one ``clk_reg`` period after it fell, so it must have fallen one period before the reset ends.
+
+The reset must therefore last 32 + 10 = 42 ns, and five cycles of 10 ns cover it. With a shorter reset or a slower core clock the acknowledge of the cut access can be taken for the next request's, which then returns the cut access's read data, or 0 where the cut access was a write.
 
 Shared resources
 ----------------
@@ -431,4 +439,4 @@ Shared resources
    * - ``RUN`` cleared while the trigger output stalls
      - The events taken wait for the output. ``IDLE`` stays 0 until their end words are transferred.
    * - register access across a reset
-     - As in Resets above: performed once, and never acknowledged while either side is in reset.
+     - As in Resets above. ``reg_ack`` is 0 during a register reset, and during a core reset from the ``clk_reg`` edge given there. An access cut by a register reset is performed once or not at all and is not acknowledged. An access that meets a core reset can be performed both before and after it, and is acknowledged once.

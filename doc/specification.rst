@@ -13,9 +13,9 @@ six-lane derivative is built from the same RTL as a second sign-off level,
 on the bin words sent, is made on the final layout of each as the levels
 ``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1`` (section ECO 1: bin limit
 per event). ECO 2, a bit for each side that makes the slice treat that
-neighbor as absent, is made in metal alone on the final layout of the speed
-grade ``kampala_bdt_6lanes_1g2`` (section Speed grade) as the level
-``kampala_bdt_6lanes_1g2_eco2`` (section ECO 2: neighbor off).
+neighbor as absent, is the level ``kampala_bdt_6lanes_1g2_eco2``, laid out
+anew in the slot of the speed grade ``kampala_bdt_6lanes_1g2`` (sections Speed
+grade and ECO 2: neighbor off).
 
 The ports, registers, word formats and the outcome of every request that can
 meet another are defined in the Kampala-BDT interface. This document describes
@@ -71,7 +71,7 @@ then sends the bins over the bin threshold north on the trigger output.
      - 2 x ``fakeram7_256x32``, 2 x 256 written-word flops
    * - ``register_port``
      - four-phase port on ``clk_reg``, handshake into ``clk_core``
-     - staging registers
+     - pin registers, held write flag, address and write data, read data
    * - ``core_registers``
      - control, thresholds, counters and the memory configuration ports on ``clk_core``
      - flops
@@ -477,10 +477,17 @@ Clocks, resets and modes
 
 ``clk_core`` (1.0 GHz) clocks every unit except the register side of
 ``register_port``, which runs on ``clk_reg`` (100 MHz). The two clocks are
-asynchronous. The only crossings are the request and acknowledge levels through
-``sync_cell`` and the address, write data and read data, which are held while
-those levels are stable and are sampled only after them. The core's reset state
-crosses into ``clk_reg`` through a ``sync_cell`` as well.
+asynchronous. The request and acknowledge levels (``request_level``,
+``ack_level``) cross through ``sync_cell``, and so does the core's reset state
+into ``clk_reg``. The write flag, address and write data cross from registers
+of their own, ``write_held``, ``address_held`` and ``write_data_held``. They
+are loaded from the pin registers at the ``clk_reg`` edge that raises
+``request_level``, from the sample of ``reg_req`` on which the request rests,
+and keep their value until a later request is taken. The core copies them when
+it starts the access. The pin registers are reloaded at every ``clk_reg`` edge
+and do not cross. The core holds the read data from the end of one access to
+the end of the next, and ``clk_reg`` takes it only after the synchronized
+acknowledge.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs, and each passes
 through its own ``reset_sync``, so assertion and release are both synchronous to
@@ -497,17 +504,37 @@ Reset of the core alone
   Every core register, counter, FIFO, credit, queue and event number returns to
   its reset value, and every hit, vote and trigger word held in the slice is
   lost. The memories keep their contents. ``hit_ready``, ``trig_valid`` and both
-  link valids are 0, and link words that arrive are dropped. The register side
-  sees the core's reset state and holds ``reg_ack`` low, so a pending request
-  waits. The core detects a request by its level and the staged address and
-  data have no reset, so a request pending across the reset is performed once
-  after it, on the registers as reset.
+  link valids are 0, and link words that the pin registers sample during the
+  reset are dropped. The core's reset state reaches ``clk_reg`` through a
+  ``sync_cell``, so the register side sees it at the third ``clk_reg`` edge
+  after the reset takes effect at the earliest. From that edge until the
+  synchronized state falls it holds ``reg_ack`` low and takes no new request.
+  An acknowledge confirmed at the first or second edge belongs to an access that
+  the core performed before the reset. The core detects a request by its
+  level, and neither the request's ``sync_cell`` nor the held registers have a
+  reset, so a request pending across the reset is performed once after it, on
+  the registers as reset, and an access acknowledged at the first or second
+  edge is performed again if the core still sees its level after the reset. A
+  request acknowledged before the reset took effect has already lowered its
+  level, so after a core reset of at least one ``clk_reg`` period it is not
+  performed again. If the host still holds it, ``reg_ack`` falls at the edge
+  at which the register side sees the reset and stays low until ``reg_req``
+  falls, because ``port_done`` follows ``reg_req``.
 
 Reset of the register side alone
-  The register side returns to idle with ``reg_ack`` low. The core, its
-  registers and all traffic go on. If the core is performing an access, the
-  register side waits for the core's acknowledge to fall before it takes a new
-  request, so that access is performed once and its acknowledge is not seen.
+  The register side returns to idle. ``reg_ack`` is forced low at the edge at
+  which the reset takes effect, from ``reg_reset_next``, so it is 0 in every
+  cycle of the reset. The core, its registers and all traffic go on. The reset
+  clears ``request_level``, which withdraws a request that has not been
+  acknowledged. The core drops such a request if it has not started it, and
+  otherwise finishes it without an acknowledge (``withdrawn``) or lowers the
+  acknowledge that it has raised. The held registers keep the access as
+  sampled with ``reg_req``, so a cut request is performed once or not at all,
+  never with what the bus carried after ``reg_req`` fell. After the reset the
+  register side takes a new request once the acknowledge that it sees is low.
+  The minimum width of ``rst_reg_n`` (Kampala-BDT interface, Resets) keeps
+  ``request_level`` low until the core has seen it fall and the acknowledge of
+  the cut access has fallen on the register side as well.
 
 No port accepts a transfer while the logic behind it is in reset. The outcomes
 at the pins, including the first cycle after each reset, are listed in the
@@ -1300,10 +1327,10 @@ The constraints of both modes take the core period from one variable,
 it is not set. The level's make include and its sign-off configuration set
 it to 832. It gives the period of ``clk_core`` and the ``set_max_delay`` bounds
 of the register port's crossings, in both directions, and of the reset pins.
-The core reads the held address and data one core period after the
-synchronized request at the earliest, so a bound left at 1000 ps would let an
-address bit settle after the core had read it, and no check would see the
-wrong access. Uncertainty, derates, the port budgets (absolute times),
+The held write flag, address and data are loaded at the ``clk_reg`` edge that
+raises the request level, and the core copies them two core periods after that
+edge at the earliest, so a bound of one core period leaves them a period of
+margin. Uncertainty, derates, the port budgets (absolute times),
 ``clk_reg`` and the shift mode at 100 MHz are unchanged.
 
 With the variable unset the released levels rebuilt bit for bit. The
@@ -1733,9 +1760,14 @@ that is stopped or missing it therefore stops as well, and with it the ring of
 eight slices, so a slice on a test board or beside a sector whose chamber is
 switched off cannot run. ECO 2 adds two bits to ``CONTROL``, ``WEST_OFF`` and
 ``EAST_OFF``, with which the slice treats the neighbor on that side as absent
-(Kampala-BDT interface, Neighbor-off bits). It is made on the final layout of
-the speed grade in metal alone, from the spare cells of section Spare cells,
-and the five released levels stay as released.
+(Kampala-BDT interface, Neighbor-off bits). The level is laid out anew like
+the speed grade, with the same settings, die, pin table, macro places and spare
+groups. Its sign-off configuration freezes the ports, pins, pin order and
+outline against the speed grade's final layout, so it takes the same slot in
+the chip. A change in metal alone with the same function, on the speed grade's
+layout of release 1.3, is kept in the tree outside the build and CI
+(``eco/eco2_edits.txt``, ``scripts/eco2_*`` and ``flow/eco2_*.tcl``), and runs
+at commit 5dd3aa1.
 
 .. list-table::
    :header-rows: 1
@@ -1748,7 +1780,7 @@ and the five released levels stay as released.
      - ``kampala_bdt_6lanes_1g2_eco2``
    * - start
      - new layout in the six-lane slice's outline
-     - final layout of ``kampala_bdt_6lanes_1g2``
+     - new layout in the speed grade's outline, pins and macro places
    * - design file
      - ``designs/kampala_bdt_6lanes_1g2.json``
      - ``designs/kampala_bdt_6lanes_1g2_eco2.json``
@@ -1761,15 +1793,12 @@ and the five released levels stay as released.
    * - ``clk_core`` in ``func``
      - 832 ps, testbench run with ``+period_ns=0.832``
      - the same
-   * - cells
+   * - spare cells
      - 21 spare groups of nine cells
-     - none added, removed, resized or moved. About 40 of the 189 spare cells are taken, from six to eight groups
-   * - masks
-     - all
-     - those of the speed grade, except V1, M2, V2, M3, V3 and M4
+     - the same 21 groups, all unused
    * - scan flops
      - 15,385
-     - 15,387
+     - those of the speed grade and the two off bits
    * - events held at most
      - 18 + 3 x 6 = 36
      - 18 + 3 x 6 = 36
@@ -1831,7 +1860,11 @@ link changes in three places while the bit is 1.
      - The next state of ``out_valid`` is gated, so ``out_valid`` stays 0 and no link word leaves on that side. The data registers behind it load as before.
 
 The input registers at the pins, the registers of the sent word and the reset
-values (credits 2'b11, end marks 2'b00) are those of the speed grade.
+values (credits 2'b11, end marks 2'b00) are those of the speed grade. In the
+link every gate of the change lies behind the input registers or on the next
+state of the other registers, so the link pins keep their pin registers, and
+the builder's event scan, which reads the end marks on a path with little
+slack, gains no gate.
 
 The halo of an off side then takes no new hit, and the features that read that
 side's edge wires (-4 to -1 on the west, 32 to 35 on the east) are zero, as
@@ -1860,296 +1893,6 @@ events held (36 at six lanes) assumes neighbors that return their credits
 faster than the lanes take events, which an off side does at once, so the
 bound holds unchanged.
 
-Change in metal
-~~~~~~~~~~~~~~~
-
-The equivalence checker compares the final netlist with the patched RTL
-register by register, so the patch places each gate where the layout change
-places it. The input valid is gated behind the input register and the output
-valid on its next state, so the paths from and to the link pins keep their
-figures against the 350 ps that the neighbor assumes. The off bit is ORed into
-the next state of the credit and end-mark flops and not behind them, because
-the builder's event scan reads the end marks with +54.9 ps of setup at SS on
-the speed grade. In the speed grade's sign-off slack check at SS the paths into
-the flops had far more, at least +177.7 ps into the credits, +287.7 ps into
-the end marks and +170.8 ps into the output valid.
-
-Each off bit is one spare flop (``DFFHQNx1``) on the settings clock, joined
-to the leaf ``clknet_leaf_0__016552_`` at its M4 segment above an existing
-sink, beside the register block. Its next state is the old bit ORed with the
-written bit of a ``CONTROL`` write while ``IDLE`` is 1, and 0 in reset. The kit
-has no multiplexer cell and the spare flop has no scan input, so an ``AO22x1``
-of the group serves as the scan multiplexer: ``scan_en`` and the previous flop
-of the chain on one pair, and on the other the next state and a capture select
-that is 1 while neither ``scan_en`` nor the core reset is asserted, which folds
-the reset into the multiplexer. ``WEST_OFF`` joins chain 6 between
-``bin_threshold[1]`` and ``bin_limit[9]``, and ``EAST_OFF`` joins chain 10
-between ``leaf_delayed[321]`` and ``leaf_delayed[354]``, which takes it from a
-buffered copy beside it. Both chains held 955 flops, so the 16 ``clk_core``
-chains hold 955 or 956, and the ``clk_reg`` chain is left as it is.
-
-The ``CONTROL`` decode and the read data of ``RUN`` share gates on the register
-port's slowest paths, so the change takes one local copy of the inverted
-decode for both of its selects. The gates that end the read data paths of bits
-1 and 2 (an ``OAI21`` and an ``AO32``) are replaced by spare gates, not
-followed by them, and each read term enters away from the address decode.
-
-Buffered copies of the inverted bits run, a repeater about every 33 um, to the
-links. The input valid is gated at each side's halo write enable, after the
-OR of valid, hit and reset that the speed grade already has, and the output
-valid's next state at the pins. Next to the credit and end-mark registers,
-which stand together near the intake for both links, each bit is first ANDed
-with the inverted core reset and then ORed into the next state of the four
-flops of its side. The reset term keeps an end mark from being set in the last
-cycle of a one-cycle core reset, before the off bit has cleared. Where the old
-next state comes from an inverter, the OR takes that inverter's input with a
-NAND and the inverter is left without a load. The credit and end-mark
-registers still take the ungated input valid for their own set terms, since
-the OR with the off bit overrides them.
-
-The change takes 50 of the 189 spare cells, from 12 of the 21 groups, more
-than the 40 cells from six to eight groups first estimated, because the long
-nets to the links and the read data need repeaters. The tables list every
-cell taken, with its function and the nets that it joins, and the cells left
-in each group. A net that the table names without the prefix ``eco2_`` is a
-net of the speed grade, and every other pin of a taken cell is on its own tie.
-The tie of every input that the change took is cut and left in place. The
-floorplan check holds the layout to these tables.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 30 44
-
-   * - cell
-     - function
-     - pins and nets
-   * - ``spare_r2c2_inverter_0``
-     - CONTROL select, local copy
-     - A ``_045265_``, Y ``eco2_control_select``
-   * - ``spare_r2c2_aoi22``
-     - CONTROL write, inverted (NAND)
-     - A1 ``eco2_control_select``, A2 ``net1418``, Y ``eco2_control_write_n``, B1 and B2 on their ties
-   * - ``spare_r2c2_nand2``
-     - CONTROL read, inverted
-     - A ``eco2_control_select``, B ``_022370_``, Y ``eco2_control_read_n``
-   * - ``spare_r2c2_oai22``
-     - WEST_OFF next state
-     - A1 ``eco2_control_set_n``, A2 ``_002710_``, B1 ``eco2_west_off_n``, B2 ``eco2_west_off_n``, Y ``eco2_west_off_next``
-   * - ``spare_r2c2_multiplexer``
-     - WEST_OFF scan multiplexer, chain 6
-     - A1 ``net113``, A2 ``_004976_``, B1 ``eco2_capture``, B2 ``eco2_west_off_next``, Y ``eco2_west_off_d``
-   * - ``spare_r2c2_flop``
-     - WEST_OFF register
-     - D ``eco2_west_off_d``, CLK ``clknet_leaf_0__016552_``, QN ``eco2_west_off_n``
-   * - ``spare_r2c2_buffer``
-     - WEST_OFF (inverted) trunk
-     - A ``eco2_west_off_n``, Y ``eco2_west_off_n_trunk``
-   * - ``spare_r2c3_nor2``
-     - set enable (CONTROL write while IDLE)
-     - A ``_044696_``, B ``eco2_control_write_n``, Y ``eco2_control_set``
-   * - ``spare_r2c3_inverter_0``
-     - set enable, inverted
-     - A ``eco2_control_set``, Y ``eco2_control_set_n``
-   * - ``spare_r2c3_oai22``
-     - EAST_OFF next state
-     - A1 ``eco2_control_set_n``, A2 ``_002711_``, B1 ``eco2_east_off_n``, B2 ``eco2_east_off_n``, Y ``eco2_east_off_next``
-   * - ``spare_r2c3_multiplexer``
-     - EAST_OFF scan multiplexer, chain 10
-     - A1 ``net92``, A2 ``_001940_``, B1 ``eco2_capture``, B2 ``eco2_east_off_next``, Y ``eco2_east_off_d``
-   * - ``spare_r2c3_flop``
-     - EAST_OFF register
-     - D ``eco2_east_off_d``, CLK ``clknet_leaf_0__016552_``, QN ``eco2_east_off_n``
-   * - ``spare_r2c3_nand2``
-     - EAST_OFF copy for the read term (inverter)
-     - A ``eco2_east_off_n``, B ``eco2_east_off_n``, Y ``eco2_east_off_copy``
-   * - ``spare_r2c3_aoi22``
-     - EAST_OFF copy for the read term, inverted (inverter)
-     - A1 ``eco2_east_off_copy``, A2 ``eco2_east_off_copy``, Y ``eco2_east_off_n_read``, B1 and B2 on their ties
-   * - ``spare_r2c3_inverter_1``
-     - WEST_OFF toward the mark registers
-     - A ``eco2_west_off_n_trunk``, Y ``eco2_west_off_east``
-   * - ``spare_r2c3_buffer``
-     - EAST_OFF (inverted) trunk
-     - A ``eco2_east_off_n``, Y ``eco2_east_off_n_trunk``
-   * - ``spare_r1c3_nor2``
-     - capture select (scan_en and core reset low)
-     - A ``net8``, B ``net4810``, Y ``eco2_capture``
-   * - ``spare_r2c1_nor2``
-     - WEST_OFF read term
-     - A ``eco2_control_read_n``, B ``eco2_west_off_n_trunk``, Y ``eco2_west_off_read``
-   * - ``spare_r2c1_aoi22``
-     - EAST_OFF read term (NOR)
-     - A1 ``eco2_control_read_n``, A2 ``eco2_control_read_n``, B1 ``eco2_east_off_n_read``, B2 ``eco2_east_off_n_read``, Y ``eco2_east_off_read_far``
-   * - ``spare_r2c1_inverter_0``
-     - EAST_OFF read term, inverted
-     - A ``eco2_east_off_read_far``, Y ``eco2_east_off_read_n``
-   * - ``spare_r2c1_buffer``
-     - WEST_OFF (inverted) toward the west pins
-     - A ``eco2_west_off_n_trunk``, Y ``eco2_west_off_n_link``
-   * - ``spare_r3c1_inverter_0``
-     - access valid
-     - A ``_015292_``, Y ``eco2_access_valid``
-   * - ``spare_r3c1_nor2``
-     - read data bit 1, hold terms (NOR)
-     - A ``_024801_``, B ``net4527``, Y ``eco2_read_hold_1_n``
-   * - ``spare_r3c1_aoi22``
-     - read data bit 1, hold and read terms
-     - A1 ``eco2_read_hold_1_n``, A2 ``eco2_read_hold_1_n``, B1 ``eco2_access_valid``, B2 ``eco2_west_off_read``, Y ``eco2_read_hold_1``
-   * - ``spare_r3c1_nand2``
-     - read data bit 1 next state
-     - A ``eco2_read_hold_1``, B ``net6778``, Y ``eco2_read_data_1``
-   * - ``spare_r3c1_oai22``
-     - read data bit 2, hold and read terms
-     - A1 ``_004871_``, A2 ``net4526``, B1 ``_015292_``, B2 ``eco2_east_off_read_n``, Y ``eco2_read_hold_2``
-   * - ``spare_r3c1_multiplexer``
-     - read data bit 2 next state
-     - A1 ``net4526``, A2 ``_057046_``, B1 ``eco2_read_hold_2``, B2 ``eco2_read_hold_2``, Y ``eco2_read_data_2``
-   * - ``spare_r1c2_inverter_0``
-     - WEST_OFF at the west halo write
-     - A ``eco2_west_off_n_trunk``, Y ``eco2_west_off_halo``
-   * - ``spare_r1c2_multiplexer``
-     - west halo write enable, inverted (OR with WEST_OFF)
-     - A1 ``eco2_west_halo_write_n``, A2 ``eco2_west_halo_write_n``, B1 ``eco2_west_off_halo``, B2 ``eco2_west_off_halo``, Y ``_039458_``
-   * - ``spare_r1c4_inverter_0``
-     - EAST_OFF at the east halo write
-     - A ``eco2_east_off_n_far``, Y ``eco2_east_off_halo``
-   * - ``spare_r1c4_multiplexer``
-     - east halo write enable, inverted (OR with EAST_OFF)
-     - A1 ``eco2_east_halo_write_n``, A2 ``eco2_east_halo_write_n``, B1 ``eco2_east_off_halo``, B2 ``eco2_east_off_halo``, Y ``_039463_``
-   * - ``spare_r2c4_inverter_0``
-     - WEST_OFF (inverted) at the mark registers
-     - A ``eco2_west_off_east``, Y ``eco2_west_off_n_marks``
-   * - ``spare_r2c4_buffer``
-     - EAST_OFF (inverted), chain 10 continues from it
-     - A ``eco2_east_off_n_trunk``, Y ``eco2_east_off_n_far``
-   * - ``spare_r2c5_buffer``
-     - EAST_OFF (inverted) toward the east pins and mark registers
-     - A ``eco2_east_off_n_far``, Y ``eco2_east_off_n_link``
-   * - ``spare_r2c5_nor2``
-     - WEST_OFF outside reset
-     - A ``eco2_west_off_n_marks``, B ``net4775``, Y ``eco2_west_off_live``
-   * - ``spare_r2c5_inverter_0``
-     - WEST_OFF outside reset, inverted
-     - A ``eco2_west_off_live``, Y ``eco2_west_off_live_n``
-   * - ``spare_r2c5_multiplexer``
-     - west credit 0 next state (OR)
-     - A1 ``_055266_``, A2 ``_055266_``, B1 ``eco2_west_off_live``, B2 ``eco2_west_off_live``, Y ``eco2_west_credit_0_d``
-   * - ``spare_r2c5_nand2``
-     - west credit 1 next state (OR)
-     - A ``_057039_``, B ``eco2_west_off_live_n``, Y ``eco2_west_credit_1_d``
-   * - ``spare_r2c5_oai22``
-     - east credit 0 next state, inverted (NOR)
-     - A1 ``_055261_``, A2 ``eco2_east_off_live``, B1 ``_055261_``, B2 ``eco2_east_off_live``, Y ``eco2_east_credit_0_d_n``
-   * - ``spare_r2c5_inverter_1``
-     - east credit 0 next state
-     - A ``eco2_east_credit_0_d_n``, Y ``eco2_east_credit_0_d``
-   * - ``spare_r2c5_aoi22``
-     - east credit 1 next state (OR)
-     - A1 ``_055263_``, A2 ``eco2_east_off_live_n``, Y ``eco2_east_credit_1_d``, B1 and B2 on their ties
-   * - ``spare_r1c5_nor2``
-     - EAST_OFF outside reset
-     - A ``eco2_east_off_n_link``, B ``net4775``, Y ``eco2_east_off_live``
-   * - ``spare_r1c5_inverter_0``
-     - EAST_OFF outside reset, inverted
-     - A ``eco2_east_off_live``, Y ``eco2_east_off_live_n``
-   * - ``spare_r1c5_multiplexer``
-     - west end mark 0 next state (OR)
-     - A1 ``_035871_``, A2 ``_035871_``, B1 ``eco2_west_off_live``, B2 ``eco2_west_off_live``, Y ``eco2_west_end_0_d``
-   * - ``spare_r1c5_nand2``
-     - west end mark 1 next state (OR)
-     - A ``_043965_``, B ``eco2_west_off_live_n``, Y ``eco2_west_end_1_d``
-   * - ``spare_r1c5_oai22``
-     - east end mark 0 next state, inverted (NOR)
-     - A1 ``_035870_``, A2 ``eco2_east_off_live``, B1 ``_035870_``, B2 ``eco2_east_off_live``, Y ``eco2_east_end_0_d_n``
-   * - ``spare_r1c5_inverter_1``
-     - east end mark 0 next state
-     - A ``eco2_east_end_0_d_n``, Y ``eco2_east_end_0_d``
-   * - ``spare_r1c5_aoi22``
-     - east end mark 1 next state (OR)
-     - A1 ``_043963_``, A2 ``eco2_east_off_live_n``, Y ``eco2_east_end_1_d``, B1 and B2 on their ties
-   * - ``spare_r2c0_multiplexer``
-     - west output valid next state (AND)
-     - A1 ``_057009_``, A2 ``eco2_west_off_n_link``, Y ``eco2_west_out_valid_d``, B1 and B2 on their ties
-   * - ``spare_r2c6_multiplexer``
-     - east output valid next state (AND)
-     - A1 ``_057008_``, A2 ``eco2_east_off_n_link``, Y ``eco2_east_out_valid_d``, B1 and B2 on their ties
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 76
-
-   * - group
-     - taken
-     - cells left
-   * - ``spare_r0c1``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r0c2``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r0c3``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r0c4``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r0c5``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r0c6``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r1c1``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r1c2``
-     - 2
-     - nand2, nor2, aoi22, oai22, inverter_1, buffer, flop
-   * - ``spare_r1c3``
-     - 1
-     - nand2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r1c4``
-     - 2
-     - nand2, nor2, aoi22, oai22, inverter_1, buffer, flop
-   * - ``spare_r1c5``
-     - 7
-     - buffer, flop
-   * - ``spare_r1c6``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r2c0``
-     - 1
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, flop
-   * - ``spare_r2c1``
-     - 4
-     - nand2, oai22, inverter_1, multiplexer, flop
-   * - ``spare_r2c2``
-     - 7
-     - nor2, inverter_1
-   * - ``spare_r2c3``
-     - 9
-     - none
-   * - ``spare_r2c4``
-     - 2
-     - nand2, nor2, aoi22, oai22, inverter_1, multiplexer, flop
-   * - ``spare_r2c5``
-     - 8
-     - flop
-   * - ``spare_r2c6``
-     - 1
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, flop
-   * - ``spare_r3c0``
-     - 0
-     - nand2, nor2, aoi22, oai22, inverter_0, inverter_1, buffer, multiplexer, flop
-   * - ``spare_r3c1``
-     - 6
-     - inverter_1, buffer, flop
-
-Every touched net keeps its existing wiring. A net is cut only where it runs on
-M2 to M4, at a pin's via stack, and new wiring has M4 as its top layer for
-signals and clocks alike, so the base layers, M1 and V4 to M7 stay those of the
-speed grade.
-
 Checks
 ~~~~~~
 
@@ -2158,9 +1901,8 @@ which would now set both off bits. At this level the test must check the
 reserved bits of ``CONTROL`` on bits 31:3 alone, and the off bits are tested in
 runs of their own against the model: each side alone and both, beside a silent neighbor, beside a
 neighbor that keeps sending hits, end marks and releases, and with one facing
-bit of a running pair left clear. The floorplan check holds the spare cells
-that the change took to this section's list of cells, functions and nets, and
-the unused ones to the rules of the speed grade.
+bit of a running pair left clear. The floorplan check holds the level to the
+rules of the speed grade, its spare groups included.
 
 Protocol models
 ---------------

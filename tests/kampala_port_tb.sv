@@ -247,8 +247,8 @@ module kampala_port_tb;
   // The read of HIT_THRESHOLD is raised 1 ns after a rising edge of clk_reg,
   // so E0, the first edge that samples it, is the next one. The host shares
   // rst_reg_n and drops reg_req 1 ns after the first clk_reg edge that
-  // follows its fall. A width of 0 holds rst_reg_n low across exactly three
-  // rising edges.
+  // follows its fall. A width of 0 holds rst_reg_n low across exactly five
+  // rising edges, the least that the interface allows.
   task automatic reset_trial(string sweep, real offset_cycles, real width_cycles, int phase, int index);
     bit [31:0] hit_value;
     bit [31:0] bin_value;
@@ -263,7 +263,7 @@ module kampala_port_tb;
 
     case_name = $sformatf("%s, reset at E0 %s%0.2f cycles, %s", sweep, offset_cycles < 0.0 ? "-" : "+",
                           offset_cycles < 0.0 ? -offset_cycles : offset_cycles,
-                          width_cycles > 0.0 ? $sformatf("low for %0.1f cycles", width_cycles) : "low across 3 edges");
+                          width_cycles > 0.0 ? $sformatf("low for %0.1f cycles", width_cycles) : "low across 5 edges");
     errors_before = errors;
     trials++;
 
@@ -325,7 +325,7 @@ module kampala_port_tb;
     if (width_cycles > 0.0) begin
       #(release_time - $realtime);
     end else begin
-      repeat (2) begin
+      repeat (4) begin
         @(posedge clk_reg);
       end
       #1ns;
