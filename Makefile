@@ -638,6 +638,17 @@ worst-paths:
 	  head -1 $(REPORTS)/worst_paths_$${mode}_$$corner.txt; \
 	done; done; test $$failed = 0
 
+# the worst hold slack of each side's link outputs and inputs at FF, from
+# which the integration notes derive the clock skew allowed between
+# neighbors
+.PHONY: link-hold
+
+link-hold:
+	@mkdir -p $(LOGS) $(REPORTS)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_PARASITICS)/FF.spef \
+	  $(call run_layout_script,scripts/link_hold.tcl,$(LOGS)/link_hold.log) || { tail -5 $(LOGS)/link_hold.log; exit 1; }
+	@grep -E "^link_hold_ps|^link hold" $(LOGS)/link_hold.log | tee $(REPORTS)/link_hold.txt
+
 # Each bad input must fail its check. The stage cases act on the placed
 # design, so the flow must have reached detailed placement. The finish cases
 # act on the final design with its clock tree built, where the input ports

@@ -245,40 +245,32 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_core_registers.bin_limit*",
   "u_ring_accumulator.truncated*",
-  "_092218_",
-  "_092223_",
-  "_092224_",
-  "_092225_",
-  "_092226_",
-  "_092227_",
-  "_092228_",
-  "_092229_",
-  "_092230_",
-  "_092231_",
-  "_092232_",
-  "_092233_",
-  "_092234_",
-  "_094595_",
-  "_094599_",
-  "_095736_",
-  "_095737_",
-  "_095739_",
-  "_095740_",
-  "_095742_",
-  "_095743_",
-  "_096721_",
-  "_096722_",
-  "_096725_",
-  "_096726_",
-  "_098061_",
-  "_098252_",
-  "_098470_",
-  "rebuffer6411",
-  "rebuffer6412",
-  "rebuffer6416",
-  "rebuffer6420",
-  "rebuffer6422",
-  "rebuffer6423",
+  "_084181_",
+  "_096843_",
+  "_097042_",
+  "_097043_",
+  "_097044_",
+  "_097045_",
+  "_097046_",
+  "_097047_",
+  "_097048_",
+  "_097049_",
+  "_097050_",
+  "_097051_",
+  "_097052_",
+  "_097061_",
+  "_098344_",
+  "_098355_",
+  "_098356_",
+  "_098357_",
+  "_098358_",
+  "_098359_",
+  "_098360_",
+  "_098455_",
+  "_099714_",
+  "_099715_",
+  "_099837_",
+  "_099842_",
 ]
 reason = "ECO 1 adds eleven flops on the existing clock leaves and removes the gates of the released readout and register read data that its new logic replaces; no start cell moves and no clock cell changes"
 
