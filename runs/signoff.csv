@@ -11,20 +11,20 @@ kampala_bdt,bench_rate_from_ns,244147
 kampala_bdt,bench_rate_to_ns,276047
 kampala_bdt,bench_traffic_from_ns,240673
 kampala_bdt,bench_traffic_to_ns,279873
-kampala_bdt,cell_area_um2,10268.8
+kampala_bdt,cell_area_um2,10285.6
 kampala_bdt,core_area_um2,32949.2
 kampala_bdt,die_area_um2,34566.7
 kampala_bdt,excepted_endpoints,340
 kampala_bdt,exceptions,13
-kampala_bdt,hold_slack_ns,0.005144
+kampala_bdt,hold_slack_ns,0.008781
 kampala_bdt,max_delays_ns,1
 kampala_bdt,mhits_per_s_per_lane,15.6425
 kampala_bdt,period_ns,1
-kampala_bdt,power_mw,59.3859
-kampala_bdt,setup_slack_ns,0.102603
-kampala_bdt,synth_cells,50611
-kampala_bdt,timed_endpoints,61524
-kampala_bdt,wire_length_um,543070
+kampala_bdt,power_mw,59.0629
+kampala_bdt,setup_slack_ns,0.098165
+kampala_bdt,synth_cells,50786
+kampala_bdt,timed_endpoints,61720
+kampala_bdt,wire_length_um,562941
 kampala_bdt_6lanes,bench_cycles,267873
 kampala_bdt_6lanes,bench_events_held_max,3
 kampala_bdt_6lanes,bench_events_held_stall_10,25
@@ -63,20 +63,20 @@ kampala_bdt_6lanes_1g2,bench_rate_from_ns,242746
 kampala_bdt_6lanes_1g2,bench_rate_to_ns,260346
 kampala_bdt_6lanes_1g2,bench_traffic_from_ns,240673
 kampala_bdt_6lanes_1g2,bench_traffic_to_ns,262573
-kampala_bdt_6lanes_1g2,cell_area_um2,11701.1
+kampala_bdt_6lanes_1g2,cell_area_um2,11644
 kampala_bdt_6lanes_1g2,core_area_um2,35047.1
 kampala_bdt_6lanes_1g2,die_area_um2,36715.5
 kampala_bdt_6lanes_1g2,excepted_endpoints,340
 kampala_bdt_6lanes_1g2,exceptions,13
-kampala_bdt_6lanes_1g2,hold_slack_ns,0.00852
+kampala_bdt_6lanes_1g2,hold_slack_ns,0.009197
 kampala_bdt_6lanes_1g2,max_delays_ns,0.832
 kampala_bdt_6lanes_1g2,mhits_per_s_per_lane,18.8067
 kampala_bdt_6lanes_1g2,period_ns,0.832
-kampala_bdt_6lanes_1g2,power_mw,70.9481
-kampala_bdt_6lanes_1g2,setup_slack_ns,0.048909
-kampala_bdt_6lanes_1g2,synth_cells,58535
-kampala_bdt_6lanes_1g2,timed_endpoints,65164
-kampala_bdt_6lanes_1g2,wire_length_um,720546
+kampala_bdt_6lanes_1g2,power_mw,71.0675
+kampala_bdt_6lanes_1g2,setup_slack_ns,0.044303
+kampala_bdt_6lanes_1g2,synth_cells,58503
+kampala_bdt_6lanes_1g2,timed_endpoints,65360
+kampala_bdt_6lanes_1g2,wire_length_um,693520
 kampala_bdt_6lanes_1g2_eco2,bench_cycles,316554
 kampala_bdt_6lanes_1g2_eco2,bench_events_held_max,3
 kampala_bdt_6lanes_1g2_eco2,bench_events_held_stall_10,25

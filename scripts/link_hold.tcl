@@ -1,25 +1,23 @@
 # The worst hold slack into each side's link outputs and out of its link
 # inputs at FF in the functional mode, on the final design with the sign-off
-# run's parasitics. The constraints are read as in worst_paths.tcl, so both
-# sides count their minimum delay of 0 ps from the mean clock arrival.
+# run's parasitics, with both minimum delays 0 ps from the mean clock arrival.
 set corner FF
 
-foreach file [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF)] {
-  if {![file exists $file]} {
-    error "link hold failed: $file is missing"
-  }
-}
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach library $::env(LIBERTY_FAST) {
-  read_liberty $library
-}
-read_def $::env(CLOCK_DEF)
-read_spef $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] read_corner.tcl]
+read_corner "link hold" $corner
+
+# mean arrival
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set mean [mean_clock_arrival clk_core]
+if {$mean <= 0} {
+  error "link hold failed: clk_core has no mean arrival at its registers"
+}
+
+# As in check_links.tcl, the delays are numbers from the clock edge and the
+# measured mean, so that no reference register's early or late arrival
+# stands in for the mean.
+set_input_delay -clock clk_core -min $mean [get_ports {west_in_* east_in_*}]
+set_output_delay -clock clk_core -min [expr {-$mean}] [get_ports {west_out_* east_out_*}]
 
 foreach side {west east} {
   foreach direction {output input} {
@@ -37,4 +35,4 @@ foreach side {west east} {
       [get_property $paths slack] [get_full_name $point]]
   }
 }
-puts "link hold: worst slack of each side and direction at FF, with the constraints' hold uncertainty"
+puts [format "link hold: mean clk_core arrival %.1f ps at %s, slacks with the constraints' hold uncertainty" $mean $corner]
