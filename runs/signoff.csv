@@ -141,17 +141,17 @@ kampala_bdt_eco1,bench_rate_from_ns,244147
 kampala_bdt_eco1,bench_rate_to_ns,276047
 kampala_bdt_eco1,bench_traffic_from_ns,240673
 kampala_bdt_eco1,bench_traffic_to_ns,279873
-kampala_bdt_eco1,cell_area_um2,10308
+kampala_bdt_eco1,cell_area_um2,10306.2
 kampala_bdt_eco1,core_area_um2,32949.2
 kampala_bdt_eco1,die_area_um2,34566.7
 kampala_bdt_eco1,excepted_endpoints,340
 kampala_bdt_eco1,exceptions,13
-kampala_bdt_eco1,hold_slack_ns,0.005059
+kampala_bdt_eco1,hold_slack_ns,0.008784
 kampala_bdt_eco1,max_delays_ns,1
 kampala_bdt_eco1,mhits_per_s_per_lane,15.6425
 kampala_bdt_eco1,period_ns,1
-kampala_bdt_eco1,power_mw,59.4202
-kampala_bdt_eco1,setup_slack_ns,0.080235
-kampala_bdt_eco1,synth_cells,50652
-kampala_bdt_eco1,timed_endpoints,61568
-kampala_bdt_eco1,wire_length_um,549531
+kampala_bdt_eco1,power_mw,59.0767
+kampala_bdt_eco1,setup_slack_ns,0.082398
+kampala_bdt_eco1,synth_cells,50884
+kampala_bdt_eco1,timed_endpoints,61764
+kampala_bdt_eco1,wire_length_um,567963
