@@ -281,7 +281,7 @@ $(eval $(call stage,detail,$(RESULTS)/6_detail.odb,$(RESULTS)/5_scan.odb))
 $(eval $(call stage,cts,$(RESULTS)/7_cts.odb,$(RESULTS)/6_detail.odb $(FLOW_TIMING)))
 $(eval $(call stage,groute,$(RESULTS)/8_groute.odb,$(RESULTS)/7_cts.odb $(FLOW_TIMING)))
 $(eval $(call stage,route,$(RESULTS)/9_route.odb,$(RESULTS)/8_groute.odb $(FLOW_TIMING)))
-$(eval $(call stage,eco,$(RESULTS)/10_eco.odb,$(RESULTS)/9_route.odb $(FLOW_TIMING)))
+$(eval $(call stage,eco,$(RESULTS)/10_eco.odb,$(RESULTS)/9_route.odb $(FLOW_TIMING) $(wildcard flow/$(LEVEL)_repeaters.txt)))
 $(eval $(call stage,finish,$(RESULTS)/final.odb,$(RESULTS)/10_eco.odb $(FLOW_TIMING)))
 else
 
