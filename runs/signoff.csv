@@ -37,20 +37,20 @@ kampala_bdt_6lanes,bench_rate_from_ns,243147
 kampala_bdt_6lanes,bench_rate_to_ns,264347
 kampala_bdt_6lanes,bench_traffic_from_ns,240673
 kampala_bdt_6lanes,bench_traffic_to_ns,267073
-kampala_bdt_6lanes,cell_area_um2,11468.3
+kampala_bdt_6lanes,cell_area_um2,11661
 kampala_bdt_6lanes,core_area_um2,35047.1
 kampala_bdt_6lanes,die_area_um2,36715.5
 kampala_bdt_6lanes,excepted_endpoints,340
 kampala_bdt_6lanes,exceptions,13
-kampala_bdt_6lanes,hold_slack_ns,0.008449
+kampala_bdt_6lanes,hold_slack_ns,0.008827
 kampala_bdt_6lanes,max_delays_ns,1
 kampala_bdt_6lanes,mhits_per_s_per_lane,15.6133
 kampala_bdt_6lanes,period_ns,1
-kampala_bdt_6lanes,power_mw,60.8894
-kampala_bdt_6lanes,setup_slack_ns,0.092053
-kampala_bdt_6lanes,synth_cells,57710
-kampala_bdt_6lanes,timed_endpoints,65120
-kampala_bdt_6lanes,wire_length_um,659052
+kampala_bdt_6lanes,power_mw,61.8578
+kampala_bdt_6lanes,setup_slack_ns,0.116283
+kampala_bdt_6lanes,synth_cells,57704
+kampala_bdt_6lanes,timed_endpoints,65316
+kampala_bdt_6lanes,wire_length_um,746180
 kampala_bdt_6lanes_1g2,bench_cycles,316554
 kampala_bdt_6lanes_1g2,bench_events_held_max,3
 kampala_bdt_6lanes_1g2,bench_events_held_stall_10,25
@@ -89,20 +89,20 @@ kampala_bdt_6lanes_1g2_eco2,bench_rate_from_ns,242746
 kampala_bdt_6lanes_1g2_eco2,bench_rate_to_ns,260346
 kampala_bdt_6lanes_1g2_eco2,bench_traffic_from_ns,240673
 kampala_bdt_6lanes_1g2_eco2,bench_traffic_to_ns,262573
-kampala_bdt_6lanes_1g2_eco2,cell_area_um2,11701.1
+kampala_bdt_6lanes_1g2_eco2,cell_area_um2,11637.8
 kampala_bdt_6lanes_1g2_eco2,core_area_um2,35047.1
 kampala_bdt_6lanes_1g2_eco2,die_area_um2,36715.5
 kampala_bdt_6lanes_1g2_eco2,excepted_endpoints,340
 kampala_bdt_6lanes_1g2_eco2,exceptions,13
-kampala_bdt_6lanes_1g2_eco2,hold_slack_ns,0.005688
+kampala_bdt_6lanes_1g2_eco2,hold_slack_ns,0.008925
 kampala_bdt_6lanes_1g2_eco2,max_delays_ns,0.832
 kampala_bdt_6lanes_1g2_eco2,mhits_per_s_per_lane,18.8067
 kampala_bdt_6lanes_1g2_eco2,period_ns,0.832
-kampala_bdt_6lanes_1g2_eco2,power_mw,70.9551
-kampala_bdt_6lanes_1g2_eco2,setup_slack_ns,0.049011
-kampala_bdt_6lanes_1g2_eco2,synth_cells,58618
-kampala_bdt_6lanes_1g2_eco2,timed_endpoints,65168
-kampala_bdt_6lanes_1g2_eco2,wire_length_um,722188
+kampala_bdt_6lanes_1g2_eco2,power_mw,70.7678
+kampala_bdt_6lanes_1g2_eco2,setup_slack_ns,0.051197
+kampala_bdt_6lanes_1g2_eco2,synth_cells,58358
+kampala_bdt_6lanes_1g2_eco2,timed_endpoints,65368
+kampala_bdt_6lanes_1g2_eco2,wire_length_um,704180
 kampala_bdt_6lanes_eco1,bench_cycles,267873
 kampala_bdt_6lanes_eco1,bench_events_held_max,3
 kampala_bdt_6lanes_eco1,bench_events_held_stall_10,25
