@@ -37,7 +37,7 @@ kampala_bdt_6lanes,bench_rate_from_ns,243147
 kampala_bdt_6lanes,bench_rate_to_ns,264347
 kampala_bdt_6lanes,bench_traffic_from_ns,240673
 kampala_bdt_6lanes,bench_traffic_to_ns,267073
-kampala_bdt_6lanes,cell_area_um2,11661
+kampala_bdt_6lanes,cell_area_um2,11661.1
 kampala_bdt_6lanes,core_area_um2,35047.1
 kampala_bdt_6lanes,die_area_um2,36715.5
 kampala_bdt_6lanes,excepted_endpoints,340
@@ -46,7 +46,7 @@ kampala_bdt_6lanes,hold_slack_ns,0.008827
 kampala_bdt_6lanes,max_delays_ns,1
 kampala_bdt_6lanes,mhits_per_s_per_lane,15.6133
 kampala_bdt_6lanes,period_ns,1
-kampala_bdt_6lanes,power_mw,61.8578
+kampala_bdt_6lanes,power_mw,61.8579
 kampala_bdt_6lanes,setup_slack_ns,0.116283
 kampala_bdt_6lanes,synth_cells,57704
 kampala_bdt_6lanes,timed_endpoints,65316
@@ -115,20 +115,20 @@ kampala_bdt_6lanes_eco1,bench_rate_from_ns,243147
 kampala_bdt_6lanes_eco1,bench_rate_to_ns,264347
 kampala_bdt_6lanes_eco1,bench_traffic_from_ns,240673
 kampala_bdt_6lanes_eco1,bench_traffic_to_ns,267073
-kampala_bdt_6lanes_eco1,cell_area_um2,11498.9
+kampala_bdt_6lanes_eco1,cell_area_um2,11679.3
 kampala_bdt_6lanes_eco1,core_area_um2,35047.1
 kampala_bdt_6lanes_eco1,die_area_um2,36715.5
 kampala_bdt_6lanes_eco1,excepted_endpoints,340
 kampala_bdt_6lanes_eco1,exceptions,13
-kampala_bdt_6lanes_eco1,hold_slack_ns,0.008475
+kampala_bdt_6lanes_eco1,hold_slack_ns,0.008826
 kampala_bdt_6lanes_eco1,max_delays_ns,1
 kampala_bdt_6lanes_eco1,mhits_per_s_per_lane,15.6133
 kampala_bdt_6lanes_eco1,period_ns,1
-kampala_bdt_6lanes_eco1,power_mw,60.9151
-kampala_bdt_6lanes_eco1,setup_slack_ns,0.091445
-kampala_bdt_6lanes_eco1,synth_cells,57601
-kampala_bdt_6lanes_eco1,timed_endpoints,65164
-kampala_bdt_6lanes_eco1,wire_length_um,665483
+kampala_bdt_6lanes_eco1,power_mw,61.8821
+kampala_bdt_6lanes_eco1,setup_slack_ns,0.096357
+kampala_bdt_6lanes_eco1,synth_cells,57717
+kampala_bdt_6lanes_eco1,timed_endpoints,65360
+kampala_bdt_6lanes_eco1,wire_length_um,752297
 kampala_bdt_eco1,bench_cycles,280673
 kampala_bdt_eco1,bench_events_held_max,3
 kampala_bdt_eco1,bench_events_held_stall_10,23
