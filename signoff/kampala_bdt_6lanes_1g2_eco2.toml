@@ -1,5 +1,9 @@
 include = "signoff/kampala_bdt_6lanes_1g2.limits.toml"
 design = "designs/kampala_bdt_6lanes_1g2_eco2.json"
+# the gate-level run of +test=edges+neighbors+random simulates 676 us of
+# this netlist at 500 to 650 ns/s with two sign-off runs side by side, about
+# the 20 minutes that a tool gets by default
+patience = 3
 
 [vars]
 kit = "build/kit"
