@@ -332,7 +332,9 @@ Six-lane derivative
 
 The drop figures came from a |ir_source_6lanes|. The ir check of the hand-off
 reads the report for completeness only, and sign-off's own ir check holds the
-drop to its limit.
+drop to its limit. That run's power and ir checks passed; it failed on one
+gate-level run's time-out alone, and the layout's release run passed every
+check.
 
 .. include:: handoff_results_6lanes.inc
 

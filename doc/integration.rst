@@ -16,10 +16,9 @@ final layout of each, as ``kampala_bdt_eco1`` and ``kampala_bdt_6lanes_eco1``
 slice laid out anew for ``clk_core`` at 832 ps, with the function of ECO 1 and
 the six-lane derivative's pins (section Speed grade). ECO 2
 (``kampala_bdt_6lanes_1g2_eco2``) is the speed grade with the neighbor-off
-bits, laid out anew in the speed grade's slot (section ECO 2). The base and
-ECO 1 levels are signed off, and the sign-off run of the speed grade ended
-SIGNOFF PASS with every check of the project passing. ECO 2 is not yet part of
-a release.
+bits, laid out anew in the speed grade's slot (section ECO 2). All six
+levels are signed off, each with SIGNOFF PASS and every check of the project
+passing.
 
 Every level is a hard block named ``kampala_bdt`` with the same ports, pin
 edges, link pairing and resets, so what this note says without naming a level
@@ -131,10 +130,58 @@ The eight copies are identical, so balancing them means delivering ``clk_core``
 to their eight clock pins with equal arrival. The chip counts each slice as a
 sink with 350 ps of insertion, the cap of the specification, and pads its own
 tree by the difference between 350 ps and the insertion in the table of its
-level. The link budgets assume that both neighbors clock their port registers
-at the same mean arrival, and the Timing section of the Kampala-BDT
-specification leaves 270 ps for the skew between two neighbors' clock pins.
-``clk_reg`` has no budget across slices.
+level. ``clk_reg`` has no budget across slices.
+
+The link budgets assume that both neighbors clock their port registers at the
+same mean arrival. Each side times its link paths from its own mean arrival,
+with minimum delays of 0 ps and maximum delays of 350 ps, so the skew that the
+chip may leave between the ``clk_core`` pins of two neighbors depends on which
+of them is later. A receiver whose clock arrives later than its sender's meets
+hold while the skew stays within the sender's worst link-output hold slack
+plus the receiver's worst link-input hold slack at FF, over both directions of
+the link. Each slack already has the constraints' 10 ps of hold uncertainty
+taken off. A receiver whose clock arrives earlier meets setup while the skew
+stays within the period less both 350 ps budgets and 30 ps of setup
+uncertainty. The chip must hold every two neighbors' clock pins within both
+figures of its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - receiver later (ps)
+     - receiver earlier (ps)
+     - link hold slacks at FF, output and input, west and east side (ps)
+   * - ``kampala_bdt``
+     - 61.4
+     - 270
+     - west +43.4 and +23.5, east +37.9 and +25.5
+   * - ``kampala_bdt_eco1``
+     - 61.5
+     - 270
+     - west +43.3 and +23.5, east +38.0 and +26.1
+   * - ``kampala_bdt_6lanes``
+     - 68.1
+     - 270
+     - west +39.6 and +34.7, east +33.4 and +28.7
+   * - ``kampala_bdt_6lanes_eco1``
+     - 67.4
+     - 270
+     - west +39.1 and +34.4, east +33.0 and +28.3
+   * - ``kampala_bdt_6lanes_1g2``
+     - 62.3
+     - 102
+     - west +38.3 and +22.0, east +41.0 and +24.0
+   * - ``kampala_bdt_6lanes_1g2_eco2``
+     - 58.6
+     - 102
+     - west +37.1 and +24.3, east +34.3 and +23.6
+
+The slacks come from ``make link-hold`` on each level's final layout with the
+parasitics of its sign-off run (run 51 of the runs table, run 53 for the
+six-lane slice and its ECO level). The wire
+across the abutment takes its delay out of the receiver-earlier figure and adds
+it to the receiver-later one.
 
 The Liberty views carry the block's own tree in their clock-to-output arcs, so
 the chip must time them with propagated clocks at the block's clock pins. With
@@ -375,11 +422,11 @@ six-lane derivative holds for the speed grade, with the differences below.
    * - port budgets
      - the same times as at 1.0 GHz (table Port budgets)
    * - skew between neighbors
-     - 102 ps at most, against 270 ps at 1.0 GHz
+     - table of the Clocks section: 102 ps with the receiver earlier, against 270 ps at 1.0 GHz
    * - register map and end word
      - those of the ECO 1 levels
    * - scan
-     - 15,385 scan flops in 17 chains: 16 on ``clk_core`` with 955 or 956 flops, and 93 on ``clk_reg``
+     - 15,434 scan flops in 17 chains: 16 on ``clk_core`` with 955 or 956 flops, and 142 on ``clk_reg``
    * - spare cells
      - 21 groups of nine cells, named ``spare_r{row}c{column}_*``, off the scan chains
 
@@ -393,9 +440,10 @@ are.
 Two neighbors close their link in one period of 832 ps. Each slice keeps its
 own link paths within the 350 ps that its neighbor assumes, so with 30 ps of
 uncertainty 832 - 350 - 350 - 30 = 102 ps remain for the skew between the
-``clk_core`` pins of two neighbors and the wire across the abutment. The chip
-must hold every two neighbors' clock pins within that skew. The block's own
-link paths measured 203.4 ps (output) and 201.3 ps (input) at SS, but the
+``clk_core`` pins of two neighbors and the wire across the abutment where the
+receiver is the earlier of the two. The later-receiver figure comes from the
+link hold slacks (table of the Clocks section). The block's own
+link paths measured 193.4 ps (output) and 181.1 ps (input) at SS, but the
 chip can count only on the 350 ps of each side. It still counts each slice as
 a sink with 350 ps of insertion and pads its own tree by the difference
 between 350 ps and the insertion below.

@@ -655,7 +655,8 @@ flops, and the ring accumulator's search of its 512 written-word flops, about
 (1.48:1), and the die 225.396 x 153.360 um. This outline was fixed at the RTL
 freeze, and the floorplan takes it from the settings, so a later RTL change
 moves only the utilization (52.11% after the change of ``RUN`` and ``IDLE``,
-52.03% after the threshold change of design review row R13, in release 1.0).
+52.03% after the threshold change of design review row R13, in release 1.0, and
+52.14% with the register port's held access registers).
 
 Regions
 ~~~~~~~
@@ -1015,14 +1016,14 @@ run.
      - ``flow/settings.tcl``
      - the same, then ``flow/kampala_bdt_6lanes.tcl``
    * - synthesized cells
-     - 50,620
-     - 57,719
+     - 50,795
+     - 57,713
    * - scan flops
-     - 14,478
-     - 15,374
+     - 14,527
+     - 15,423
    * - cell area after the scan swap
-     - 9,286.3 um2
-     - 10,362.6 um2
+     - 9,319.9 um2
+     - 10,376.0 um2
    * - core
      - 221.076 x 149.040 um (1.48:1)
      - 228.528 x 153.360 um (1.49:1)
@@ -1030,8 +1031,8 @@ run.
      - 225.396 x 153.360 um (34,566.7 um2)
      - 232.848 x 157.680 um (36,715.5 um2)
    * - utilization at the floorplan
+     - 52.14%
      - 52.03%
-     - 51.99%
    * - tree memory pin channels
      - 12.96 um
      - 15.12 um
@@ -1235,8 +1236,8 @@ buffer tree. The ``clk_reg`` chain is left as it is.
      - 900, but chains 0, 12, 13 and 14 with 899
      - 956, but chains 0, 1, 13 and 14 with 955
    * - ``clk_reg`` chain 16
-     - 93
-     - 93
+     - 142
+     - 142
 
 Speed grade
 -----------
@@ -1275,20 +1276,20 @@ released, and the same checkout rebuilds them with their released hashes.
      - 1000 ps
      - 832 ps, limit 0.8333 ns
    * - synthesized cells
-     - 57,719
-     - 58,544
+     - 57,713
+     - 58,512
    * - scan flops
-     - 15,374
-     - 15,385
+     - 15,423
+     - 15,434
    * - cell area after the scan swap
-     - 10,362.6 um2
-     - 10,458.8 um2
+     - 10,376.0 um2
+     - 10,480.5 um2
    * - die
      - 232.848 x 157.680 um (36,715.5 um2)
      - the same, with the same macro places, grid and pins
    * - utilization at the floorplan
-     - 51.99%
-     - 52.26%
+     - 52.03%
+     - 52.33%
    * - events held at most
      - 18 + 3 x 6 = 36
      - 18 + 3 x 6 = 36
@@ -1333,11 +1334,8 @@ edge at the earliest, so a bound of one core period leaves them a period of
 margin. Uncertainty, derates, the port budgets (absolute times),
 ``clk_reg`` and the shift mode at 100 MHz are unchanged.
 
-With the variable unset the released levels rebuilt bit for bit. The
-synthesized netlists and final DEFs of ``kampala_bdt`` (``0421565...``,
-``0975f48...``) and ``kampala_bdt_6lanes`` (``104890b...``, ``2ee8488...``)
-and the final DEFs of the ECO levels (``0ad9c64...``, ``da39480...``) have the
-hashes of release 1.2.
+With the variable unset the period is that of the 1.0 GHz levels, whose
+constraints are otherwise the same.
 
 Throughput at 832 ps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1352,12 +1350,12 @@ Throughput at six lanes, since the cycle counts do not change with the clock.
 Synthesis and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The released synthesis script and settings give 58,544 cells and 16,985.3 um2
-at 832 ps, against 57,610 cells and 16,886.8 um2 for the same patched RTL at
+The released synthesis script and settings give 58,512 cells and 17,003.4 um2
+at 832 ps, against 57,726 cells and 16,907.6 um2 for the same patched RTL at
 1.0 GHz. The floorplan is the six-lane slice's: core 228.528 x 153.360 um,
 die 232.848 x 157.680 um, the same bands, tree channels, macro places and
-grid. With 10,458.8 um2 of cells after the scan swap and 7,858.5 um2 of macros
-the utilization is 52.26%, within 52 +- 0.5%, so the outline and the die-area
+grid. With 10,480.5 um2 of cells after the scan swap and 7,858.5 um2 of macros
+the utilization is 52.33%, within 52 +- 0.5%, so the outline and the die-area
 goal of the limits stand.
 
 The speed grade takes the six-lane slice's slot in the chip, so every pin must
@@ -1551,9 +1549,11 @@ Two abutted slices close their link when one slice's output path and the
 other's input path, with uncertainty and the skew between the slices, fit in
 one period. Each slice keeps its link paths within 350 ps (the project's link
 check), so 832 - 350 - 350 - 30 = 102 ps remain for the skew between the
-clock pins of two slices and the wire across the abutment, against 270 ps at
-1.0 GHz. The link check measured 203.4 ps for the worst output path and 201.3
-ps for the worst input path at SS.
+clock pins of two slices and the wire across the abutment where the receiver
+is the earlier, against 270 ps at 1.0 GHz. Hold sets the figure where the
+receiver is the later (Kampala-BDT integration notes, Clocks). The link check
+measured 193.4 ps for the worst output path and 181.1 ps for the worst input
+path at SS.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
