@@ -481,3 +481,39 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      - 11,701
+   * - 50
+     - register port mend (held access registers, ``reg_ack`` forced to 0 in the first cycle of a register reset): all six levels laid out again, ECO 2's level laid out anew in the speed grade's slot; ECO 1's netlist stage failed on the four-lane layout (over-threshold functions only in complement) until it took them through an inverter of its own (register_port.rst)
+     - final
+     - +86.9 (four lanes), +39.7 (speed grade)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,286 (four lanes)
+   * - 51
+     - sign-off with ``--record`` of the six layouts of run 50, two chains side by side in a working build: the six-lane slice failed electrical on one slew (321.1 ps at SS against 320 ps) until the routed-database stage gave the drop counter's clock gate a repeater; every level then passed, the six-lane pair's logs lost with their machine (register_port.rst)
+     - sign-off
+     - +98.2 (four lanes) to +44.3 (speed grade) sign-off
+     - 0
+     - +8.8 sign-off
+     - 0
+     - 0
+     - 10,285.6 (four lanes)
+   * - 52
+     - release 1.4: ``make signoff SIGNOFF_FLAGS=--release`` of all six levels from a fresh clone of 7e5cb88 with an empty build folder, two chains side by side, 15,824 s; every layout rebuilt, SIGNOFF PASS at each level (29 passed at the base levels and the speed grade, 30 at the ECO levels), every own check passed, ``make handoff`` passed at all six (release_1.4.rst)
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 53
+     - repeat of release 1.4's sign-off on a replacement machine from a clean clone of 7e5cb88, a level at a time, two side by side; every layout rebuilt with the same hashes; the six-lane slice failed only gatesim, whose 676 us edge test had no verdict after 20 minutes, and ECO 2's level timed out there too; with ``patience = 3`` (e10d76a) both six-lane ECO levels SIGNOFF PASS with 30 passed; figure runs of the four-lane pair and the speed grade, hand-offs and link hold slacks of the six-lane levels (release_1.4.rst)
+     - sign-off
+     - +96.4 (six-lane ECO), +51.2 (ECO 2) sign-off
+     - 0
+     - +8.8 sign-off
+     - 0
+     - 0
+     -
