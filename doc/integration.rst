@@ -252,12 +252,15 @@ Resets
    * - reset
      - effect when applied alone
    * - ``rst_core_n``
-     - Every core register, counter, FIFO, credit and event number returns to
-       its reset value, and words held in the slice are lost. The memories keep
-       their contents. ``hit_ready``, ``trig_valid`` and both link valids are 0,
-       and link words that arrive are dropped. ``reg_ack`` is 0 from the
-       third ``clk_reg`` edge after the reset takes effect until its end, and
-       a pending request is performed once after the reset.
+     - Every control register, counter, FIFO, credit and event number of the
+       core returns to its reset value, and words held in the slice are lost.
+       The memories and the staging registers of the tree memory and the
+       neighbor map keep their contents. ``hit_ready``, ``trig_valid`` and both
+       link valids are 0, and link words that arrive are dropped. ``reg_ack``
+       is 0 from the third ``clk_reg`` edge after the reset takes effect, or
+       the fourth where the synchronizer of the core's reset state resolves a
+       cycle late, until the core is out of reset, and a pending request is
+       performed once after the reset.
    * - ``rst_reg_n``
      - The register side returns to idle with ``reg_ack`` low. The core and all
        traffic go on.

@@ -290,22 +290,22 @@ Addresses are word addresses. Every access is 32 bits. Reserved bits read 0 and 
      - ``HITS_ACCEPTED``
      - RO
      - 0
-     - hits written into the hit map, wraps
+     - hits written into the hit map, 32 bits, wrapping
    * - 0x0005
      - ``HITS_DROPPED``
      - RO
      - 0
-     - hits dropped on layers 24 to 31 or as a second hit on a wire, wraps
+     - hits dropped on layers 24 to 31 or as a second hit on a wire, 32 bits, wrapping
    * - 0x0006
      - ``HITS_SCORED``
      - RO
      - 0
-     - hits whose 64 trees are summed, wraps. The hits of a pass are counted together when the pass ends
+     - hits whose 64 trees are summed, 32 bits, wrapping. The hits of a pass are counted together when the pass ends
    * - 0x0007
      - ``EVENTS_DONE``
      - RO
      - 0
-     - end words transferred on ``trig_*``, wraps
+     - end words transferred on ``trig_*``, 32 bits, wrapping
    * - 0x0008
      - ``CONFIG``
      - RO
@@ -334,6 +334,8 @@ The memories have no write mask. A tree word is stored as three rows of 256 bits
 ``RUN`` acts on the intake alone, and only between events. While it is 1 the intake takes up to one word a cycle. From the acknowledge of the write that clears it, the intake starts no new event. It takes the remaining words of an event that it has started, at most one every two cycles, up to and including the ``event_end`` word, and then holds ``hit_ready`` at 0 until ``RUN`` is set again. Setting ``RUN`` again inside such an event restores one word a cycle. Every event taken is scored and read out whatever the value of ``RUN``. After a core reset ``RUN`` is 0, so ``hit_ready`` stays 0 until the first write that sets it. ``hit_ready`` rises before the acknowledge of every write that sets ``RUN`` while ``IDLE`` is 1. An event starts with the first word taken after the ``event_end`` word of the event before, a ``marker_only`` word included.
 
 ``IDLE`` is 1 while ``RUN`` is 0, the intake stands between events with ``hit_ready`` at 0, and every event taken has transferred its end word on ``trig_*``. It follows these conditions within three ``clk_core`` cycles. When the last of them comes true at a rising edge of ``clk_core``, a read of ``STATUS`` performed in the cycle after the third edge that follows, or in any later cycle, returns ``IDLE`` = 1. The hit map, the builder, the lanes, the vote queue, the bin memories and the output queue are then empty. An access to the tree memory or the neighbor map while ``IDLE`` is 0 is not performed. It sets ``ACCESS_ERROR``, it is acknowledged, and a read returns 0. A write to ``HIT_THRESHOLD`` or ``BIN_THRESHOLD``, or at the ECO 1 levels to ``BIN_LIMIT``, while ``IDLE`` is 0 is refused in the same way and leaves the register unchanged, while reads are performed at any time. Every event is therefore scored with one set of trees, one neighbor map, one pair of thresholds and one limit.
+
+``HITS_ACCEPTED`` and ``HITS_DROPPED`` count a hit when the intake writes it into the hit map or drops it, behind the FIFO, so a hit that waits in the FIFO is counted later. ``EVENTS_DONE`` includes an end word from the second ``clk_core`` cycle after the edge that transfers it. Every counter is exact once ``IDLE`` is 1.
 
 An event taken by this slice is scored only once both neighbors have sent their ``end`` for it, or at ECO 2 once the neighbor that is not off has. A slice whose neighbor has stopped before that event does not become ``IDLE`` until the neighbor takes the event too. The slices of a chip must therefore be stopped after the same event, as the Kampala-BDT integration notes describe.
 
@@ -395,7 +397,7 @@ Resets
    * - event
      - outcome
    * - core reset alone
-     - Every core register, counter, FIFO, credit and event number returns to its reset value and all words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. At ECO 2 ``WEST_OFF`` and ``EAST_OFF`` return to 0. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents. The core's reset state reaches ``clk_reg`` through a two-flop synchronizer. From the third ``clk_reg`` edge after the core reset takes effect, or the fourth where that synchronizer resolves a cycle late, until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. An access acknowledged at an earlier edge after the core reset took effect was performed before the reset, and the core may perform it again after the reset. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset. If the host still holds ``reg_req`` after the acknowledge and the core reset lasts at least one ``clk_reg`` period, ``reg_ack`` falls at that edge and stays 0 until ``reg_req`` falls, and an access acknowledged before the core reset took effect is not performed again.
+     - Every counter, FIFO, credit, event number and control register of the core returns to its reset value, and all hit, vote and trigger words held in the slice are lost. At the ECO 1 levels ``BIN_LIMIT`` returns to 0x200 and the ``truncated`` flag of the event in readout is cleared, so an end word cut off by the reset is never sent. At ECO 2 ``WEST_OFF`` and ``EAST_OFF`` return to 0. ``hit_ready``, ``trig_valid`` and both link valids are 0 from the first edge of the synchronized reset until it ends. The memories keep their contents, and so do the staging registers of the tree memory and the neighbor map. A row whose first words were written before a core reset and the rest after it stores all of them. The core's reset state reaches ``clk_reg`` through a two-flop synchronizer. From the third ``clk_reg`` edge after the core reset takes effect, or the fourth where that synchronizer resolves a cycle late, until the core is out of reset, ``reg_ack`` is 0 and a pending request is held. An access acknowledged at an earlier edge after the core reset took effect was performed before the reset, and the core may perform it again after the reset. A request that is pending across the core reset is performed once after it, on the registers as reset, even if the core had already performed it before the reset. If the host still holds ``reg_req`` after the acknowledge and the core reset lasts at least one ``clk_reg`` period, ``reg_ack`` falls at that edge and stays 0 until ``reg_req`` falls, and an access acknowledged before the core reset took effect is not performed again.
    * - register reset alone
      - The register side returns to idle, and ``reg_ack`` is 0 in every cycle of the register reset, the first one included. The core and its registers keep running, and at ECO 2 the off bits keep their values. A request that is still unacknowledged when the reset takes effect is either not performed or performed once, with the ``reg_write``, ``reg_addr`` and ``reg_wdata`` sampled with its ``reg_req``, never with what the bus carried after ``reg_req`` fell. Its acknowledge is not seen.
    * - both

@@ -378,8 +378,12 @@ L + 3 cycles. Six lanes stay busy only with hits on layers 0 to 4. With hits on
 random layers an event takes about 16.5 cycles, 3.9 a pass.
 
 The table gives the rate for streams that repeat one pattern, with every hit
-voting and ``trig_ready`` high. The bound is the rate at which the lane slots
-are filled, because an empty event takes a slot as its end token.
+voting and ``trig_ready`` high. The rows of 20 words assume hits on layer 0.
+Hits on higher layers lengthen the builder's scan and lower those rates, to
+about 70 M hits/s for the first row of 20 words with hits on layer 12, against
+78, still within the 61 to 78 M hits/s of the rows of 9 hits and an empty
+event in turn. The bound is the rate at which the lane slots are filled,
+because an empty event takes a slot as its end token.
 
 .. list-table::
    :header-rows: 1
@@ -501,9 +505,12 @@ nothing but the second, as a synchronizer must. They are plain flops at
 the pins and are 0 in every cycle in which the logic behind them is in reset.
 
 Reset of the core alone
-  Every core register, counter, FIFO, credit, queue and event number returns to
-  its reset value, and every hit, vote and trigger word held in the slice is
-  lost. The memories keep their contents. ``hit_ready``, ``trig_valid`` and both
+  Every control register, counter, FIFO, credit, queue and event number of the
+  core returns to its reset value, and every hit, vote and trigger word held in
+  the slice is lost. The memories keep their contents, and so do the staging
+  registers of the tree memory and the neighbor map, which are datapath
+  registers. A row whose first words were written before a core reset and the
+  rest after it stores all of them. ``hit_ready``, ``trig_valid`` and both
   link valids are 0, and link words that the pin registers sample during the
   reset are dropped. The core's reset state reaches ``clk_reg`` through a
   ``sync_cell``, so the register side sees it at the third ``clk_reg`` edge
