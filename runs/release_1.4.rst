@@ -173,6 +173,46 @@ the same layouts, stand as regenerated after run 51. The memory in use peaked
 at 39.5 GB, with the continuous integration of commit e10d76a running beside
 two sign-off runs and a hand-off.
 
+Run 54
+------
+
+Run 54 gave the six-lane slice and the speed grade whole sign-off runs with
+``patience = 3``, at commit c8e1a50, which differs from commit e10d76a only in
+records and documents. Both ran ``make LEVEL=... signoff
+SIGNOFF_FLAGS=--release THREADS=8`` side by side on run 53's build, whose
+layouts kept the hashes of the table above, so the flow rebuilt nothing but
+the speed grade's GDS merge. Both passed, with every own check and each
+record check, and the gate-level runs of the 676 us test (666 us at the speed
+grade) took longer than the former 20-minute time-out at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS kampala_bdt_6lanes: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kampala_bdt_6lanes_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - seconds with the own checks
+     - gatesim
+     - wall time of the four runs of ``+test=edges+neighbors+random`` (s)
+   * - ``kampala_bdt_6lanes``
+     - ``SIGNOFF PASS``, 29 passed
+     - 5,383
+     - 10 of 10
+     - 1,283, 1,532, 1,500, 1,482
+   * - ``kampala_bdt_6lanes_1g2``
+     - ``SIGNOFF PASS``, 29 passed
+     - 6,248
+     - 10 of 10
+     - 1,489, 1,666, 1,522, 1,520
+
+Sign-off's figures equal run 53's: setup +116.3 ps at SS and hold +8.8 ps at
+FF at six lanes, +44.3 ps and +9.2 ps at the speed grade, 93.68 and 112.84 M
+hits/s. Each make took at most 8.4 GB.
+
 Continuous integration
 ----------------------
 

@@ -517,3 +517,12 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      -
+   * - 54
+     - whole sign-off runs with ``patience = 3`` of the six-lane slice and the speed grade at c8e1a50 on run 53's layouts, side by side: SIGNOFF PASS at both (29 passed), every own check passed; the 676 us gate-level test took 1,283 to 1,666 s, over the former 20-minute time-out (release_1.4.rst)
+     - sign-off
+     - +116.3 (six lanes), +44.3 (speed grade) sign-off
+     - 0
+     - +8.8 (six lanes), +9.2 (speed grade) sign-off
+     - 0
+     - 0
+     -
