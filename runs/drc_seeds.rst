@@ -481,3 +481,71 @@ log cut short, and when asked for window 0,0, which the run did not draw.
 Not checked: the 307 windows that the draw did not reach, which hold the other
 11 spare groups, and the speed grade's draws with seeds 11 to 14, whose
 outputs are not kept.
+
+Layouts of run 50
+-----------------
+
+Run 50 laid out every level again for the register port's mend, so the draws
+above no longer apply to the released layouts. On those layouts (the ones that
+runs 52 to 54 signed off, same hashes) the check was run four more times at
+each of the six levels with seeds 11 to 14 (run 55), as above, each with its
+own output folder, five runs at a time on three cores each. The four-lane
+pair's default draw was run again in the same way, since its run 52 folders
+were lost with that machine. Its markers equal those of run 52 (100,584 and
+101,046). The six-lane levels' default draws are those of runs 53 and 54.
+
+Every draw passed with no judged marker. Each window was placed on the die's
+grid (23 by 16 at four lanes, 24 by 16 at six) by the centre of the common
+extent of its M6 and M7 shapes, which the clip keeps whole where they cross
+the window. The common extent of all layers, used above, is empty for a window
+over a macro. The new cells of an ECO level are the instances of its final
+DEF that its base level's final DEF does not hold, fill and taps left out.
+The spare cells are the instances named ``spare_*`` with their ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 14 30
+
+   * - level
+     - windows a draw
+     - stock markers a draw
+     - five draws cover
+     - new or spare cells inside the five
+   * - ``kampala_bdt``
+     - 74 of 368
+     - 100,223 to 102,504, 13 rules
+     - 186 (51%)
+     -
+   * - ``kampala_bdt_eco1``
+     - 74 of 368
+     - 100,454 to 102,676, 14 rules
+     - 186 (51%)
+     - 216 of 251 new
+   * - ``kampala_bdt_6lanes``
+     - 77 of 384
+     - 111,070 to 113,980, 13 or 14 rules
+     - 203 (53%)
+     -
+   * - ``kampala_bdt_6lanes_eco1``
+     - 77 of 384
+     - 111,351 to 114,381, 13 or 14 rules
+     - 204 (53%)
+     - 132 of 193 new
+   * - ``kampala_bdt_6lanes_1g2``
+     - 77 of 384
+     - 112,166 to 112,914, 15 rules
+     - 197 (51%)
+     - 480 of 630 spare
+   * - ``kampala_bdt_6lanes_1g2_eco2``
+     - 77 of 384
+     - 109,768 to 113,995, 15 rules
+     - 201 (52%)
+     - 515 of 630 spare
+
+At the six-lane slice and its ECO level, seeds 11, 13 and 14 drew no
+``LIG.LISD.S.7`` marker, which the default draw and seed 12 hold. Every other
+draw of a level lists the rules of its default draw. The runs took 1,479 to
+2,012 s each. Not checked: the windows that no draw reached (182 at four lanes,
+180 to 187 at six), where the new and spare cells that no draw reached were
+checked only by the router's own rule check at the finish stage, whose report
+is empty at every level.

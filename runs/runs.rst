@@ -526,3 +526,12 @@ in the table above, from the derivative's own build.
      - 0
      - 0
      -
+   * - 55
+     - DRC draws with seeds 11 to 14 on the released layouts of all six levels, and the four-lane pair's default draw again, each with its own output folder: every draw passed with no judged marker, the five draws of a level covering 51 to 53% of its die (drc_seeds.rst)
+     - DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
